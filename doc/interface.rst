@@ -1,0 +1,434 @@
+Interface and behaviour
+=======================
+
+The halftone engine converts a contone page of six 8-bit inks into six planes of 2-bit drop codes. Each ink has its own lane. A lane quantizes its pixels in serpentine order with Floyd-Steinberg error diffusion into four drop sizes (no drop and three drops), and raises or lowers its three thresholds by how far the local drop count of the pixel's print pass sits from the mean of all passes. This document is the specification of what is seen at the ports and registers. The arithmetic in `Lane arithmetic`_ is normative to the bit, and the reference model of the testbench follows it.
+
+Ports
+-----
+
+Every input is registered before it reaches logic, except the ready inputs of the output channels (``m_axis_tready``, ``s_axi_bready`` and ``s_axi_rready``), which load the output registers directly. Every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Description
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - core clock, 120 MHz
+   * - ``clk_axi``
+     - 1
+     - in
+     -
+     - register-file clock, 60 MHz, divided from the source of ``clk_core``
+   * - ``rst_core_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``rst_axi_n``
+     - 1
+     - in
+     - async
+     - register-file reset, active low
+   * - ``s_axis_tdata``
+     - 128
+     - in
+     - ``clk_core``
+     - two contone pixels (see `Contone input`_)
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - ``clk_core``
+     - beat valid
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - ``clk_core``
+     - beat accepted when high with ``s_axis_tvalid``
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - ``clk_core``
+     - last beat of a line
+   * - ``s_axis_tuser``
+     - 1
+     - in
+     - ``clk_core``
+     - first beat of a page
+   * - ``m_axis_tdata``
+     - 64
+     - out
+     - ``clk_core``
+     - 32 drop codes of one ink (see `Drop output`_)
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - ``clk_core``
+     - beat valid
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - ``clk_core``
+     - beat accepted when high with ``m_axis_tvalid``
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - ``clk_core``
+     - last beat of one ink's line
+   * - ``m_axis_tuser``
+     - 3
+     - out
+     - ``clk_core``
+     - ink index, 0 to 5
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - 12
+     - in
+     - ``clk_axi``
+     - byte address; bits 1:0 are ignored
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_arvalid``, ``s_axi_arready``
+     - 1
+     - in, out
+     - ``clk_axi``
+     - AXI4-Lite handshakes
+   * - ``s_axi_wdata``, ``s_axi_rdata``
+     - 32
+     - in, out
+     - ``clk_axi``
+     - write and read data
+   * - ``s_axi_wstrb``
+     - 4
+     - in
+     - ``clk_axi``
+     - byte enables
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - 2
+     - out
+     - ``clk_axi``
+     - OKAY (0) or SLVERR (2)
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_rvalid``, ``s_axi_rready``
+     - 1
+     - out, in
+     - ``clk_axi``
+     - response handshakes
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - 1
+     - in
+     - both
+     - opens every clock gate and takes each reset straight from its port, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - 8
+     - in, out
+     - both
+     - eight scan chains, seven on ``clk_core`` and one on ``clk_axi``
+
+The AXI4-Lite interface has no ``AWPROT`` or ``ARPROT``.
+
+Clocks
+------
+
+``clk_axi`` runs at half the frequency of ``clk_core`` with its rising edges on rising edges of ``clk_core``. Paths between the two clocks are timed as synchronous and get one core period. The chip must deliver the two clock ports within 100 ps of each other, including variation, and the block's constraints add that skew to the uncertainty of every path between the clocks. In scan shift both clocks run at 25 MHz.
+
+Resets
+------
+
+Each reset is active low and is synchronized to its own clock by two flip-flops on assertion and on release, so it acts at a clock edge, two or three edges of its clock after the port changes. Both clocks must run while either reset is asserted. Each reset must be held low for at least 8 ``clk_core`` cycles (66.7 ns, four ``clk_axi`` cycles). The two resets may be asserted and released in any order and in any cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rst_core_n`` alone
+     - ``rst_axi_n`` alone
+   * - ``s_axis_tready``
+     - 0 while the core is in reset; rises within 4 ``clk_core`` cycles after the synchronized release
+     - unaffected
+   * - ``m_axis_tvalid``
+     - 0 while the core is in reset; a beat not yet accepted is lost
+     - unaffected
+   * - page in progress
+     - abandoned; the next beat that starts a page must carry ``s_axis_tuser``
+     - continues with the configuration that it sampled
+   * - registers
+     - unchanged; ``STATUS.CORE_RESET`` reads 1
+     - return to their reset values
+   * - AXI4-Lite channels
+     - operate; mask-window accesses complete at once with SLVERR (see `Mask window`_)
+     - no handshake completes while in reset (``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0); a response not yet accepted is lost
+   * - mask tile contents
+     - kept
+     - kept
+   * - mask access in flight
+     - completes with SLVERR and read data 0; a write may or may not have changed its word, which then holds either the old or the new value
+     - cancelled; a write may or may not have changed its word as for the core reset; no response is given, and no later access receives its data
+
+An access offered in the first cycle after a reset ends is handled normally. An AXI4-Lite channel accepts it once its ready rises, and a page beat is accepted once ``s_axis_tready`` rises.
+
+Contone input
+-------------
+
+A beat carries two pixels in bits 95:0. Pixel 0 is in bits 47:0 and comes first in scan order, pixel 1 in bits 95:48. Ink ``k`` of a pixel is in bits ``8k+7:8k`` of its 48 bits. Bits 127:96 are ignored. A line of ``WIDTH`` pixels takes ``WIDTH/2`` beats.
+
+Pixels arrive in serpentine scan order. Line ``y`` of a page (from 0) runs from column 0 to column ``WIDTH-1`` when ``y`` is even, and from column ``WIDTH-1`` down to column 0 when ``y`` is odd. The ``k``-th pixel of line ``y`` in arrival order therefore has column ``x = k`` or ``x = WIDTH-1-k``.
+
+Page framing
+~~~~~~~~~~~~
+
+A page holds ``HEIGHT`` lines of ``WIDTH`` pixels. It starts with an accepted beat that has ``s_axis_tuser`` high while no page is open, and is open until its last beat (beat ``HEIGHT*WIDTH/2``) has been accepted. Line ends are counted from ``WIDTH`` alone.
+
+* A beat accepted while no page is open and with ``s_axis_tuser`` low is dropped, and sets ``STATUS.FRAME_ERR``.
+* A beat with ``s_axis_tuser`` high inside an open page is taken as an ordinary pixel beat of that page, and sets ``STATUS.FRAME_ERR``.
+* ``s_axis_tlast`` high on a beat that is not the last of its line, or low on the last beat of a line, sets ``STATUS.FRAME_ERR``. The line still ends by ``WIDTH``.
+
+The configuration registers are sampled for a page when its first pixel passes to the lanes. That happens once every lane and the plane packer have delivered the whole previous page and any mask write that the core has taken has landed. Until then the first beat is held and ``s_axis_tready`` stays low. A register write answered before the first beat of a page is accepted applies to that page. A write answered after the page's first pixel passed to the lanes applies to the next page. For a write answered between those two events either outcome is allowed.
+
+A page is active (``STATUS.PAGE_ACTIVE``) from the cycle its first beat is accepted until its last drop code has been accepted on ``m_axis`` and every lane has finished its memory write-back. With every ink disabled, a page ends when its last beat is accepted.
+
+Drop output
+-----------
+
+For every enabled ink and every line, the block sends the line's drop codes in the order in which its pixels arrived, 32 codes a beat. Code ``j`` of a beat is in bits ``2j+1:2j``, and the first code of the line is code 0 of its first beat. A line therefore takes ``ceil(WIDTH/32)`` beats per ink. In the line's last beat the codes past the line's end are 0, and ``m_axis_tlast`` is high. ``m_axis_tuser`` holds the ink index on every beat. A disabled ink produces no beats.
+
+Beats of one ink come in line order. The order between beats of different inks is free. ``m_axis_tvalid`` stays high and the beat stays unchanged until it is accepted.
+
+Drop codes
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+     - Level used for the error
+   * - 0
+     - no drop
+     - 0
+   * - 1
+     - small drop
+     - ``L1``
+   * - 2
+     - medium drop
+     - ``L2``
+   * - 3
+     - large drop
+     - ``L3``
+
+Lane arithmetic
+---------------
+
+Each enabled ink ``i`` is processed alone, pixel by pixel in arrival order. All values below are integers. ``floor`` rounds toward minus infinity, so ``floor(a/16)`` is an arithmetic right shift by four.
+
+Error diffusion
+~~~~~~~~~~~~~~~
+
+Let ``d = +1`` on even lines and ``d = -1`` on odd lines. For the pixel of value ``p`` (0 to 255) at column ``x`` of line ``y``:
+
+1. ``n = N[x]``, the next-line error left for column ``x`` by line ``y-1``, or 0 on line 0 of the page.
+2. ``b = p + n``.
+3. ``v = b + c``, where ``c`` is the carry left by the previous pixel of the same line, or 0 for the first pixel of a line.
+4. ``T1'``, ``T2'`` and ``T3'`` are the biased thresholds of `Pass bias`_. The code is ``q = 3`` if ``v >= T3'``, else ``q = 2`` if ``v >= T2'``, else ``q = 1`` if ``v >= T1'``, else ``q = 0``.
+5. ``e = clamp(v - L[q], -512, 511)``, with ``L[0] = 0``.
+6. The carry for the next pixel of the line is ``c = floor(7e/16)``.
+7. The shares for line ``y+1`` are ``e3 = floor(3e/16)``, ``e5 = floor(5e/16)`` and ``e1 = e - floor(7e/16) - e3 - e5``. Column ``x-d`` receives ``e3``, column ``x`` receives ``e5`` and column ``x+d`` receives ``e1``. A share for a column outside 0 to ``WIDTH-1`` is dropped.
+
+The next-line error ``N[x]`` for line ``y+1`` is the sum of the shares that column ``x`` receives from line ``y``. It always lies within -288 to 288, so it needs no saturation and is stored as a 10-bit two's complement value. With ``n`` in that range, ``b`` lies within -288 to 543 and ``v`` within -512 to 766.
+
+Pass bias
+~~~~~~~~~
+
+The pass count is ``P = 2^PASSES`` (1, 2, 4 or 8). The mask tile gives each of 64 by 64 positions a 4-bit value ``m``. Pixel ``(x, y)`` of ink ``i`` uses position ``tx = (x + OX_i) mod 64``, ``ty = (y + OY_i) mod 64``, and its pass is ``s = m mod P``.
+
+Each line is divided into regions of 16 columns (region ``r`` holds columns ``16r`` to ``16r+15``; the last region of a line whose width is not a multiple of 16 is shorter). Each lane keeps, for every region, eight 6-bit per-pass drop counts ``K[0..7]``. On line 0 of a page every count of a region starts at 0. On a later line a region's counts start at ``floor(K/2)`` of the values that the region held at the end of the previous line. Within a line the region's counts grow as its pixels drop.
+
+For the pixel in region ``r`` with pass ``s``, using the region's counts as left by the pixels before it:
+
+1. ``S = K[0] + ... + K[P-1]``.
+2. ``dev = K[s] - floor(S / P)``, within -63 to 63.
+3. ``bias = floor(dev * 2^SHIFT / 8)`` when ``BIAS.ENABLE`` is 1, else 0. ``SHIFT`` is 0 to 7, so the gain runs from 1/8 to 16.
+4. ``Tk' = Tk + bias`` for ``k`` = 1, 2, 3. The compare in step 4 of `Error diffusion`_ is exact over the whole range of ``Tk'``.
+
+After the decision, if ``q`` is not 0 then ``K[s] = min(K[s] + 1, 63)``. A drop of any size counts as one drop.
+
+Counts of passes ``P`` and above stay 0. Because a saturated count does not grow, the pass sum of the next pixel grows only when the count that it adds to was below 63.
+
+Memory layouts
+~~~~~~~~~~~~~~
+
+These layouts are visible through the mask window (mask tile) and in the macros' contents (error lines and coverage stores).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Address
+     - Bits
+   * - mask tile
+     - ``ty*4 + tx/16`` (256 words)
+     - position ``tx mod 16`` in bits ``4j+3:4j``, with ``j = tx mod 16``
+   * - error line of a lane
+     - ``x/6`` (512 words)
+     - column ``x mod 6`` in bits ``10j+9:10j``; bits 63:60 are 0
+   * - coverage store of lanes ``2a`` and ``2a+1``
+     - lane within the pair times 256, plus region ``r``
+     - count of pass ``j`` in bits ``6j+5:6j``; bits 63:48 are 0
+
+Register file
+-------------
+
+The register file is an AXI4-Lite slave on ``clk_axi`` with a 12-bit byte address. Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore writes. A write honours ``s_axi_wstrb`` byte by byte, and the check of a value applies to the register's contents after the strobes are merged. A write that a check refuses completes with SLVERR and changes nothing. Reads and writes of an address that no register or the mask window holds complete with SLVERR, and reads return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - 31:0
+     - RO
+     - 0x48540106
+     - block identity; bits 7:0 give the lane count; a write completes with SLVERR
+   * - 0x004
+     - ``STATUS``
+     - 0
+     - RO
+     - 0
+     - ``PAGE_ACTIVE``
+   * -
+     -
+     - 1
+     - RO
+     - 
+     - ``CORE_RESET``, 1 while the core is in reset
+   * -
+     -
+     - 8
+     - W1C
+     - 0
+     - ``FRAME_ERR``, set by a framing fault of the contone input; a core reset clears it
+   * - 0x008
+     - ``WIDTH``
+     - 11:0
+     - RW
+     - 3072
+     - pixels in a line; must be even and within 2 to 3,072
+   * - 0x00C
+     - ``HEIGHT``
+     - 15:0
+     - RW
+     - 1
+     - lines in a page; must not be 0
+   * - 0x010
+     - ``PASSES``
+     - 1:0
+     - RW
+     - 0
+     - ``P = 2^PASSES`` print passes
+   * - 0x014
+     - ``BIAS``
+     - 2:0
+     - RW
+     - 0
+     - ``SHIFT``, gain of ``2^SHIFT/8``
+   * -
+     -
+     - 8
+     - RW
+     - 0
+     - ``ENABLE``
+   * - 0x018
+     - ``INK_ENABLE``
+     - 5:0
+     - RW
+     - 0x3F
+     - one bit per ink
+   * - 0x01C
+     - ``FIRST_INK``
+     - 2:0
+     - RW
+     - 0
+     - first ink of a sweep when the block has fewer than six lanes; with six lanes it reads 0 and writes are ignored
+   * - 0x100 + 0x10i
+     - ``THRESH_i``
+     - 7:0, 15:8, 23:16
+     - RW
+     - 64, 128, 192
+     - ``T1``, ``T2``, ``T3`` of ink ``i``
+   * - 0x104 + 0x10i
+     - ``LEVEL_i``
+     - 7:0, 15:8, 23:16
+     - RW
+     - 85, 170, 255
+     - ``L1``, ``L2``, ``L3`` of ink ``i``
+   * - 0x108 + 0x10i
+     - ``OFFSET_i``
+     - 5:0, 13:8
+     - RW
+     - 0, 0
+     - ``OX_i``, ``OY_i``, the ink's tile offset
+   * - 0x800 to 0xFFF
+     - mask window
+     - 31:0
+     - RW
+     - kept
+     - the mask tile, see `Mask window`_
+
+The registers keep their values through a core reset and can be read and written while the core is in reset. Values are not checked against each other, so thresholds and levels need not rise with ``k``.
+
+Write and read channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The write address and write data are accepted independently and held until both are present. The slave then performs the write and gives one response, and it takes no further write until the response has been accepted. A read is accepted and answered the same way, one at a time. When a write's address and data and a read's address have all been accepted and neither has been performed, the write is performed first, so a read of the same address returns the written value. Register accesses complete within four ``clk_axi`` cycles. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high, with the response unchanged, until accepted.
+
+Mask window
+~~~~~~~~~~~
+
+The window maps the 256 words of 64 bits of the mask tile onto 512 32-bit registers. Address ``0x800 + 8w`` holds bits 31:0 of word ``w`` and ``0x804 + 8w`` holds bits 63:32. A write changes only the bytes that ``s_axi_wstrb`` enables, through the memory's bit mask. Accesses pass through the mask store's own port in its register-file slots, so they take longer than register accesses (up to 24 ``clk_axi`` cycles).
+
+* A mask write that reaches the core while a page is active completes with SLVERR and changes nothing. A mask write that reaches the core while no page is active lands, and the first pixel of a page accepted afterwards waits until it has landed. Either way the response tells which happened.
+* A mask read returns the tile's current contents, also while a page is active.
+* Any mask-window access while the core is in reset completes at once with SLVERR. A read then returns 0.
+* The tile's contents survive both resets, and are undefined after power-up.
+
+Concurrent requests
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - register-file read and write pending together
+     - the write first
+   * - mask read from the register file and lane reads of the mask store
+     - fixed slots, six for the lanes and two for the register file in every eight core cycles; neither waits for the other beyond its slot
+   * - mask write and the first beat of a page
+     - decided in the core at one clock edge; the write lands before the page's first pixel, or the write gets SLVERR
+   * - configuration write during a page
+     - takes effect at the next page (see `Page framing`_)
+   * - ``STATUS.FRAME_ERR`` set and cleared in the same cycle
+     - it stays set
+
+Throughput
+----------
+
+With the source always valid and the sink always ready, every enabled lane takes one pixel per core cycle within a line. A line turnaround costs a lane at most 16 cycles. On a page of eight lines of 3,072 pixels the page rate, the page's pixels times 1000 over the nanoseconds from the first accepted input beat to the last accepted output beat, is at least 118.8 Mpixel/s.
+
+Test mode
+---------
+
+In functional mode ``scan_en`` and ``test_mode`` are held at 0. With ``test_mode`` at 1 every clock gate is open and each synchronized reset is replaced by its port, so the scan tester controls the resets directly. ``scan_en`` at 1 shifts the eight chains, ``scan_in[k]`` to ``scan_out[k]``. The chains are inserted after synthesis, and in the RTL ``scan_out`` is tied to 0.
