@@ -1,0 +1,180 @@
+module plane_packer #(
+    parameter LANES = 6,
+    parameter CREDITS = 4
+) (
+    input  wire                clk,
+    input  wire                rst_n,
+    input  wire                test_mode,
+    input  wire                page_active,
+    input  wire [2:0]          first_ink,
+
+    input  wire [LANES-1:0]    group_valid,
+    input  wire [LANES*16-1:0] group_codes,
+    input  wire [LANES*3-1:0]  group_count,
+    input  wire [LANES-1:0]    group_last,
+    output reg  [LANES-1:0]    group_credit,
+    output wire                packer_idle,
+
+    output reg  [63:0]         m_axis_tdata,
+    output reg                 m_axis_tvalid,
+    input  wire                m_axis_tready,
+    output reg                 m_axis_tlast,
+    output reg  [2:0]          m_axis_tuser
+);
+
+    localparam POINTER_BITS = CREDITS > 4 ? 3 : (CREDITS > 2 ? 2 : 1);
+
+    integer k;
+
+    // the unpacker holds the page active until every group has left
+    wire gated_clk;
+
+    clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(page_active),
+        .test_enable(test_mode),
+        .gated_clk(gated_clk)
+    );
+
+    // group fifos and beat assembly per lane
+    wire [LANES-1:0]    fifo_filled;
+    wire [LANES-1:0]    beat_complete;
+    wire [LANES-1:0]    beat_partial;
+    wire [LANES-1:0]    beat_last;
+    wire [LANES*64-1:0] beat_data;
+    reg  [LANES-1:0]    beat_taken;
+
+    genvar g;
+    generate
+        for (g = 0; g < LANES; g = g + 1) begin : g_ink
+            reg [19:0] fifo [0:CREDITS-1];
+            reg [POINTER_BITS-1:0] write_pointer;
+            reg [POINTER_BITS-1:0] read_pointer;
+            reg [3:0]  fill;
+            reg [63:0] beat;
+            reg [1:0]  position;
+            reg        complete;
+            reg        last;
+
+            wire        pop = (fill != 4'd0) & ~complete;
+            wire [19:0] head = fifo[read_pointer];
+            wire [2:0]  head_count = head[18:16];
+            wire        head_last = head[19];
+            wire [15:0] head_codes;
+
+            // codes past the end of a line go out as zero
+            genvar c;
+            assign head_codes[1:0] = head[1:0];
+            for (c = 1; c < 8; c = c + 1) begin : g_code
+                assign head_codes[2*c+1:2*c] = (head_count >= c) ? head[2*c+1:2*c] : 2'b00;
+            end
+
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    for (k = 0; k < CREDITS; k = k + 1)
+                        fifo[k] <= 20'd0;
+                    write_pointer <= {POINTER_BITS{1'b0}};
+                    read_pointer <= {POINTER_BITS{1'b0}};
+                    fill <= 4'd0;
+                end else begin
+                    if (group_valid[g]) begin
+                        fifo[write_pointer] <= {group_last[g], group_count[3*g +: 3], group_codes[16*g +: 16]};
+                        write_pointer <= (write_pointer == CREDITS - 1) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
+                    end
+                    if (pop)
+                        read_pointer <= (read_pointer == CREDITS - 1) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
+                    fill <= fill + {3'd0, group_valid[g]} - {3'd0, pop};
+                end
+            end
+
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    beat <= 64'd0;
+                    position <= 2'd0;
+                    complete <= 1'b0;
+                    last <= 1'b0;
+                    group_credit[g] <= 1'b0;
+                end else begin
+                    if (pop) begin
+                        if (position == 2'd0)
+                            beat <= {48'd0, head_codes};
+                        else
+                            beat[16*position +: 16] <= head_codes;
+                        position <= (head_last | (position == 2'd3)) ? 2'd0 : position + 2'd1;
+                        last <= head_last;
+                    end
+                    if (pop)
+                        complete <= head_last | (position == 2'd3);
+                    else if (beat_taken[g])
+                        complete <= 1'b0;
+                    group_credit[g] <= pop;
+                end
+            end
+
+            assign fifo_filled[g] = fill != 4'd0;
+            assign beat_complete[g] = complete;
+            assign beat_partial[g] = position != 2'd0;
+            assign beat_last[g] = last;
+            assign beat_data[64*g +: 64] = beat;
+        end
+    endgenerate
+
+    // round-robin choice among complete beats, from registered state only
+    reg [2:0] turn;
+    reg [2:0] choice;
+    reg       chosen;
+    reg [3:0] candidate;
+
+    always @(*) begin
+        chosen = 1'b0;
+        choice = 3'd0;
+        for (k = LANES; k >= 1; k = k - 1) begin
+            candidate = {1'b0, turn} + k[3:0];
+            if (candidate >= LANES)
+                candidate = candidate - LANES[3:0];
+            if (beat_complete[candidate[2:0]]) begin
+                chosen = 1'b1;
+                choice = candidate[2:0];
+            end
+        end
+    end
+
+    // output register, loaded whenever it is empty or accepted
+    wire load = ~m_axis_tvalid | m_axis_tready;
+
+    always @(*) begin
+        beat_taken = {LANES{1'b0}};
+        beat_taken[choice] = load & chosen;
+    end
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m_axis_tvalid <= 1'b0;
+            m_axis_tdata <= 64'd0;
+            m_axis_tlast <= 1'b0;
+            m_axis_tuser <= 3'd0;
+            turn <= LANES - 1;
+        end else if (load) begin
+            m_axis_tvalid <= chosen;
+            if (chosen) begin
+                m_axis_tdata <= beat_data[64*choice +: 64];
+                m_axis_tlast <= beat_last[choice];
+                m_axis_tuser <= first_ink + choice;
+                turn <= choice;
+            end
+        end
+    end
+
+    // idle once nothing is queued, assembled, offered or owed
+    reg busy;
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n)
+            busy <= 1'b0;
+        else
+            busy <= |group_valid | |fifo_filled | |beat_complete | |beat_partial | |group_credit | m_axis_tvalid;
+    end
+
+    assign packer_idle = ~busy;
+
+endmodule

@@ -1,0 +1,228 @@
+module stream_unpacker #(
+    parameter LANES = 6
+) (
+    input  wire               clk,
+    input  wire               rst_n,
+    input  wire               test_mode,
+
+    input  wire [127:0]       s_axis_tdata,
+    input  wire               s_axis_tvalid,
+    output reg                s_axis_tready,
+    input  wire               s_axis_tlast,
+    input  wire [0:0]         s_axis_tuser,
+
+    input  wire [11:0]        cfg_width,
+    input  wire [15:0]        cfg_height,
+    input  wire [2:0]         cfg_first_ink,
+    input  wire [LANES-1:0]   cfg_lane_enable,
+
+    input  wire               frame_error_clear,
+    output reg                frame_error,
+    output reg                page_active,
+    input  wire               mask_write_pending,
+
+    input  wire [LANES-1:0]   lane_ready,
+    input  wire [LANES-1:0]   lane_idle,
+    input  wire               packer_idle,
+
+    output reg                page_start,
+    output wire [LANES-1:0]   lane_enable,
+    output reg  [2:0]         first_ink,
+    output reg  [LANES-1:0]   pix_valid,
+    output reg  [LANES*8-1:0] pix_value
+);
+
+    localparam SETTLE_CYCLES = 4'd15;
+
+    // input register, on the free-running clock so that no beat is lost
+    reg        in_valid;
+    reg [95:0] in_data;
+    reg        in_last;
+    reg        in_user;
+
+    // work register and page state, on the gated clock
+    reg        work_valid;
+    reg [95:0] work_data;
+    reg        work_last;
+    reg        work_first;
+    reg        work_half;
+    reg        page_open;
+    reg [10:0] column;
+    reg [15:0] line;
+    reg [10:0] last_column;
+    reg [15:0] last_line;
+    reg [LANES-1:0] lane_enabled;
+    reg [3:0]  settle;
+
+    wire gated_clk;
+
+    clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(page_active | in_valid | work_valid),
+        .test_enable(test_mode),
+        .gated_clk(gated_clk)
+    );
+
+    // pixel delivery
+    wire all_ready = &(lane_ready | ~lane_enabled);
+    wire send = work_valid & ~work_first & ~page_start & all_ready;
+    wire work_free = ~work_valid | (send & work_half);
+
+    // framing of the beat leaving the input register
+    wire take = in_valid & work_free;
+    wire opening = take & ~page_open & in_user;
+    wire dropped = take & ~page_open & ~in_user;
+    wire in_page = take & page_open;
+
+    // the first beat is counted once the page's width and height are sampled
+    wire        counting = in_page | page_start;
+    wire        count_last = page_start ? work_last : in_last;
+    wire [10:0] count_column = page_start ? 11'd0 : column;
+    wire [15:0] count_line = page_start ? 16'd0 : line;
+    wire [10:0] count_last_column = page_start ? cfg_width[11:1] - 11'd1 : last_column;
+    wire [15:0] count_last_line = page_start ? cfg_height - 16'd1 : last_line;
+    wire        line_end = count_column == count_last_column;
+    wire        page_end = line_end & (count_line == count_last_line);
+
+    wire framing_fault = dropped | (in_page & in_user) | (counting & (count_last != line_end));
+
+    wire drained = settle == SETTLE_CYCLES;
+    wire release_page = work_valid & work_first & ~page_start & drained & ~mask_write_pending;
+    wire work_first_next = work_first ? ~release_page : opening;
+
+    // input register and handshake
+    // ready falls after every open cycle, which still takes a beat every two cycles
+    // and keeps the valid input away from any logic ahead of its register
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_valid <= 1'b0;
+            in_data <= 96'd0;
+            in_last <= 1'b0;
+            in_user <= 1'b0;
+            s_axis_tready <= 1'b0;
+        end else begin
+            if (s_axis_tready) begin
+                in_valid <= s_axis_tvalid;
+                in_data <= s_axis_tdata[95:0];
+                in_last <= s_axis_tlast;
+                in_user <= s_axis_tuser[0];
+            end else if (take) begin
+                in_valid <= 1'b0;
+            end
+            s_axis_tready <= ~s_axis_tready & (~in_valid | take) & ~work_first_next;
+        end
+    end
+
+    // sticky framing error, where a set wins over a clear in the same cycle
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            frame_error <= 1'b0;
+        else
+            frame_error <= framing_fault | (frame_error & ~frame_error_clear);
+    end
+
+    // work register
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            work_valid <= 1'b0;
+            work_data <= 96'd0;
+            work_last <= 1'b0;
+            work_first <= 1'b0;
+            work_half <= 1'b0;
+        end else begin
+            if (opening | in_page) begin
+                work_valid <= 1'b1;
+                work_data <= in_data;
+                work_last <= in_last;
+            end else if (send & work_half) begin
+                work_valid <= 1'b0;
+            end
+            work_first <= work_first_next;
+            if (opening | in_page)
+                work_half <= 1'b0;
+            else if (send)
+                work_half <= ~work_half;
+        end
+    end
+
+    // page and line counts
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            page_open <= 1'b0;
+            column <= 11'd0;
+            line <= 16'd0;
+        end else begin
+            if (opening)
+                page_open <= 1'b1;
+            else if (counting & page_end)
+                page_open <= 1'b0;
+            if (counting) begin
+                column <= line_end ? 11'd0 : count_column + 11'd1;
+                line <= line_end ? count_line + 16'd1 : count_line;
+            end
+        end
+    end
+
+    // page start, configuration sampled in the same cycle as in every lane
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            page_start <= 1'b0;
+            last_column <= 11'd0;
+            last_line <= 16'd0;
+            lane_enabled <= {LANES{1'b0}};
+            first_ink <= 3'd0;
+        end else begin
+            page_start <= release_page;
+            if (page_start) begin
+                last_column <= cfg_width[11:1] - 11'd1;
+                last_line <= cfg_height - 16'd1;
+                lane_enabled <= cfg_lane_enable;
+                first_ink <= cfg_first_ink;
+            end
+        end
+    end
+
+    assign lane_enable = cfg_lane_enable;
+
+    // drain, every lane and the packer idle for a while after the last pixel
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n)
+            settle <= 4'd0;
+        else if ((send & |lane_enabled) | ~&lane_idle | ~packer_idle)
+            settle <= 4'd0;
+        else if (~drained)
+            settle <= settle + 4'd1;
+    end
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n)
+            page_active <= 1'b0;
+        else if (opening)
+            page_active <= 1'b1;
+        else if (~page_open & ~work_valid & drained)
+            page_active <= 1'b0;
+    end
+
+    // pixels to the lanes, lane j takes ink first_ink + j
+    wire [127:0] work_bytes = {32'd0, work_data};
+
+    genvar g;
+    generate
+        for (g = 0; g < LANES; g = g + 1) begin : g_pixel
+            wire [2:0] lane_ink = first_ink + g;
+            wire [3:0] byte_index = (work_half ? 4'd6 : 4'd0) + {1'b0, lane_ink};
+
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    pix_valid[g] <= 1'b0;
+                    pix_value[8*g +: 8] <= 8'd0;
+                end else begin
+                    pix_valid[g] <= send & lane_enabled[g];
+                    if (send)
+                        pix_value[8*g +: 8] <= work_bytes[8*byte_index +: 8];
+                end
+            end
+        end
+    endgenerate
+
+endmodule
