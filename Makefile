@@ -1,0 +1,108 @@
+include tools/flow.mk
+
+build := build/flow
+
+# sources from the design description; RTL=... overrides
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: synth floorplan global-place place flow-ci flow-checks eqcheck early floorplan-check place-check check-cases clean-flow FORCE
+.DELETE_ON_ERROR:
+
+synth: $(build)/synth/halftone_engine.v
+floorplan: $(build)/2_3_pdn.odb
+global-place: $(build)/3_2_scan_stitch.odb
+place: $(build)/3_3_place.odb
+
+# A stage reruns when the content of its inputs changes, whatever their dates:
+# each stage's .sha file is rewritten only when the sums of its inputs, and of
+# the stage before, differ from those it holds.
+define content
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(build)/synth.sha: $(RTL) tools/synth.tcl constraints/func.sdc FORCE
+	@test -n "$(RTL)" || { echo "no RTL: design.json lists no files"; exit 1; }
+	$(content)
+$(build)/synth/halftone_engine.v: $(build)/synth.sha
+	$(call synthesize,$(build)/synth,$(RTL))
+
+layout_setup := flow/setup.tcl flow/settings.tcl
+
+$(build)/2_1_floorplan.sha: $(build)/synth.sha $(layout_setup) flow/floorplan.tcl FORCE
+	$(content)
+$(build)/2_1_floorplan.odb: $(build)/2_1_floorplan.sha | $(build)/synth/halftone_engine.v
+	$(call lay_out,flow/floorplan.tcl,$(build)/2_1_floorplan.log)
+
+$(build)/2_2_scan_swap.sha: $(build)/2_1_floorplan.sha flow/scan_swap.tcl FORCE
+	$(content)
+$(build)/2_2_scan_swap.odb: $(build)/2_2_scan_swap.sha | $(build)/2_1_floorplan.odb
+	$(call lay_out,flow/scan_swap.tcl,$(build)/2_2_scan_swap.log)
+
+$(build)/2_3_pdn.sha: $(build)/2_2_scan_swap.sha flow/pdn.tcl FORCE
+	$(content)
+$(build)/2_3_pdn.odb: $(build)/2_3_pdn.sha | $(build)/2_2_scan_swap.odb
+	$(call lay_out,flow/pdn.tcl,$(build)/2_3_pdn.log)
+
+$(build)/3_1_global_place.sha: $(build)/2_3_pdn.sha flow/global_place.tcl FORCE
+	$(content)
+$(build)/3_1_global_place.odb: $(build)/3_1_global_place.sha | $(build)/2_3_pdn.odb
+	$(call lay_out,flow/global_place.tcl,$(build)/3_1_global_place.log)
+
+$(build)/3_2_scan_stitch.sha: $(build)/3_1_global_place.sha flow/scan_stitch.tcl FORCE
+	$(content)
+$(build)/3_2_scan_stitch.odb: $(build)/3_2_scan_stitch.sha | $(build)/3_1_global_place.odb
+	$(call lay_out,flow/scan_stitch.tcl,$(build)/3_2_scan_stitch.log)
+	grep '^scan chain' $(build)/3_2_scan_stitch.log
+
+$(build)/3_3_place.sha: $(build)/3_2_scan_stitch.sha flow/place.tcl FORCE
+	$(content)
+$(build)/3_3_place.odb: $(build)/3_3_place.sha | $(build)/3_2_scan_stitch.odb
+	$(call lay_out,flow/place.tcl,$(build)/3_3_place.log)
+	grep -E '^(worst slack|tns)' $(build)/3_3_place.log
+
+# checks of the flow through global placement, as CI runs them
+flow-ci: flow-checks floorplan-check check-cases eqcheck early
+
+flow-checks: $(build)/3_2_scan_stitch.odb
+	$(call check_layout,$(build)/3_2_scan_stitch.odb,constraints/func.sdc,$(build)/check_func.log)
+	$(call check_layout,$(build)/3_2_scan_stitch.odb,constraints/shift.sdc,$(build)/check_shift.log)
+
+floorplan-check: $(build)/3_2_scan_stitch.odb
+	$(call own_check,$(build)/3_2_scan_stitch.odb,$(build)/floorplan_check.log)
+
+place-check: $(build)/3_3_place.odb
+	$(call own_check,$(build)/3_3_place.odb,$(build)/place_check.log,placed)
+
+eqcheck: $(build)/3_2_scan_stitch.odb
+	$(call prove,$(build)/eqcheck,$(build)/3_2_scan_stitch.v,$(RTL),$(build)/synth/stages)
+
+# each check fails on a deliberately bad input
+cases := $(build)/cases
+check-cases: $(build)/3_2_scan_stitch.odb
+	mkdir -p $(cases)
+	CHECK_DB=$(build)/3_2_scan_stitch.odb CHECK_SDC=tests/cases/unconstrained.sdc $(LAYOUT_STRICT) flow/check.tcl > $(cases)/unconstrained.log 2>&1 || true
+	! grep -q '^flow checks pass' $(cases)/unconstrained.log && grep -q 'm_axis_tvalid' $(cases)/unconstrained.log
+	CHECK_DB=$(build)/3_2_scan_stitch.odb CHECK_SDC=tests/cases/unmatched.sdc $(LAYOUT_STRICT) flow/check.tcl > $(cases)/unmatched.log 2>&1 || true
+	! grep -q '^flow checks pass' $(cases)/unmatched.log && grep -q 's_axis_tkeep' $(cases)/unmatched.log
+	$(LAYOUT) tests/cases/damaged_floorplan.tcl > $(cases)/damage.log 2>&1
+	CHECK_DB=$(cases)/damaged.odb CHECK_SDC=constraints/func.sdc $(LAYOUT_STRICT) flow/check.tcl > $(cases)/damaged_flow.log 2>&1 || true
+	! grep -q '^flow checks pass' $(cases)/damaged_flow.log
+	for finding in 'off the row grid' 'overlaps' 'outside the core' 'not on a POWER net'; do \
+	  grep -q "^FAIL.*$$finding" $(cases)/damaged_flow.log || { echo "missed: $$finding"; exit 1; }; done
+	CHECK_DB=$(cases)/damaged.odb $(LAYOUT) tests/check_floorplan.tcl > $(cases)/damaged_floorplan.log 2>&1 || true
+	! grep -q '^floorplan check passes' $(cases)/damaged_floorplan.log
+	for finding in 'keeps 10 um clear' 'faces south' 'spine gap' 'pins by side' 'scan chain'; do \
+	  grep -q "^FAIL.*$$finding" $(cases)/damaged_floorplan.log || { echo "missed: $$finding"; exit 1; }; done
+	@echo "every check failed on its bad input"
+
+early: $(build)/3_2_scan_stitch.odb
+	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) --early $(build)/3_2_scan_stitch.def \
+	  --out build/signoff_early > build/signoff_early.log 2>&1; status=$$?; tail -15 build/signoff_early.log; exit $$status
+
+clean-flow:
+	rm -rf $(build) build/signoff_early build/signoff_early.log
+
+# sky130 reference netlist, its proof and the netlist testbench runs
+include tools/reference.mk
