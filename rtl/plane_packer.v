@@ -42,6 +42,11 @@ module plane_packer #(
     wire [LANES-1:0]    beat_partial;
     wire [LANES-1:0]    beat_last;
     wire [LANES*64-1:0] beat_data;
+
+    // padded to eight inks so that no index reaches past a vector
+    wire [7:0]   complete_by_ink = {{(8-LANES){1'b0}}, beat_complete};
+    wire [7:0]   last_by_ink = {{(8-LANES){1'b0}}, beat_last};
+    wire [511:0] data_by_ink = {{(8-LANES)*64{1'b0}}, beat_data};
     reg  [LANES-1:0]    beat_taken;
 
     genvar g;
@@ -57,7 +62,7 @@ module plane_packer #(
             reg        last;
 
             wire        pop = (fill != 4'd0) & ~complete;
-            wire [19:0] head = fifo[read_pointer];
+            wire [19:0] head = (read_pointer < CREDITS) ? fifo[read_pointer] : 20'd0;
             wire [2:0]  head_count = head[18:16];
             wire        head_last = head[19];
             wire [15:0] head_codes;
@@ -132,7 +137,7 @@ module plane_packer #(
             candidate = {1'b0, turn} + k[3:0];
             if (candidate >= LANES)
                 candidate = candidate - LANES[3:0];
-            if (beat_complete[candidate[2:0]]) begin
+            if (complete_by_ink[candidate[2:0]]) begin
                 chosen = 1'b1;
                 choice = candidate[2:0];
             end
@@ -157,8 +162,8 @@ module plane_packer #(
         end else if (load) begin
             m_axis_tvalid <= chosen;
             if (chosen) begin
-                m_axis_tdata <= beat_data[64*choice +: 64];
-                m_axis_tlast <= beat_last[choice];
+                m_axis_tdata <= data_by_ink[64*choice +: 64];
+                m_axis_tlast <= last_by_ink[choice];
                 m_axis_tuser <= first_ink + choice;
                 turn <= choice;
             end

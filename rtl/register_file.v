@@ -137,9 +137,32 @@ module register_file #(
     // register decode
     wire [9:0] word = address[11:2];
     wire [3:0] ink_slot = word[5:2];
-    wire [2:0] ink = ink_slot[2:0];
     wire       ink_register = (word[9:6] == 4'b0001) & (ink_slot < 4'd6);
+
+    wire [2:0] ink = ink_slot[2:0];
     reg        mapped;
+
+    // selected ink's registers, zero for the unmapped slots 6 and 7
+    reg [23:0] ink_thresholds;
+    reg [23:0] ink_levels;
+    reg [5:0]  ink_offset_x;
+    reg [5:0]  ink_offset_y;
+    integer    n;
+
+    always @(*) begin
+        ink_thresholds = 24'd0;
+        ink_levels = 24'd0;
+        ink_offset_x = 6'd0;
+        ink_offset_y = 6'd0;
+        for (n = 0; n < 6; n = n + 1) begin
+            if (ink == n) begin
+                ink_thresholds = thresholds[n];
+                ink_levels = levels[n];
+                ink_offset_x = offset_x[n];
+                ink_offset_y = offset_y[n];
+            end
+        end
+    end
     reg [31:0] current;
 
     always @(*) begin
@@ -158,9 +181,9 @@ module register_file #(
             endcase
         end else if (ink_register) begin
             case (word[1:0])
-                2'd0: current = {8'd0, thresholds[ink]};
-                2'd1: current = {8'd0, levels[ink]};
-                2'd2: current = {18'd0, offset_y[ink], 2'd0, offset_x[ink]};
+                2'd0: current = {8'd0, ink_thresholds};
+                2'd1: current = {8'd0, ink_levels};
+                2'd2: current = {18'd0, ink_offset_y, 2'd0, ink_offset_x};
                 default: mapped = 1'b0;
             endcase
         end else begin
