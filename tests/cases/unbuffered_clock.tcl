@@ -1,0 +1,36 @@
+source flow/setup.tcl
+read_db build/checks/cts/4_quick_cts.odb
+
+# lane 0's gated clock loses its tree: every register below it hangs on the gate's output
+set block [ord::get_db_block]
+set gate [$block findInst {g_lane[0].u_lane.u_clock_gate.u_cell}]
+set root [[$gate findITerm GCLK] getNet]
+set buffers {}
+set sinks {}
+set front [list $root]
+while {[llength $front]} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      lappend front [[$inst findITerm X] getNet]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $root
+}
+foreach inst $buffers {
+  set net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "[llength $sinks] clock pins on [$root getName], [llength $buffers] buffers removed"
+
+write_db build/checks/clock_case/unbuffered.odb
