@@ -160,6 +160,7 @@ module coverage_tracker (
         input [2:0] pass;
         input [47:0] loaded;
         reg [5:0] count;
+        integer j;
         begin
             count = counts[6*pass +: 6];
             bank_next = counts;
@@ -170,7 +171,9 @@ module coverage_tracker (
             else if (load)
                 bank_next = halved(loaded);
             else if (increment & (count != 6'd63))
-                bank_next[6*pass +: 6] = count + 6'd1;
+                for (j = 0; j < 8; j = j + 1)
+                    if (pass == j)
+                        bank_next[6*j +: 6] = count + 6'd1;
         end
     endfunction
 

@@ -101,10 +101,10 @@ module plane_packer #(
                     group_credit[g] <= 1'b0;
                 end else begin
                     if (pop) begin
-                        if (position == 2'd0)
-                            beat <= {48'd0, head_codes};
-                        else
-                            beat[16*position +: 16] <= head_codes;
+                        beat[15:0] <= (position == 2'd0) ? head_codes : beat[15:0];
+                        beat[31:16] <= (position == 2'd1) ? head_codes : (position == 2'd0) ? 16'd0 : beat[31:16];
+                        beat[47:32] <= (position == 2'd2) ? head_codes : (position == 2'd0) ? 16'd0 : beat[47:32];
+                        beat[63:48] <= (position == 2'd3) ? head_codes : (position == 2'd0) ? 16'd0 : beat[63:48];
                         position <= (head_last | (position == 2'd3)) ? 2'd0 : position + 2'd1;
                         last <= head_last;
                     end
