@@ -319,7 +319,7 @@ The register file is an AXI4-Lite slave on ``clk_axi`` with a 12-bit byte addres
      - 8
      - W1C
      - 0
-     - ``FRAME_ERR``, set by a framing fault of the contone input; a core reset clears it
+     - ``FRAME_ERR``, set by a framing fault of the contone input; either reset clears it
    * - 0x008
      - ``WIDTH``
      - 11:0

@@ -46,14 +46,60 @@ The error line is updated in place. A word is read before its columns are proces
 
 Every SRAM output goes straight into a capture register, loaded only in the cycle after a read. The 512x64 macro's clock-to-output is up to 6.6 ns at the slow corner, which leaves about 1.1 ns of the 8.333 ns period for the wire and setup after 5% OCV and 250 ps of uncertainty, so the capture registers are placed at the macro pins.
 
+Size
+----
+
+The first synthesis counted 60,709 instances with 10,193 flip-flops and 1.17 mm² of cells at scan-flop size, against a plan of 31,000 instances and 0.65 mm². Six lanes stay, because five or four would halve the page rate below its goal and drop a macro. The planned size is corrected to the measured count, and the outline takes the overrun at the specified aspect.
+
+Floorplan
+---------
+
+Every memory has all its signal pins on its bottom edge (Metal2) and its supply pins on Metal4. The error lines stand in rows along the north and south edges with their pins facing the two logic bands (R0 north, MX south). Two coverage stores and the mask form a back-to-back spine across the middle: C01 and C23 in MX face band N, and C45 and M in R0 face band S, so no channel lies between pins that face each other. The spine rows stand 5.22 um apart under a placement blockage, because the macros' Metal2 and NWell shapes reach within 0.025 um of their back edges.
+
+::
+
+   north  [ E0 R0 ]      [ E1 R0 ]      [ E2 R0 ]
+          band N: lane 0 | lane 1 | lane 2
+   west      [ C01 MX ]        [ C23 MX ]          east
+   pins      [ C45 R0 ]        [ M   R0 ]          pins
+          band S: lane 5 | lane 4 | lane 3
+   south  [ E5 MX ]      [ E4 MX ]      [ E3 MX ]
+                 clock and scan pins in the south gap
+
+The outline is taken from the measured cell area at 56% starting utilization and an aspect of 1.5, and the width beyond the three 784.48 um memories goes into the gaps between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - cells at scan-flop size, memories
+     - 1.163 mm², 1.444 mm²
+   * - core
+     - 2,642.88 x 1,765.26 um, 1.50:1
+   * - starting utilization
+     - 55.9%
+   * - edge-row gaps
+     - 146.24 and 142.88 um
+   * - spine gaps, west to east
+     - 351.36, 359.36, 363.20 um
+   * - logic bands
+     - 496.62 um each
+   * - keep-outs
+     - three rows (11.34 um) along every pin edge; rows stop 4.32 um from a memory's sides and 4.0 um from its top and bottom, which keeps 3.2 um of PWell for the kit's well rules
+
+Contone and AXI4-Lite pins are on the west edge (Metal3), drop output pins on the east edge (Metal3), and clock, reset, scan and ``test_mode`` pins in the south gap between E5 and E4 (Metal2). The unpacker sits in the west behind the contone pins, the register file in the west of band S, and the packer in the east.
+
+Power enters on TopMetal1 straps, which are the block's supply pins (3.28 um wide at a 75.24 um pitch). Metal5 straps (2.0 um at a 15.12 um pitch) cross every memory and reach its Metal4 supply pins. Cells take Metal1 rails, stacked up to TopMetal1. TopMetal2 is not used, and signals route on Metal1 to Metal5.
+
 Clocks, resets and scan
 -----------------------
 
-``clk_core`` enters from the south and drives one tree for the lanes, the unpacker, the packer, the mask reader and all ten macros. ``clk_axi`` enters from the south and drives the register file alone. The two clocks are timed together, and every path between them has one core period. Each lane has its own clock gate, open while the lane is enabled and has work, and the unpacker and packer are gated by page activity. A coverage store's clock is not gated. The trees are balanced to each other, the registers on each port interface are held within 300 ps of the mean arrival, and each macro's clock pin is reached about 0.5 ns before the registers around it, which serves both the read path and the macros' input hold of up to 1 ns.
+``clk_core`` enters from the south and drives one tree for the lanes, the unpacker, the packer, the mask reader and all ten macros. ``clk_axi`` enters from the south and drives the register file alone. The two clocks are timed together, and every path between them has one core period. Each lane has its own clock gate, open while the lane is enabled and has work, and the unpacker and packer are gated by page activity. A coverage store's clock is not gated. The trees are balanced to each other, the registers on each port interface are held within 300 ps of the mean arrival, and each macro's clock pin is reached about 0.5 ns before the registers around it, which serves both the read path and the macros' input hold of up to 1 ns. The ten macro clock pins are taken off the tree while it is built and then hung on it, each from a branch of its own with repeaters every 200 um, tapped from the tree net that brings the pin nearest 0.5 ns ahead of its neighbouring registers. ``clk_axi`` drives 552 sinks against 9,642, so its root is delayed by buffers until the two mean arrivals agree within 50 ps.
 
 Each reset passes through a two-flop synchronizer of its own clock on assertion and on release, so it acts at a clock edge and never cuts a handshake, an SRAM access or a path between the clocks. Its minimum length of eight core cycles covers the synchronizer of the slower clock with a cycle to spare.
 
-Scan is full, in eight chains: seven on ``clk_core`` and one on ``clk_axi``, balanced by length. Flip-flops are swapped for ``sg13g2_sdfrbp_1`` after the floorplan and stitched by location after global placement. A lockup latch would be inserted wherever a chain changes clock, and the chains are split by clock so that none does. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case analysis, ``test_mode`` opens every clock gate and hands each synchronized reset to its port, and no chain ends on a synchronizer's first stage.
+Scan is full, in eight chains: seven on ``clk_core`` and one on ``clk_axi``, balanced by length. Flip-flops are swapped for ``sg13g2_sdfrbp_1`` after the floorplan and stitched by location after global placement. Chains 0 to 6 hold 1,274 ``clk_core`` flip-flops each. Chain 7 holds the remaining 722 ``clk_core`` flip-flops, one lockup latch (``sg13g2_dllrq_1``) and then all 552 ``clk_axi`` flip-flops, so it is one cell longer than the others and changes clock once. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case analysis, ``test_mode`` opens every clock gate and hands each synchronized reset to its port, and no chain ends on a synchronizer's first stage.
 
 Budgets
 -------

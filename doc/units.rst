@@ -129,3 +129,143 @@ Lane ports
        input  wire        coverage_valid_read,
        input  wire [47:0] coverage_read_data
    );
+
+Reset synchronizers
+-------------------
+
+Each reset port passes through ``reset_sync``, which holds two flip-flops of the reset's own clock and has no asynchronous clear. A reset therefore reaches the logic at a clock edge, both when it is asserted and when it is released. The synchronized reset is the asynchronous clear of every register downstream. With ``test_mode`` at 1 the output is taken from the port instead.
+
+Stream unpacker
+---------------
+
+The input register and ``s_axis_tready`` run on the free-running core clock. Ready is a register that falls for one cycle after every cycle in which it was high. This still accepts a beat every two cycles, which is the rate that one pixel per lane per cycle needs, and no input passes through logic ahead of its register. The rest of the unit runs behind its own clock gate (``u_clock_gate``), which is open while a page is active or a beat is held.
+
+A beat leaves the input register for the work register when the work register is free. It is framed at that point: a beat outside a page with ``s_axis_tuser`` low is dropped, and a beat with ``s_axis_tuser`` high opens a page. The first beat of a page waits in the work register, with ready low, until the drain counter has seen every lane and the packer idle for 15 cycles after the last pixel and no mask write is pending. The unpacker then sends ``page_start`` for one cycle. In that cycle every lane and the unpacker sample the configuration from the register file at the same clock edge. The first pixel follows in the next cycle.
+
+A pixel is sent when every enabled lane showed ``pix_ready``. Disabled lanes are neither written nor waited on. Framing faults set ``STATUS.FRAME_ERR``, which a set holds against a clear in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - input to first pixel of a page
+     - 4 cycles when the previous page has drained
+   * - drain time
+     - 15 cycles of idle lanes and packer after the last pixel
+   * - pixel rate
+     - one per cycle to every enabled lane
+
+Plane packer
+------------
+
+Each lane has a group FIFO of ``CREDITS`` entries and a 64-bit beat assembly. A group leaves its FIFO when the assembly has room, and a ``group_credit`` pulse goes back to the lane. Codes past a line's end are written as zero. A beat is complete after four groups or after the group that ends a line, and its ``m_axis_tlast`` is set in that case. The output register is loaded whenever it is empty or ``m_axis_tready`` is high, from the complete beat that a round-robin pointer picks. The choice is made from registered state only, so ``m_axis_tready`` drives only the output register, the complete flags and the pointer. ``m_axis_tuser`` is the lane index plus the sampled first ink. The packer is gated by page activity, because the unpacker keeps the page active until the packer is idle.
+
+Mask reader
+-----------
+
+The mask store has one port and a fixed schedule of eight slots. In slot ``j`` below ``LANES`` the reader takes lane ``j``'s request, and slots 6 and 7 serve the register file. Every store input comes from a register. The capture register at the macro output is loaded only in the cycle after a read, and it drives ``mask_data`` to all lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - request taken at the end of its slot
+     - 0
+   * - ``mask_grant[j]`` high
+     - 1
+   * - ``mask_valid[j]`` high, word in ``mask_data``
+     - 3
+   * - register-file answer (``mask_acknowledge``)
+     - 3, after a wait of at most 8 cycles for a slot
+
+A mask write is refused with ``mask_error`` when it reaches its slot while ``page_active`` is high. An accepted write lands at the next store edge, and ``mask_write_pending`` is high until then, which holds back the next page's first pixel.
+
+Register-file port of the mask store
+------------------------------------
+
+The register file raises ``mask_request`` with the access fields only while ``mask_acknowledge`` is low. The mask reader answers with the acknowledge, the error flag and the read data three cycles after the slot, and only if the request stayed high during the whole access. The register file then completes the AXI4-Lite response and lowers the request, and the mask reader lowers the acknowledge in the next core cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect on the handshake
+   * - ``rst_core_n``
+     - the mask reader drops the access and the acknowledge at a clock edge; the register file sees the core in reset from a register one core cycle later, completes the access with SLVERR and read data 0, and answers every later mask access at once with SLVERR
+   * - ``rst_axi_n``
+     - the request falls at a ``clk_axi`` edge; the mask reader marks the access cancelled and gives no answer; a new request waits for the acknowledge to be low, so it never receives the old data
+
+Coverage port
+-------------
+
+Two lanes share one coverage store and are served in alternate cycles. Each lane has one waiting command register, which is enough at one command in two cycles, so commands of one lane stay in order. The store address is the lane within the pair times 256 plus the region. A read that did not wait for its cycle is delayed by one more cycle in a register that both lanes share, so the read latency is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Hops each way
+     - ``coverage_valid_read`` after ``coverage_valid``
+   * - lanes 0, 1, 2, 4, 5
+     - 0
+     - 5 cycles
+   * - lane 3, through the east gap
+     - 1
+     - 7 cycles
+
+Register file
+-------------
+
+The register file is an AXI4-Lite slave on ``clk_axi``. Address, data and read address are each taken into a register when their ready is high, and each ready falls for a cycle after it was high. A write is performed once both halves are present and takes priority over a waiting read. A register access is answered at the first ``clk_axi`` edge after its last handshake. Responses stay valid until accepted, and no further write or read is taken until then. Mask-window accesses use the port above. ``STATUS.PAGE_ACTIVE``, ``STATUS.CORE_RESET`` and ``STATUS.FRAME_ERR`` are read from core registers over the synchronous crossing. The configuration goes to the unpacker and to the lanes, with lane ``j`` given the registers of ink ``FIRST_INK + j``. A ``clk_axi`` reset also clears ``STATUS.FRAME_ERR``, because its reset value is 0.
+
+Routes and sizing
+-----------------
+
+Every long route has one ``hop_register`` stage. Pixels go out from the unpacker, ``pix_ready`` and ``lane_idle`` come back, code groups go east to the packer, credits come back, and the packer's idle flag goes west. All lanes see the same latencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Reason
+   * - ``PIX_DEPTH``
+     - 16
+     - ten entries above the margin cover the six-cycle round trip, so a lane's FIFO does not run dry when ready rises again
+   * - ``PIX_MARGIN``
+     - 6
+     - at most five pixels are in flight that ``pix_ready`` does not yet show (send register, hop, FIFO write, ready register, hop back)
+   * - ``CREDITS``
+     - 3
+     - a credit returns within 6 cycles, or 12 when six inks complete a beat together, and a lane spends one per 8 pixels
+
+Lane pipeline
+-------------
+
+A lane takes one pixel per cycle through five registered stages. Everything that does not depend on the previous decision is computed before the loop stage. The loop stage compares the carried error against both threshold variants, and the previous pixel's drop picks one of them late. In parallel it forms the four candidate errors and carries, and then selects one of each by the code. Each count bank keeps its pass sum in a register, so the bias needs no adder tree. The distribution stage accumulates the next line's shares in a two-column window and assembles each six-column word in the error line's write-data register. The next line reads its first word from that register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Holds
+     - Computes for the next stage
+   * - A
+     - pixel, column, word and position, direction, line flags
+     - line error, pass, b = p + n, threshold gaps T - b
+   * - B
+     - b, gaps, pass, region
+     - b - L for each level, both biased threshold variants from the region's counts, the pending flag
+   * - C
+     - threshold variants, candidate bases, pending flag
+     - the loop: code, error and carry
+   * - loop
+     - carry, previous drop, error, code
+     - 3/16, 5/16 and the remainder for the next line
+   * - D
+     - two-column window, word assembly, error line port
+     - one write per completed word
+
+A line turnaround costs five to seven cycles. The first pixel of the new line waits in stage A until the last word of the old line has been assembled, and then loads it from the write-data register. The coverage tracker writes back the last region and halves both count banks, which already hold the new line's first two regions, so the new line reads neither of them from the store. The mask buffer holds three words and requests ahead in scan order, prefetching the first word of the next line. The pixel FIFO write side, the mask word buffer, the SRAM capture registers and the credit counter run on the ungated clock. The lane clock gate closes only with the FIFO empty and nothing pending.

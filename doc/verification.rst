@@ -1,0 +1,78 @@
+Verification
+============
+
+The testbench ``halftone_tb`` drives every port of ``halftone_engine`` and holds ``scan_en``, ``test_mode`` and ``scan_in`` at 0. ``clk_core`` runs at the period given by ``+period_ns`` (8.333 ns by default) and ``clk_axi`` at twice that period, with rising edges aligned. The reference model, the package ``halftone_model``, was written from the interface specification before the RTL. It computes each enabled ink's beats from the page's pixels, the configuration written for the page and the mask tile. The scoreboard compares them beat by beat in order for each ink, and the order between inks is free. The model also holds the register map with its reset values, strobes, checks and responses, and the tile as written through the mask window.
+
+Every run checks the ports. A beat or response stays valid and unchanged until it is accepted, no control output is unknown once a reset has acted, and ready and valid outputs are 0 while the logic behind them is in reset. ``s_axis_tready`` must rise within four cycles of the synchronized core release, and no response may come without a request. A watchdog fails a run after 30,000 core cycles without a transfer. A run ends with ``BENCH PASS`` only when every check passed. Ports are sampled and driven on falling edges of ``clk_core``, so the bench runs alike in both simulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+     - Covers
+   * - ``+test=workload``
+     - one page of eight lines of 3,072 pixels, six inks, four passes with bias, source always valid and sink always ready; prints ``page_rate_mpix_s``, fails below 0.99 pixel a core cycle, and gives the activity for power
+     - throughput
+   * - ``+test=passes +seed=1``
+     - drops on every region boundary and line turnaround in five tile patterns, for 1, 2, 4 and 8 passes and every bias shift, then random pages and pages whose out-of-order levels reach the error clamp
+     - DR-1
+   * - ``+test=random +seed=2``, ``+test=random +seed=11``
+     - random widths, heights, configurations and ink enables, random stalls on both streams, framing faults and ``PAGE_ACTIVE`` reads during pages
+     - DR-1, DR-3, DR-6
+   * - ``+test=enables +seed=3``
+     - back-to-back pages that change the ink enables, pages with no ink among them, under heavy output back-pressure
+     - DR-3
+   * - ``+test=backtoback +seed=4``
+     - back-to-back pages, each with a new width, pass count, thresholds, levels and offsets written during the page before
+     - DR-6
+   * - ``+test=starve +seed=5``
+     - input gaps of up to 400 cycles in mid-line at widths of 2, 3,070 and 3,072 among others
+     - DR-9
+   * - ``+test=mask +seed=6``
+     - mask window with strobes and its latency, tile writes during a page and in pauses between its lines (SLVERR and the old tile in the output), a tile write racing a page's first beat, and the mask window and registers with the core in reset
+     - DR-7, DR-8, R2-1
+   * - ``+test=registers +seed=7``
+     - reset values, strobes, refused values, unmapped addresses, address bits 1:0, ``FIRST_INK``, a write and a read together, back-to-back accesses in every channel order under back-pressure, and access latency
+     - register file, R2-3
+   * - ``+test=widths +seed=8``
+     - serpentine turnarounds at widths of 2 and 3,072 and at widths that are not multiples of 6, 16 or 32, and each framing fault alone with the clearing of ``FRAME_ERR``
+     - framing
+   * - ``+test=resets +seed=9``
+     - each reset alone and both together in mid-page at the minimum length of 8 core cycles, the next page offered before the reset ends, a register access in the first cycle after it, and resets inside mask writes with and without a page
+     - DR-4
+   * - ``+test=reset_phase +seed=10``
+     - a reset of the core, of the register file or of both, asserted in each of 36 consecutive core cycles of a mask read or write, followed by an access in the first cycle after it
+     - DR-4, R2-4
+
+The reset runs are repeated from three random start states of the design (``make bench-random-start``). A short four-state simulation (``make xcheck``) holds both resets from an all-unknown start and requires every output but the two data buses to be known once the resets have acted. It fails on a design whose ``m_axis_tvalid`` register has no reset (``tests/cases/reset_x_broken.v``).
+
+Count saturation at 63 and the lower error clamp cannot be reached, because a region takes at most 16 drops a line and its counts halve between lines, so at most about 32 drops stand in one count. ``FIRST_INK`` is not exercised with fewer than six lanes.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Fails on
+   * - kit cells only in the wrappers
+     - ``tests/check_kit_cells.sh``
+     - ``tests/cases/kit_cell_outside_wrapper.v``
+   * - scan flush through all eight chains
+     - ``make scan-shift``
+     - a netlist with two scan inputs swapped (``make scan-shift-case``)
+   * - clock slew, skew, memory lead and fanout
+     - ``make clock-check``
+     - a tree stripped from one lane, and a tightened slew limit (``make clock-check-case``)
+   * - no TopMetal2 in the GDS
+     - ``make topmetal2-check``
+     - a generated GDS with TopMetal2 shapes (``make topmetal2-check-case``)
+   * - floorplan and scan targets
+     - ``make floorplan-check``, ``make place-check``
+     - a damaged floorplan (``make check-cases``)
+   * - output streams of the two kits' netlists
+     - ``make compare-streams``
+     - two logs that differ in one beat (``make compare-streams-case``)
