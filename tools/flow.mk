@@ -7,6 +7,8 @@ LAYOUT := laypnr -exit -no_splash -threads $(FLOW_THREADS)
 # stops a session under --no-guess
 LAYOUT_STRICT := $(LAYOUT) --no-guess
 EQUIVALENCE := eqcheck
+# commands of the layout tool's own, sourced by flow/settings.tcl
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 stdcell_lib := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 memory_libs := $(foreach memory,512x64 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(memory)_c2_bm_bist_slow_1p08V_125C.lib)
@@ -23,8 +25,8 @@ define lay_out
 $(LAYOUT) $(1) > $(2) 2>&1 || { grep -E 'ERROR|Error' $(2) | head -20; exit 1; }
 endef
 
-# $(call check_layout,database,constraints,log): passes only on the script's own last line
-define check_layout
+# $(call flow_check,database,constraints,log): passes only on the script's own last line
+define flow_check
 CHECK_DB=$(1) CHECK_SDC=$(2) $(LAYOUT_STRICT) flow/check.tcl > $(3) 2>&1 || true
 grep -q '^flow checks pass' $(3) || { grep -E 'FAIL|ERROR|failures' $(3) | head -40; exit 1; }
 endef
@@ -55,3 +57,29 @@ cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=
 endef
 comma := ,
 space := $(subst ,, )
+
+# $(call report_stage,stage): timing at each corner and mode, one session each
+report_runs := func:slow_1p08V_125C func:fast_1p32V_m40C func:typ_1p20V_25C shift:slow_1p08V_125C shift:fast_1p32V_m40C
+define report_stage
+for run in $(report_runs); do \
+  mode=$${run%%:*}; corner=$${run#*:}; \
+  REPORT_DB=$(build)/$(1).odb REPORT_SDC=constraints/$$mode.sdc REPORT_CORNER=$$corner \
+    laypnr -exit -no_splash -threads 1 flow/report.tcl > $(build)/$(1).$$corner.$$mode.rpt 2>&1 & \
+done; wait
+for run in $(report_runs); do \
+  mode=$${run%%:*}; corner=$${run#*:}; report=$(build)/$(1).$$corner.$$mode.rpt; \
+  grep -q '^Design area' $$report || { grep -E 'Error|ERROR' $$report | head -5; exit 1; }; \
+  echo "$$mode $$corner: $$(grep -E '^(worst slack|tns)' $$report | tr '\n' ' ')"; \
+done
+grep -h -E '^(clock pin slew|cells)' $(build)/$(1).typ_1p20V_25C.func.rpt
+endef
+
+# $(call write_views,folder): one session for each corner, from the constraints without the
+# driving cells, which the timing model would otherwise count into every arc
+define write_views
+mkdir -p $(1)
+grep -v '^set_driving_cell' constraints/func.sdc > $(1)/func.sdc
+for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+  VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(1)/$$corner.log 2>&1 || { grep -E 'Error|ERROR' $(1)/$$corner.log; exit 1; }; \
+done
+endef
