@@ -5,13 +5,22 @@ build := build/flow
 # sources from the design description; RTL=... overrides
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan global-place place flow-ci flow-checks eqcheck early floorplan-check place-check check-cases clean-flow FORCE
+.PHONY: synth floorplan global-place place cts global-route route final gds views layout picture signoff signoff-timing \
+  flow-ci flow-checks eqcheck early floorplan-check place-check final-check check-cases clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(build)/synth/halftone_engine.v
 floorplan: $(build)/2_3_pdn.odb
 global-place: $(build)/3_2_scan_stitch.odb
 place: $(build)/3_3_place.odb
+cts: $(build)/4_1_cts.odb
+global-route: $(build)/5_1_global_route.odb
+route: $(build)/5_2_route.odb
+final: $(build)/6_final.odb
+gds: $(build)/6_final.gds
+views: $(build)/halftone_engine_slow_1p08V_125C.lib
+layout: gds views
+picture: runs/halftone_engine.png
 
 # A stage reruns when the content of its inputs changes, whatever their dates:
 # each stage's .sha file is rewritten only when the sums of its inputs, and of
@@ -28,7 +37,7 @@ $(build)/synth.sha: $(RTL) tools/synth.tcl constraints/func.sdc FORCE
 $(build)/synth/halftone_engine.v: $(build)/synth.sha
 	$(call synthesize,$(build)/synth,$(RTL))
 
-layout_setup := flow/setup.tcl flow/settings.tcl
+layout_setup := flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 
 $(build)/2_1_floorplan.sha: $(build)/synth.sha $(layout_setup) flow/floorplan.tcl FORCE
 	$(content)
@@ -62,12 +71,72 @@ $(build)/3_3_place.odb: $(build)/3_3_place.sha | $(build)/3_2_scan_stitch.odb
 	$(call lay_out,flow/place.tcl,$(build)/3_3_place.log)
 	grep -E '^(worst slack|tns)' $(build)/3_3_place.log
 
+$(build)/4_1_cts.sha: $(build)/3_3_place.sha flow/cts.tcl FORCE
+	$(content)
+$(build)/4_1_cts.odb: $(build)/4_1_cts.sha | $(build)/3_3_place.odb
+	$(call lay_out,flow/cts.tcl,$(build)/4_1_cts.log)
+	grep -E '^clk_axi root' $(build)/4_1_cts.log
+	cat $(build)/4_1_cts.memories.rpt
+	$(call report_stage,4_1_cts)
+
+$(build)/5_1_global_route.sha: $(build)/4_1_cts.sha flow/global_route.tcl FORCE
+	$(content)
+$(build)/5_1_global_route.odb: $(build)/5_1_global_route.sha | $(build)/4_1_cts.odb
+	$(call lay_out,flow/global_route.tcl,$(build)/5_1_global_route.log)
+	grep -E '^(worst slack|tns)|GRT-9010|GRT-9011|GRT-0012' $(build)/5_1_global_route.log
+
+$(build)/5_2_route.sha: $(build)/5_1_global_route.sha flow/route.tcl FORCE
+	$(content)
+$(build)/5_2_route.odb: $(build)/5_2_route.sha | $(build)/5_1_global_route.odb
+	$(call lay_out,flow/route.tcl,$(build)/5_2_route.log)
+	grep -E 'DRT-0199' $(build)/5_2_route.log | tail -1
+
+$(build)/6_final.sha: $(build)/5_2_route.sha flow/final.tcl FORCE
+	$(content)
+$(build)/6_final.odb: $(build)/6_final.sha | $(build)/5_2_route.odb
+	$(call lay_out,flow/final.tcl,$(build)/6_final.log)
+	$(call report_stage,6_final)
+
+$(build)/6_gds.sha: $(build)/6_final.sha flow/gds.py FORCE
+	$(content)
+$(build)/6_final.gds: $(build)/6_gds.sha | $(build)/6_final.odb
+	klayout -zz -rd source=$(build)/6_final.def -rd target=$@ -r flow/gds.py > $(build)/6_final.gds.log 2>&1 || { tail -20 $(build)/6_final.gds.log; exit 1; }
+	tail -1 $(build)/6_final.gds.log
+
+$(build)/views.sha: $(build)/6_final.sha flow/views.tcl constraints/func.sdc FORCE
+	$(content)
+$(build)/halftone_engine_slow_1p08V_125C.lib: $(build)/views.sha | $(build)/6_final.odb
+	$(call write_views,$(build)/views)
+
+# the picture for the README, drawn from the DEF and cut to 32 colours to stay small
+runs/halftone_engine.png: $(build)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(build)/6_final.def PICTURE_PNG=$(build)/picture.png \
+	  openroad -exit -no_splash -threads 1 flow/picture.tcl > $(build)/picture.log 2>&1 || { tail -5 $(build)/picture.log; exit 1; }
+	convert $(build)/picture.png -colors 32 png8:$@
+
+# sign-off of the final layout, then the project's own checks; every part runs, and any failure fails
+signoff: layout
+	status=0; \
+	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) --out build/signoff > build/signoff.log 2>&1 || status=1; \
+	tail -40 build/signoff.log; \
+	tests/check_kit_cells.sh || status=1; \
+	for check in final-check scan-shift clock-check topmetal2-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# timing groups only, while the layout changes
+signoff-timing: layout
+	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) --only slack,electrical,clocks --out build/signoff_timing \
+	  > build/signoff_timing.log 2>&1; status=$$?; tail -30 build/signoff_timing.log; exit $$status
+
+final-check: $(build)/6_final.odb
+	$(call own_check,$(build)/6_final.odb,$(build)/final_check.log,placed)
+
 # checks of the flow through global placement, as CI runs them
 flow-ci: flow-checks floorplan-check check-cases eqcheck early
 
 flow-checks: $(build)/3_2_scan_stitch.odb
-	$(call check_layout,$(build)/3_2_scan_stitch.odb,constraints/func.sdc,$(build)/check_func.log)
-	$(call check_layout,$(build)/3_2_scan_stitch.odb,constraints/shift.sdc,$(build)/check_shift.log)
+	$(call flow_check,$(build)/3_2_scan_stitch.odb,constraints/func.sdc,$(build)/check_func.log)
+	$(call flow_check,$(build)/3_2_scan_stitch.odb,constraints/shift.sdc,$(build)/check_shift.log)
 
 floorplan-check: $(build)/3_2_scan_stitch.odb
 	$(call own_check,$(build)/3_2_scan_stitch.odb,$(build)/floorplan_check.log)
@@ -93,7 +162,7 @@ check-cases: $(build)/3_2_scan_stitch.odb
 	  grep -q "^FAIL.*$$finding" $(cases)/damaged_flow.log || { echo "missed: $$finding"; exit 1; }; done
 	CHECK_DB=$(cases)/damaged.odb $(LAYOUT) tests/check_floorplan.tcl > $(cases)/damaged_floorplan.log 2>&1 || true
 	! grep -q '^floorplan check passes' $(cases)/damaged_floorplan.log
-	for finding in 'keeps 10 um clear' 'faces south' 'spine gap' 'pins by side' 'scan chain'; do \
+	for finding in 'keeps 10 um clear' 'faces south' 'rows closer to a memory' 'spine gap' 'pins by side' 'scan chain'; do \
 	  grep -q "^FAIL.*$$finding" $(cases)/damaged_floorplan.log || { echo "missed: $$finding"; exit 1; }; done
 	@echo "every check failed on its bad input"
 
@@ -106,3 +175,4 @@ clean-flow:
 
 # sky130 reference netlist, its proof and the netlist testbench runs
 include tools/reference.mk
+include tools/checks.mk

@@ -50,27 +50,74 @@ set mask_height [microns [[$db findMaster $mask_memory] getHeight]]
 proc on_sites {value} { expr {ceil($value / $::site_width - 1e-6) * $::site_width} }
 proc on_rows {value} { expr {ceil($value / $::row_height - 1e-6) * $::row_height} }
 
-# edge rows: three memories each, the clock and scan pins in the wider gap
-set pin_gap 25.0
-set edge_gap 15.0
+# rows end this far from the memories: their NWell reaches every edge, and the
+# cells' wells must leave 3.2 um of PWell to it (NBL.c, NBL.d, NW.b1)
+set row_halo_x [expr {9 * $site_width}]
+set row_halo_y 4.0
+
+# TopMetal1 straps, as the power grid lays them, both nets on one pitch
+set strap_step [expr {$strap_pitch / 2}]
+set strap_clearance [expr {$strap_width / 2 + 4.0}]
+proc strap_distance {x} {
+  set phase [expr {fmod($x - $::strap_offset, $::strap_step)}]
+  if {$phase < 0} { set phase [expr {$phase + $::strap_step}] }
+  expr {min($phase, $::strap_step - $phase)}
+}
+# the rails that end beside a memory inside the core must stand clear of every
+# strap, which could not reach them with a via; step the memory along the sites until both do
+proc clear_of_straps {x} {
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$x + $step * $::site_width}] [expr {$x - $step * $::site_width}]] {
+      if {$candidate < 0 || $candidate + $::memory_width > $::core_width} continue
+      set ok 1
+      foreach edge [list [expr {$candidate - $::row_halo_x}] [expr {$candidate + $::memory_width + $::row_halo_x}]] {
+        if {$edge > 1e-6 && $edge < $::core_width - 1e-6 && [strap_distance $edge] < $::strap_clearance} { set ok 0 }
+      }
+      if {$ok} { return $candidate }
+    }
+  }
+  error "no place clear of the straps near $x"
+}
+
+# outline from the measured area: starting utilization and aspect fix width and height together
+set utilization 0.56
+set aspect 1.5
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [on_sites [expr {sqrt($core_target * $aspect)}]]
+
+proc east_column {} {
+  expr {floor(($::core_width - $::memory_width) / $::site_width + 1e-6) * $::site_width}
+}
+# the memories flush with the west and east edges can't step, so the width does
+while {[strap_distance [expr {[east_column] - $row_halo_x}]] < $strap_clearance} {
+  set core_width [expr {$core_width + $site_width}]
+}
+set target_height [expr {$core_target / $core_width}]
+if {[strap_distance [expr {$memory_width + $row_halo_x}]] < $strap_clearance} {
+  error "the rails east of the west edge column end under a strap"
+}
+
+# edge rows: three memories each, flush with the west and east edges, the width
+# left over shared by the two gaps; the clock and scan pins use the west gap in the south row
+set edge_gap [expr {($core_width - 3 * $memory_width) / 2}]
 set edge_column(0) 0.0
-set edge_column(1) [on_sites [expr {$memory_width + $pin_gap}]]
-set edge_column(2) [on_sites [expr {$edge_column(1) + $memory_width + $edge_gap}]]
-set core_width [on_sites [expr {$edge_column(2) + $memory_width}]]
+set edge_column(1) [clear_of_straps [on_sites [expr {$memory_width + $edge_gap}]]]
+set edge_column(2) [east_column]
+if {$edge_column(1) - $memory_width < 25.0} {
+  error "the south row's clock and scan gap is under 25 um"
+}
 
 # spine: two columns with equal gaps west, between and east
 set spine_space [expr {($core_width - 2 * $memory_width) / 3}]
-set spine_column(0) [on_sites $spine_space]
-set spine_column(1) [on_sites [expr {$spine_column(0) + $memory_width + $spine_space}]]
+set spine_column(0) [clear_of_straps [on_sites $spine_space]]
+set spine_column(1) [clear_of_straps [on_sites [expr {$spine_column(0) + $memory_width + $spine_space}]]]
 
 # the spine's back edges stand apart, since Metal2 and NWell reach them
 set spine_gap 2.0
 set spine_pitch [on_rows [expr {$line_height + $spine_gap}]]
 set mask_offset [expr {floor(($line_height - $mask_height) / $row_height) * $row_height}]
 
-# height from the starting utilization, shared equally by the two logic bands
-set utilization 0.56
-set target_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
+# the two logic bands share the height that the memory rows leave
 set fixed_height [expr {4 * $line_height + ($spine_pitch - $line_height)}]
 set band [expr {($target_height - $fixed_height) / 2}]
 set spine_low [on_rows [expr {$line_height + $band}]]
@@ -109,9 +156,9 @@ place_memory $coverage(2) $spine_column(0) $spine_low R0
 place_memory $mask $spine_column(1) [expr {$spine_low + $mask_offset}] R0
 
 # rows stop short of the memories, so no rail lies on their Metal1
-cut_rows -halo_width_x $site_width -halo_width_y 0.5
+cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y
 
-# keep-outs: pin edges, the spine gap, the dead-end slots between edge memories
+# keep-outs: pin edges and the spine gap
 set keepout [expr {3 * $row_height}]
 proc block_placement {x1 y1 x2 y2} {
   odb::dbBlockage_create $::block \
@@ -134,11 +181,6 @@ foreach column {0 1} {
 }
 set mask_top [expr {$spine_low + $mask_offset + $mask_height}]
 block_placement $spine_column(1) $mask_top [expr {$spine_column(1) + $memory_width}] $spine_high
-foreach column {1 2} {
-  set x [expr {$edge_column([expr {$column - 1}]) + $memory_width}]
-  block_placement $x $north_row $edge_column($column) $core_height
-}
-block_placement [expr {$edge_column(1) + $memory_width}] 0 $edge_column(2) $line_height
 
 # pins by side, each interface beside the unit that serves it
 proc pin_span {side low high} {

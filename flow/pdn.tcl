@@ -13,9 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cell rails up to TopMetal1, whose straps are the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# this offset keeps every strap over 4 um clear of the memories' side edges, where the
-# rails end too close for a via
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.28 -pitch 75.24 -offset 37.92 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # memories: Metal5 across the Metal4 supply pins, joined to TopMetal1

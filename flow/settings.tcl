@@ -8,3 +8,6 @@ set_dont_use {
 set_routing_layers -signal Metal2-Metal5
 
 source $platform/setRC.tcl
+
+# the layout tool's own settings, if it has any
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }

@@ -4,8 +4,8 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/flow/synth/halftone_engine.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -36,7 +36,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]
 result [expr {$utilization >= 55 && $utilization <= 62}] [format "utilization %.1f%% (55 to 62)" $utilization]
-puts [format "NOTE core %.1f x %.1f um, aspect %.2f" $width $height [expr {$width / $height}]]
+set aspect [expr {$width / $height}]
+result [expr {$aspect >= 1.45 && $aspect <= 1.55}] [format "core %.1f x %.1f um, aspect %.2f (1.45 to 1.55)" $width $height $aspect]
 result [expr {[llength $memories] == 10}] "[llength $memories] memories (10)"
 
 # each memory's pin edge, from its signal pins as placed
@@ -94,6 +95,23 @@ foreach inst $memories {
   }
   result [expr {$free && $backed}] "$name ([$inst getOrient]) faces $side into a logic band, its back to [expr {$backed ? {the edge or the spine} : {logic}}]"
 }
+# rows keep 4.32 um from a memory's sides and 4.0 um from its top and bottom,
+# where its NWell would otherwise face the cells' wells
+set side_halo [expr {round(4.32 * $dbu)}]
+set end_halo [expr {round(4.0 * $dbu)}]
+set close_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach inst $memories {
+    set macro [$inst getBBox]
+    if {[$box xMin] < [$macro xMax] + $side_halo && [$box xMax] > [$macro xMin] - $side_halo
+        && [$box yMin] < [$macro yMax] + $end_halo && [$box yMax] > [$macro yMin] - $end_halo} {
+      incr close_rows
+    }
+  }
+}
+result [expr {$close_rows == 0}] "$close_rows rows closer to a memory than 4.32 um at its sides or 4.0 um at its ends"
+
 # cells legalized in memory, as detailed placement will leave them
 detailed_placement
 foreach inst [$block getInsts] {
@@ -202,7 +220,7 @@ proc source_port {net} {
   return ""
 }
 # the next element of a chain on this net: a scan input, a lockup latch, or
-# scan_out, also behind buffers that repairs put in
+# scan_out, also behind buffers, delay cells and inverter pairs that repairs put in
 proc next_in_chain {net port {depth 0}} {
   if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} { return port }
   foreach iterm [$net getITerms] {
@@ -210,11 +228,12 @@ proc next_in_chain {net port {depth 0}} {
     set cell [[[$iterm getInst] getMaster] getName]
     if {$pin eq "SCD" || ($pin eq "D" && $cell eq "sg13g2_dllrq_1")} { return $iterm }
   }
-  if {$depth > 6} { return "" }
+  if {$depth > 12} { return "" }
   foreach iterm [$net getITerms] {
     set cell [[[$iterm getInst] getMaster] getName]
-    if {![string match sg13g2_buf_* $cell] || [[$iterm getMTerm] getName] ne "A"} continue
-    set found [next_in_chain [[[$iterm getInst] findITerm X] getNet] $port [expr {$depth + 1}]]
+    if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $cell] || [[$iterm getMTerm] getName] ne "A"} continue
+    set output [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]]
+    set found [next_in_chain [$output getNet] $port [expr {$depth + 1}]]
     if {$found ne ""} { return $found }
   }
   return ""

@@ -1,0 +1,9 @@
+run,stage reached,timed on,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow (gcell edges),DRC count,area (um2),utilization (%),commit,date,record
+outline at planned width,placement,placement estimate,0.638,0.000,,,,2655820,57,59df126,2026-12-25,layout_outline.rst
+outline at 1.5:1,placement,placement estimate,0.309,0.000,,,,,56.9,59df126+,2026-12-25,layout_outline.rst
+first route on layer-value estimates,GDS,global routes,0.870,0.000,0.100,9,0,,58,59df126+,2026-12-25,routed_layout.rst
+route on extraction-rule estimates,sign-off,sign-off extraction,0.657,0.000,0.077,2,826,2687619,57.6,db045fd+,2026-12-25,routed_layout.rst signoff_full.rst
+rows 4.32 um from the memories,GDS,flow extraction,0.870,0.000,0.094,3,wells 0,2692219,57.6,db045fd+,2026-12-25,well_spacing.rst
+15% load margin at global routing,sign-off (stopped after timing),sign-off extraction,,0.000,,2,,,,57fba2d+,2026-12-25,load_margin.rst
+wires over 500 um buffered at placement,GDS,flow extraction,0.566,0.000,0.082,4,,,,57fba2d+,2026-12-25,load_margin.rst
+35% load margin at global routing,sign-off,sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,57fba2d+,2026-12-25,load_margin.rst signoff_full.rst
