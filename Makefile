@@ -120,7 +120,8 @@ signoff: layout
 	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) --out build/signoff > build/signoff.log 2>&1 || status=1; \
 	tail -40 build/signoff.log; \
 	tests/check_kit_cells.sh || status=1; \
-	for check in final-check scan-shift clock-check topmetal2-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in final-check scan-shift clock-check topmetal2-check xcheck; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory compare-streams IHP_NETLIST=$(build)/6_final.v || status=1; \
 	exit $$status
 
 # timing groups only, while the layout changes
@@ -176,3 +177,9 @@ clean-flow:
 # sky130 reference netlist, its proof and the netlist testbench runs
 include tools/reference.mk
 include tools/checks.mk
+include tools/sim.mk
+
+# the test command of continuous integration
+.PHONY: ci
+ci:
+	tests/ci.sh
