@@ -50,3 +50,8 @@ The final run is on the layout of ``runs/load_margin.rst``, built from commit 57
 The one failing check is the testbench's: the mutant run caught 23 of 30 mutants (76.7%, at least 85%), with survivors such as ``rtl/halftone_lane.v:307: g_lane[4].u_lane.lane_idle stuck at 1`` and ``rtl/ihp/clock_gate.v:8: u_stream_unpacker.u_clock_gate.enable stuck at 1``. The DRC ran the kit's main and extra rules in 48 minutes. The flow's own timing on the same database, with the nominal rules, read 0.941 ns of setup slack at the slow corner and 0.091 ns of hold slack at the fast one, so the flow's figures stand 0.14 ns and 0.03 ns on the hopeful side of sign-off's at those corners.
 
 IR drop was judged with the supplies fed at all 105 TopMetal1 pin shapes of each net, as the block's supply pins. The chip's bumps or pads are not known yet, and a drop from real feed points will be larger. Density rules were not checked.
+
+Run of make signoff
+-------------------
+
+``make signoff`` on commit b72e735 reused the layout above, whose inputs had not changed, and ran the whole sign-off into ``build/signoff`` in 58 minutes, 54 of them the kit's DRC. It ended in SIGNOFF OPEN: 29 checks passed and the mutant score is the one open item, now listed in ``signoff/pending``. Gate simulation passed all 24 items, with the bench's checks on ``scan_out`` removed, since the scan chains drive it. Every figure equals the final run's. The verdict lines are in ``runs/signoff_verdict.txt``.
