@@ -14,7 +14,7 @@ sky130_memories := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 sky130_libs := $(sky130_cells)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(foreach memory,2kbyte_1rw1r_32x512_8 1kbyte_1rw1r_32x256_8,$(sky130_memories)/lib/sky130_sram_$(memory)_TT_1p8V_25C.lib)
 
-.PHONY: reference reference-eqcheck reference-bench netlist-run compare-streams compare-streams-case
+.PHONY: reference reference-equivalence reference-bench netlist-run compare-streams compare-streams-case
 
 reference: $(reference)/synth.v
 
@@ -27,7 +27,7 @@ $(reference)/synth.v: $(reference_rtl) tools/synth_sky130.tcl constraints/refere
 # the checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below
 reference_proof := $(reference)/eqcheck
-reference-eqcheck: $(reference)/synth.v
+reference-equivalence: $(reference)/synth.v
 	rm -rf $(reference_proof) && mkdir -p $(reference_proof)/in
 	$(reference_synthesis) ref --top halftone_engine $(addprefix --lib ,$(sky130_libs)) \
 	  -o $(reference_proof)/in/ref.v --findings $(reference_proof)/in/findings.txt $(reference_rtl) \
