@@ -6,7 +6,7 @@ build := build/flow
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 .PHONY: synth floorplan global-place place cts global-route route final gds views layout picture signoff signoff-timing \
-  flow-ci flow-checks eqcheck early floorplan-check place-check final-check check-cases clean-flow FORCE
+  flow-ci flow-checks equivalence early floorplan-check place-check final-check check-cases clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(build)/synth/halftone_engine.v
@@ -133,7 +133,7 @@ final-check: $(build)/6_final.odb
 	$(call own_check,$(build)/6_final.odb,$(build)/final_check.log,placed)
 
 # checks of the flow through global placement, as CI runs them
-flow-ci: flow-checks floorplan-check check-cases eqcheck early
+flow-ci: flow-checks floorplan-check check-cases equivalence early
 
 flow-checks: $(build)/3_2_scan_stitch.odb
 	$(call flow_check,$(build)/3_2_scan_stitch.odb,constraints/func.sdc,$(build)/check_func.log)
@@ -145,8 +145,8 @@ floorplan-check: $(build)/3_2_scan_stitch.odb
 place-check: $(build)/3_3_place.odb
 	$(call own_check,$(build)/3_3_place.odb,$(build)/place_check.log,placed)
 
-eqcheck: $(build)/3_2_scan_stitch.odb
-	$(call prove,$(build)/eqcheck,$(build)/3_2_scan_stitch.v,$(RTL),$(build)/synth/stages)
+equivalence: $(build)/3_2_scan_stitch.odb
+	$(call prove,$(build)/equivalence,$(build)/3_2_scan_stitch.v,$(RTL),$(build)/synth/stages)
 
 # each check fails on a deliberately bad input
 cases := $(build)/cases

@@ -1,7 +1,7 @@
 sky130 reference netlist
 ========================
 
-The reference netlist is the block's RTL with the sky130 wrappers (``rtl/sky130``) in place of the IHP ones, synthesized on sky130_fd_sc_hd at the slow corner (ss, 1.60 V, 100 C) for 85 MHz. ``clk_core`` has a period of 11.765 ns and ``clk_axi`` twice that, with aligned rising edges. The constraints (``constraints/reference_sky130.sdc``) follow the functional constraints of the IHP block, with the same uncertainties and 5% derates and each port budget at the share of the period that it has at 120 MHz. The sky130 memories have Liberty views at the typical corner only, so their delays and checks carry a 10% derate and every figure below that passes through a memory is an estimate. ``make reference`` builds the netlist and ``make reference-eqcheck`` proves it against the RTL. The scripts and the job file are in ``tools/``.
+The reference netlist is the block's RTL with the sky130 wrappers (``rtl/sky130``) in place of the IHP ones, synthesized on sky130_fd_sc_hd at the slow corner (ss, 1.60 V, 100 C) for 85 MHz. ``clk_core`` has a period of 11.765 ns and ``clk_axi`` twice that, with aligned rising edges. The constraints (``constraints/reference_sky130.sdc``) follow the functional constraints of the IHP block, with the same uncertainties and 5% derates and each port budget at the share of the period that it has at 120 MHz. The sky130 memories have Liberty views at the typical corner only, so their delays and checks carry a 10% derate and every figure below that passes through a memory is an estimate. ``make reference`` builds the netlist and ``make reference-equivalence`` proves it against the RTL. The scripts and the job file are in ``tools/``.
 
 Synthesis
 ---------
