@@ -115,9 +115,11 @@ runs/halftone_engine.png: $(build)/6_final.def flow/picture.tcl
 	convert $(build)/picture.png -colors 32 png8:$@
 
 # sign-off of the final layout, then the project's own checks; every part runs, and any failure fails
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars)
+SIGNOFF_ARGS ?=
 signoff: layout
 	status=0; \
-	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) --out build/signoff > build/signoff.log 2>&1 || status=1; \
+	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 || status=1; \
 	tail -40 build/signoff.log; \
 	tests/check_kit_cells.sh || status=1; \
 	for check in final-check scan-shift clock-check topmetal2-check xcheck; do $(MAKE) --no-print-directory $$check || status=1; done; \
