@@ -117,7 +117,7 @@ runs/halftone_engine.png: $(build)/6_final.def flow/picture.tcl
 # sign-off of the final layout, then the project's own checks; every part runs, and any failure fails
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars)
 SIGNOFF_ARGS ?=
-signoff: layout
+signoff: layout signoff/feed.toml
 	status=0; \
 	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 || status=1; \
 	tail -40 build/signoff.log; \
@@ -125,6 +125,11 @@ signoff: layout
 	for check in final-check scan-shift clock-check topmetal2-check xcheck; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory compare-streams IHP_NETLIST=$(build)/6_final.v || status=1; \
 	exit $$status
+
+# supply feed points where the chip's TopMetal2 straps are assumed to cross the block
+signoff/feed.toml: $(build)/6_final.def flow/feed_points.py
+	python3 flow/feed_points.py $(build)/6_final.def $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # timing groups only, while the layout changes
 signoff-timing: layout

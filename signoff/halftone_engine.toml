@@ -1,4 +1,4 @@
-include = "signoff/halftone_engine.limits.toml"
+include = ["signoff/halftone_engine.limits.toml", "signoff/feed.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
