@@ -1,60 +1,124 @@
 Integration notes
 =================
 
-The block is delivered as one hard macro, ``halftone_engine``, for IHP SG13G2. It is 2,652.48 by 1,772.82 um and holds ten SRAM macros of the kit. ``make layout`` builds every view from the repository, and ``make signoff`` rebuilds them and runs the sign-off.
+The block is delivered as one hard macro, ``halftone_engine``, for IHP SG13G2. It is 2,652.48 by 1,772.82 um, holds ten SRAM macros of the kit and is signed off at 8.333 ns for ``clk_core`` at the slow corner (1.08 V, 125 C). Signals use Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
 
-Hand-off views
---------------
+Views
+-----
+
+``make handoff`` builds every view from a clean checkout of the release commit, through synthesis, layout and extraction, into ``build/handoff``. It also writes ``build/handoff/manifest.csv`` with each file's size, SHA-256, corner or mode, and the flow stage that wrote it. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File under ``build/flow``
+     - Content
    * - layout
-     - ``6_final.gds``, top cell ``halftone_engine``
+     - GDS with the kit's cells and SRAM layouts merged, top cell ``halftone_engine``
    * - abstract
-     - ``halftone_engine.lef``
-   * - timing, one file per corner
-     - ``halftone_engine_slow_1p08V_125C.lib``, ``halftone_engine_typ_1p20V_25C.lib``, ``halftone_engine_fast_1p32V_m40C.lib``
+     - LEF with signal pins on Metal2 and Metal3 at their edges, ``VDD`` and ``VSS`` pins on TopMetal1, obstructions on Metal1 to Metal5 and nothing on TopMetal2
+   * - timing
+     - Liberty for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each written in a session that loads its corner alone
    * - netlist
-     - ``6_final.v``
+     - the final Verilog netlist, with scan chains and clock trees
    * - parasitics
-     - ``6_final.spef``
+     - SPEF for each extraction corner, named by it
    * - constraints
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` in the repository, ``6_final.sdc`` as written by the layout
+     - one SDC for each mode, ``func`` and ``shift``
 
-Each Liberty view is written in a session of its own corner, from the constraints without the driving cell of the ports, so its clock-to-output delays are those of that corner alone.
+The repository's constraint files take each port budget from the mean clock arrival at the port registers, through a procedure of the sign-off installation. The hand-off SDC is written from them on the final layout, with that procedure's choice of reference register written out, so it stands alone. It gives the same setup and hold slack as the sign-off run when the hand-off netlist and SPEF are timed with it, and the release record lists both.
 
-Requirements on the chip
-------------------------
+Clocks
+------
+
+``clk_core`` runs at 120 MHz. ``clk_axi`` runs at 60 MHz and must be divided from the same source, with its rising edges aligned to every second edge of ``clk_core``, because the block times every path between the two clocks as synchronous, with one core period. The two clock ports must see their edges within 100 ps of each other, on-chip variation included. The block's paths between the clocks are signed off with that much added setup and hold uncertainty, and a larger skew at the ports is not covered.
+
+The clock trees inside the block are balanced to each other. At the slow corner the mean insertion delay from the port to the registers is 1.69 ns for ``clk_core`` and 1.71 ns for ``clk_axi``. The timing views carry these delays, so the chip's tree needs no allowance beyond the views.
+
+In ``shift`` mode both clocks run at 25 MHz.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_axi_n`` are active low and asynchronous. Each is synchronized inside the block on assertion and release. Each must be held low for at least 8 ``clk_core`` cycles (66.7 ns) with both clocks running. They can be asserted and released in any order and in any cycle. The interface specification, section Resets, gives what each reset does alone.
+
+Ports
+-----
+
+Each budget below is the delay outside the block, measured from the clock edge at the block's port registers. Every input is assumed to be driven by an ``sg13g2_buf_4`` and every output to drive at most 10 fF.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Requirement
-   * - clock ports
-     - ``clk_axi`` at half the frequency of ``clk_core`` with rising edges aligned; the two ports must see their edges within 100 ps of each other, variation included, because the block's paths between the clocks are signed off with that much extra uncertainty
-   * - resets
-     - each held low for at least 8 ``clk_core`` cycles with both clocks running; release in any order
-   * - port timing
-     - contone input 3.3 ns of the core period outside the block, drop output 4.2 ns, AXI4-Lite 7.5 ns of the ``clk_axi`` period, scan 10 ns of the 40 ns shift period; every port is driven by at most an ``sg13g2_buf_4`` and loads at most 10 fF
-   * - test signals
-     - ``scan_en`` and ``test_mode`` tied to 0 in functional mode; both at 1 in shift, with both clocks at 25 MHz
-   * - supplies
-     - ``VDD`` and ``VSS`` pins are the TopMetal1 straps (3.28 um wide, 75.24 um pitch); connect them from TopMetal2
-   * - routing over the block
-     - TopMetal2 is free for the chip; the block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for supplies
-   * - static IR drop
-     - the block's own drop is 0.09% with the supply held at every TopMetal1 pin, so the chip's grid may use the rest of the 3% budget
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``s_axis_*`` (contone input)
+     - west
+     - ``clk_core``
+     - 3.3 ns of 8.333 ns
+     - 3.3 ns (``s_axis_tready``)
+   * - ``m_axis_*`` (drop output)
+     - east
+     - ``clk_core``
+     - 4.2 ns (``m_axis_tready``)
+     - 4.2 ns of 8.333 ns
+   * - ``s_axi_*`` (register file)
+     - west
+     - ``clk_axi``
+     - 7.5 ns of 16.666 ns
+     - 7.5 ns of 16.666 ns
+   * - ``scan_in``, ``scan_out``
+     - south
+     - ``clk_core``, ``scan_out[7]`` on ``clk_axi``
+     - 10 ns of 40 ns in ``shift``
+     - 10 ns of 40 ns in ``shift``
+   * - ``clk_core``, ``clk_axi``, ``rst_core_n``, ``rst_axi_n``, ``scan_en``, ``test_mode``
+     - south
+     - 
+     - 
+     - 
 
-Pins
+Every signal pin is on Metal2 or Metal3. The clock, reset and test pins lie in the gap between the two west memories of the south row.
+
+Test
 ----
 
-Contone input and AXI4-Lite pins are on the west edge, drop output pins on the east edge, and clock, reset, scan and ``test_mode`` pins on the south edge, in the gap between the two west memories of the south row. Every signal pin is on Metal2 or Metal3.
+Scan is full, in eight chains of muxed-D flip-flops. ``scan_en`` at 1 shifts ``scan_in[k]`` to ``scan_out[k]``, and ``test_mode`` at 1 opens every clock gate and takes each reset straight from its port. Both are tied to 0 in functional mode.
 
-Known limits
-------------
+.. list-table::
+   :header-rows: 1
 
-The figures rest on the kit's SRAM timing views, which the macros' own layouts were not checked against. The block's IR drop assumes ideal supplies at its pins, and the kit's density rules were not run on the block, because fill is left to the chip.
+   * - Chains
+     - Length
+     - Clock
+   * - 0 to 6
+     - 1,274 flip-flops each
+     - ``clk_core``
+   * - 7
+     - 722 flip-flops on ``clk_core``, one lockup latch (``sg13g2_dllrq_1``), then 552 flip-flops on ``clk_axi``
+     - both
+
+The lockup latch holds the last ``clk_core`` bit for half a cycle, so chain 7 shifts correctly across the two trees as long as both clocks are driven from one source in ``shift`` mode. A shift simulation of the routed netlist flushes a pattern through all eight chains (``make scan-shift``). No ATPG patterns are delivered.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, 3.28 um wide, with 35 straps of each net at a pitch of 75.24 um, running north to south over the whole block. The chip connects them from TopMetal2. TopMetal2 carries nothing of the block, so the chip's straps can cross it anywhere. They must keep the kit's TM2.bR rule among themselves: 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for more than 50 um.
+
+The static IR-drop limit of 3% per rail is shared between the block and the chip. The block takes 1%. Sign-off measured the block's own drop on its workload with the supply held at assumed feed points: the chip's TopMetal2 straps crossing the block in pairs every 200 um (``VDD`` 50 um and ``VSS`` 150 um above each multiple of 200 um), with one feed at each crossing with a TopMetal1 strap of the same net. The chip's grid must keep its own drop up to those points within the remaining 2%. A sparser chip grid raises the block's share and must be checked again.
+
+Fill and density
+----------------
+
+The block holds no metal fill, and the kit's density rules were not run on it. Fill and density are left to the chip, across the block as elsewhere.
+
+Not checked
+-----------
+
+* The SRAM macros' layouts were not checked against their timing views. Every figure that passes through a macro rests on the kit's Liberty.
+* The chip's real supply feed. The IR drop above rests on the assumed feed points.
+* Density and fill, as above.
+* Timing with the chip's own clock tree and port drivers beyond the stated budgets, drivers and loads.
