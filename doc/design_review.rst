@@ -92,3 +92,38 @@ The plan was reviewed before design work by reading it against the requirements,
      - medium
      - The register file and the mask reader use a four-phase handshake. A register-file reset lowers the request, a request that is gone when its access ends gets no acknowledge, and a new request waits for the acknowledge to fall.
      - run ``reset_phase``, passing
+
+Layout review
+-------------
+
+The routed block and its sign-off were reviewed on the same terms before hand-off, against what a chip team needs to take the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L-1
+     - The run records give the worst slack of the final layout but no path. A reader cannot tell which unit and stage bind, or how much margin a later change may take.
+     - low
+     - A record of the worst setup path at the slow corner and the worst hold paths at the fast corner in both modes, from the sign-off timing reports, with the unit, the largest stages and the first change the flow would make.
+     - worst-path record of the clean-checkout sign-off run
+   * - L-2
+     - Both constraint files source a procedure of the sign-off installation by its machine path. A chip team without that installation cannot read them, so the block's port budgets are lost at hand-off.
+     - medium
+     - The hand-off SDC of each mode is written on the final layout with the reference registers written out, and stands alone.
+     - hand-off timing in a fresh session with that SDC alone, at every corner and mode, against the sign-off run
+   * - L-3
+     - The IR-drop check held the supply along every TopMetal1 strap, which assumes a perfect chip grid and does not state the block's share of the 3% limit.
+     - medium
+     - Feed points where the chip's TopMetal2 straps are assumed to cross the block, in pairs every 200 um, and a share of 1% for the block in the integration notes.
+     - sign-off ir check with those feed points (0.092% on ``VDD``)
+   * - L-4
+     - ``make signoff`` had only run on a build left from earlier runs, so a stage that depends on a file outside the repository, or on an old result, would not be seen.
+     - medium
+     - The whole sign-off is run from a fresh clone with an empty build folder before release.
+     - clean-checkout sign-off run record
