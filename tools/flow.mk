@@ -74,11 +74,11 @@ done
 grep -h -E '^(clock pin slew|cells)' $(build)/$(1).typ_1p20V_25C.func.rpt
 endef
 
-# $(call write_views,folder): one session for each corner, from the constraints without the
-# driving cells, which the timing model would otherwise count into every arc
+# $(call write_views,folder,constraints): one session for each corner, from the constraints without
+# the driving cells, which the timing model would otherwise count into every arc
 define write_views
 mkdir -p $(1)
-grep -v '^set_driving_cell' constraints/func.sdc > $(1)/func.sdc
+grep -v '^set_driving_cell' $(2) > $(1)/func.sdc
 for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
   VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(1)/$$corner.log 2>&1 || { grep -E 'Error|ERROR' $(1)/$$corner.log; exit 1; }; \
 done
