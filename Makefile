@@ -1,6 +1,7 @@
 include tools/flow.mk
 
 build := build/flow
+handoff := build/handoff
 
 # sources from the design description; RTL=... overrides
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -103,10 +104,112 @@ $(build)/6_final.gds: $(build)/6_gds.sha | $(build)/6_final.odb
 	klayout -zz -rd source=$(build)/6_final.def -rd target=$@ -r flow/gds.py > $(build)/6_final.gds.log 2>&1 || { tail -20 $(build)/6_final.gds.log; exit 1; }
 	tail -1 $(build)/6_final.gds.log
 
-$(build)/views.sha: $(build)/6_final.sha flow/views.tcl constraints/func.sdc FORCE
+# each corner's view is timed with that corner's parasitics and the functional constraints of the hand-off
+$(build)/views.sha: $(handoff)/constraints.sha flow/views.tcl FORCE
 	$(content)
-$(build)/halftone_engine_slow_1p08V_125C.lib: $(build)/views.sha | $(build)/6_final.odb
-	$(call write_views,$(build)/views)
+$(build)/halftone_engine_slow_1p08V_125C.lib: $(build)/views.sha | $(build)/6_final.odb $(handoff)/halftone_engine_func.sdc
+	$(call write_views,$(build)/views,$(handoff)/halftone_engine_func.sdc)
+
+# hand-off views
+handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+handoff_modes := func shift
+# each view with its corner or mode and the stage that writes it
+handoff_views := halftone_engine.gds:all:gds halftone_engine.lef:all:abstract halftone_engine.v:all:final \
+  $(foreach corner,$(handoff_corners),halftone_engine_$(corner).lib:$(corner):views) \
+  $(foreach rc,max typ min,halftone_engine_rc_$(rc).spef:rc_$(rc):extraction) \
+  $(foreach mode,$(handoff_modes),halftone_engine_$(mode).sdc:$(mode):constraints)
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: handoff handoff-timing handoff-check handoff-check-case handoff-timing-case
+
+handoff: $(handoff)/manifest.csv
+
+$(handoff)/manifest.csv: $(foreach view,$(handoff_views),$(handoff)/$(firstword $(subst :, ,$(view))))
+	echo "file,size,sha256,corner_or_mode,stage" > $@.new
+	for view in $(handoff_views); do \
+	  file=$${view%%:*}; rest=$${view#*:}; \
+	  echo "$$file,$$(stat -c %s $(handoff)/$$file),$$(sha256sum < $(handoff)/$$file | cut -d' ' -f1),$${rest%%:*},$${rest#*:}" >> $@.new; \
+	done
+	mv $@.new $@
+	cat $@
+
+$(handoff)/halftone_engine.gds: $(build)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(handoff)/halftone_engine.v: $(build)/6_final.odb
+	mkdir -p $(@D)
+	cp $(build)/6_final.v $@
+$(handoff)/halftone_engine_%.lib: $(build)/halftone_engine_slow_1p08V_125C.lib
+	cp $(build)/halftone_engine_$*.lib $@
+
+$(handoff)/abstract.sha: $(build)/6_final.sha flow/abstract.tcl FORCE
+	$(content)
+$(handoff)/halftone_engine.lef: $(handoff)/abstract.sha | $(build)/6_final.odb
+	$(call lay_out,flow/abstract.tcl,$(handoff)/abstract.log)
+
+# parasitics of each RC corner, extracted from the routed DEF with sign-off's rules
+# and scaling, because the layout tool's own extraction differs from sign-off's
+$(handoff)/extract.sha: $(build)/6_final.sha flow/extract.tcl flow/corners.tcl FORCE
+	$(content)
+$(handoff)/halftone_engine_rc_max.spef: $(handoff)/extract.sha | $(build)/6_final.odb
+	openroad -exit -no_splash -threads 1 flow/extract.tcl > $(handoff)/extract.log 2>&1 || { tail -20 $(handoff)/extract.log; exit 1; }
+	grep -E 'RCX-0045' $(handoff)/extract.log
+$(handoff)/halftone_engine_rc_typ.spef $(handoff)/halftone_engine_rc_min.spef: $(handoff)/halftone_engine_rc_max.spef
+
+# each mode's constraints with the reference registers of its port delays written out
+$(handoff)/constraints.sha: $(handoff)/extract.sha flow/constraints.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(content)
+$(handoff)/halftone_engine_func.sdc: $(handoff)/constraints.sha | $(handoff)/halftone_engine.v $(handoff)/halftone_engine_rc_max.spef
+	for mode in $(handoff_modes); do \
+	  HANDOFF_MODE=$$mode sta -no_splash -exit flow/constraints.tcl > $(handoff)/constraints_$$mode.log 2>&1 & \
+	done; wait
+	for mode in $(handoff_modes); do \
+	  grep -q 'clk_axi reference pin' $(handoff)/constraints_$$mode.log || { grep -E 'Error|Warning' $(handoff)/constraints_$$mode.log | head; exit 1; }; \
+	  grep -h 'reference pin' $(handoff)/constraints_$$mode.log; \
+	done
+$(handoff)/halftone_engine_shift.sdc: $(handoff)/halftone_engine_func.sdc
+
+# the hand-off views alone in a fresh timer session for each corner and mode, set beside sign-off
+handoff-timing: handoff
+	rm -rf $(handoff)/timing && mkdir -p $(handoff)/timing
+	for mode in $(handoff_modes); do \
+	  for corner in $(handoff_corners); do \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner sta -no_splash -exit tests/handoff_timing.tcl > $(handoff)/timing/$$mode.$$corner.log 2>&1 & \
+	  done; wait; \
+	done
+	grep -h 'Error' $(handoff)/timing/*.log || true
+	tclsh tests/handoff_table.tcl $(SIGNOFF_OUT) $(handoff)/timing > $(handoff)/timing/table.txt; status=$$?; cat $(handoff)/timing/table.txt; exit $$status
+
+# pins, labels and ports of the views against each other, and the slow Liberty against sign-off
+handoff-check: handoff
+	$(check_python) tests/check_views.py $(handoff) $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv
+
+# damaged copies of the views: each damage must show, and a missing view must stop the check
+handoff-check-case: handoff
+	rm -rf $(handoff)/cases && mkdir -p $(handoff)/cases
+	$(check_python) tests/cases/damage_views.py $(handoff) $(handoff)/cases
+	$(check_python) tests/check_views.py $(handoff)/cases/damaged $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv \
+	  > $(handoff)/cases/damaged.log 2>&1 || true
+	grep '^FAIL' $(handoff)/cases/damaged.log
+	grep -q '^views check fails' $(handoff)/cases/damaged.log
+	for finding in 'port m_axis_tlast of the netlist has no LEF pin' 'label s_axi_bvalid on Metal3 .*, east edge, lies on no shape' \
+	  'Liberty setup arc of s_axis_tdata\[0\] gives a slack'; do \
+	  grep -q "^FAIL.*$$finding" $(handoff)/cases/damaged.log || { echo "missed: $$finding"; exit 1; }; done
+	$(check_python) tests/check_views.py $(handoff)/cases/missing $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv \
+	  > $(handoff)/cases/missing.log 2>&1 || true
+	grep '^FAIL' $(handoff)/cases/missing.log
+	grep -q '^FAIL cannot run: no file .*halftone_engine_slow_1p08V_125C.lib' $(handoff)/cases/missing.log
+	@echo "the views check failed on each damaged view and on the missing one"
+
+# a hand-off slack moved beyond the tolerance must fail the comparison
+handoff-timing-case: handoff-timing
+	rm -rf $(handoff)/cases/timing && mkdir -p $(handoff)/cases/timing
+	cp $(handoff)/timing/*.log $(handoff)/cases/timing/
+	awk '/^setup wns/ { $$3 = sprintf("%.4f", $$3 + 0.5) } 1' $(handoff)/timing/func.slow_1p08V_125C.log \
+	  > $(handoff)/cases/timing/func.slow_1p08V_125C.log
+	! tclsh tests/handoff_table.tcl $(SIGNOFF_OUT) $(handoff)/cases/timing > $(handoff)/cases/timing/table.txt
+	grep -E -q '^func +slow_1p08V_125C +setup .*FAIL$$' $(handoff)/cases/timing/table.txt
+	@echo "the timing comparison failed on the moved slack"
 
 # the picture for the README, drawn from the DEF and cut to 32 colours to stay small
 runs/halftone_engine.png: $(build)/6_final.def flow/picture.tcl
@@ -122,7 +225,8 @@ signoff: layout signoff/feed.toml
 	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 || status=1; \
 	tail -40 build/signoff.log; \
 	tests/check_kit_cells.sh || status=1; \
-	for check in final-check scan-shift clock-check topmetal2-check xcheck; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in final-check scan-shift clock-check topmetal2-check xcheck handoff-check handoff-timing; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory compare-streams IHP_NETLIST=$(build)/6_final.v || status=1; \
 	exit $$status
 
