@@ -15,8 +15,8 @@ Every run checks the ports. A beat or response stays valid and unchanged until i
      - one page of eight lines of 3,072 pixels, six inks, four passes with bias, source always valid and sink always ready; prints ``page_rate_mpix_s``, fails below 0.99 pixel a core cycle, and gives the activity for power
      - throughput
    * - ``+test=passes +seed=1``
-     - drops on every region boundary and line turnaround in five tile patterns, for 1, 2, 4 and 8 passes and every bias shift, then random pages and pages whose out-of-order levels reach the error clamp
-     - DR-1
+     - drops on every region boundary and line turnaround in five tile patterns, for 1, 2, 4 and 8 passes and every bias shift, then random pages and pages whose out-of-order levels reach the error clamp, then the shared coverage stores: 36 pages of one to seven regions a line (widths 2 to 98, most ending in a two-column region) with a tile that puts most positions in pass 0 and strong bias, each width without stalls, with input gaps of one to three cycles, with output back-pressure in bursts and with both, so that both lanes of every pair write back and read in neighbouring cycles on both phases of their port
+     - DR-1, coverage ports, mutants 12 and 18 (see `Mutants`_)
    * - ``+test=random +seed=2``, ``+test=random +seed=11``
      - random widths, heights, configurations and ink enables, random stalls on both streams, framing faults and ``PAGE_ACTIVE`` reads during pages
      - DR-1, DR-3, DR-6
@@ -48,6 +48,15 @@ Every run checks the ports. A beat or response stays valid and unchanged until i
 The reset runs are repeated from three random start states of the design (``make bench-random-start``). A short four-state simulation (``make xcheck``) holds both resets from an all-unknown start and requires every output but the two data buses to be known once the resets have acted. It fails on a design whose ``m_axis_tvalid`` register has no reset (``tests/cases/reset_x_broken.v``).
 
 Count saturation at 63 and the lower error clamp cannot be reached, because a region takes at most 16 drops a line and its counts halve between lines, so at most about 32 drops stand in one count. ``FIRST_INK`` is not exercised with fewer than six lanes.
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic. A survivor is answered with a test aimed at it. Where no test can catch one, the reason is given here.
+
+Mutant 12 of the default draw (``rtl/coverage_port.v:82``) marks every new command of lane 3 as having waited for its cycle, so a read that did not wait is answered after six cycles instead of seven. The answer still carries the right counts, because the port's capture register holds them in that cycle. The coverage-store pages of ``+test=passes +seed=1`` (task ``test_coverage_pairs``) give every lane reads and write-backs that wait and that do not. Alone, they fail on a port that drops a write-back that waited, and on one that answers a read that did not wait with the data of the cycle after, but they do not catch this mutant. A lane reads the counts of region ``r+2`` right after the write-back of region ``r``, and needs them only when the first pixel of region ``r+2`` enters stage B, some 16 pixels later. An earlier answer therefore changes no count and no cycle at the ports. With the change in both lanes of every pair, all twelve runs gave the same beats, in the same order and the same number of cycles, as the design.
+
+Mutant 18 (``rtl/coverage_tracker.v:77``) lets lane 4 issue a write-back in the cycle after another command. It acts only when a write-back is pending in the cycle after the lane issued a read, because the loop does not leave a region while a write-back is pending. That needs two region ends within a few pixels of each other, the first of them at a region whose write-back starts a read. Only the region at the right end of a line can be shorter than 16 columns. An even line reaches it after a region whose write-back starts no read, since no region lies two further on, and an odd line starts with it right after the line-end write-back. The same coverage-store pages are aimed at it and do not catch it. A copy of the design with a probe on that condition saw it in no cycle of the twelve runs, and with the change in every lane all twelve runs gave the same beats in the same number of cycles.
 
 Own checks
 ----------
