@@ -21,8 +21,8 @@ Every run checks the ports. A beat or response stays valid and unchanged until i
      - random widths, heights, configurations and ink enables, random stalls on both streams, framing faults and ``PAGE_ACTIVE`` reads during pages
      - DR-1, DR-3, DR-6
    * - ``+test=enables +seed=3``
-     - back-to-back pages that change the ink enables, pages with no ink among them, under heavy output back-pressure
-     - DR-3
+     - back-to-back pages that change the ink enables, pages with no ink among them, under heavy output back-pressure, then each ink alone on pages of one and two beats whose two columns lie in two mask words, alone and with a page queued behind, reading ``PAGE_ACTIVE`` and writing the tile until the page has delivered
+     - DR-3, DR-6
    * - ``+test=backtoback +seed=4``
      - back-to-back pages, each with a new width, pass count, thresholds, levels and offsets written during the page before
      - DR-6
@@ -52,11 +52,35 @@ Count saturation at 63 and the lower error clamp cannot be reached, because a re
 Mutants
 -------
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic. A survivor is answered with a test aimed at it. Where no test can catch one, the reason is given here.
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and the runs must catch 26 and 14 of them. The draw stays the same while the RTL is unchanged, so a mutant keeps its number. The table lists survivors of a full run that have been examined since, with the test written for each, or the reason why no check at the ports can catch it.
 
-Mutant 12 of the default draw (``rtl/coverage_port.v:82``) marks every new command of lane 3 as having waited for its cycle, so a read that did not wait is answered after six cycles instead of seven. The answer still carries the right counts, because the port's capture register holds them in that cycle. The coverage-store pages of ``+test=passes +seed=1`` (task ``test_coverage_pairs``) give every lane reads and write-backs that wait and that do not. Alone, they fail on a port that drops a write-back that waited, and on one that answers a read that did not wait with the data of the cycle after, but they do not catch this mutant. A lane reads the counts of region ``r+2`` right after the write-back of region ``r``, and needs them only when the first pixel of region ``r+2`` enters stage B, some 16 pixels later. An earlier answer therefore changes no count and no cycle at the ports. With the change in both lanes of every pair, all twelve runs gave the same beats, in the same order and the same number of cycles, as the design.
+.. list-table::
+   :header-rows: 1
 
-Mutant 18 (``rtl/coverage_tracker.v:77``) lets lane 4 issue a write-back in the cycle after another command. It acts only when a write-back is pending in the cycle after the lane issued a read, because the loop does not leave a region while a write-back is pending. That needs two region ends within a few pixels of each other, the first of them at a region whose write-back starts a read. Only the region at the right end of a line can be shorter than 16 columns. An even line reaches it after a region whose write-back starts no read, since no region lies two further on, and an odd line starts with it right after the line-end write-back. The same coverage-store pages are aimed at it and do not catch it. A copy of the design with a probe on that condition saw it in no cycle of the twelve runs, and with the change in every lane all twelve runs gave the same beats in the same number of cycles.
+   * - Mutant
+     - Test
+     - Result
+   * - 8, ``lane_idle`` of lane 4 stuck at 1
+     - ``lane_tail_pages`` in ``+test=enables``. Each ink alone runs pages of one and two beats whose two columns lie in two mask words. After the page's last beat has been taken, the lane waits for two fetches in its own mask slot while the packer is idle, which lasts longer than the unpacker's drain count. Until the page has delivered, the test reads ``PAGE_ACTIVE`` and writes the tile, with the page alone and with a page of the same configuration queued behind it.
+     - caught by ``+test=enables +seed=3``
+   * - 9, bit 1 of the free count inverted in the ready of lane 2's pixel FIFO
+     - none
+     - survives. The mutant lowers ready at 7 and 6 free entries and raises it at 5. A pixel arrives three cycles after the ready on which the unpacker sent it, and the FIFO gains at most one entry a cycle, so a pixel sent on a ready raised at 11 entries leaves at most 15 of the 16 in use. No pixel is lost, and only the cycles in which ``s_axis_tready`` pauses change, which the specification leaves free.
+   * - 10, enable of the unpacker's clock gate stuck at 1
+     - none
+     - survives. The gate is closed when no page is active and no beat is held. Of the registers behind it only the drain counter can then take a new value, and only after a core reset, which clears the counter while every lane and the packer are idle. With the gate held open the count completes before the first beat arrives, so the first page after a core reset passes to the lanes about 14 cycles sooner. The specification sets no time between a page's first accepted beat and its first pixel passing to the lanes, so both timings comply.
+   * - 12, a new command of lane 3's coverage port marked as having waited
+     - ``test_coverage_pairs`` in ``+test=passes +seed=1``: 36 pages of one to seven regions a line (widths 2 to 98), a tile that holds most positions in pass 0, strong bias, and input gaps and output bursts in four combinations, so that both lanes of every pair write back and read on both phases of their port
+     - survives. A read that did not wait is answered after six cycles instead of seven, and the answer still carries the right counts, because the capture register holds them in that cycle. The lane reads region ``r+2`` right after the write-back of region ``r`` and needs it some 16 pixels later, so the early answer changes no count and no cycle at the ports. The pages fail on a port that drops a waited write-back, or answers an unwaited read with the next cycle's data.
+   * - 18, lane 4's write-back issued in the cycle after another command
+     - ``test_coverage_pairs``, as above
+     - survives. It acts only when a write-back is pending in the cycle after the lane issued a read, which needs two region ends a few pixels apart, the first at a region whose write-back starts a read. Only a line's last region can be shorter than 16 columns, and it never follows such a region closely enough. A copy of the design with a probe on that condition saw it in no cycle of the twelve runs.
+   * - 29, the carry limit below -224 changed
+     - none
+     - survives. The limit applies to carries that no input reaches (see above).
+   * - 31, bit 4 of a region count stuck at 1 in the test for 63
+     - none
+     - survives. A count reaches at most 32, so the saturation test at 63 never changes a result.
 
 Own checks
 ----------
