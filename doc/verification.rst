@@ -82,6 +82,8 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
      - none
      - survives. A count reaches at most 32, so the saturation test at 63 never changes a result.
 
+With these tests the mutant check catches 24 of 30 over all modules and 17 of 20 in control, short of 26 of 30. The six survivors above were also run against ten of the runs (``random``, ``enables``, ``starve``, ``backtoback``, ``passes``, ``widths``, ``mask``, ``resets``, ``reset_phase`` and ``registers``) with seeds 100 to 129 and a random start state, 300 runs each, on the bench that the mutant check built. None of them failed, while mutants 3 and 8 failed on the first seed tried. The mutant score stays an open item of sign-off.
+
 Own checks
 ----------
 
