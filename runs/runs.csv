@@ -8,3 +8,5 @@ rows 4.32 um from the memories,GDS,flow extraction,0.870,0.000,0.094,3,wells 0,2
 wires over 500 um buffered at placement,GDS,flow extraction,0.566,0.000,0.082,4,,,,57fba2d+,2026-12-25,load_margin.rst
 35% load margin at global routing,sign-off,sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,57fba2d+,2026-12-25,load_margin.rst signoff_full.rst
 make signoff on b72e735,sign-off,sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,b72e735,2026-12-25,signoff_full.rst
+make signoff from a clean checkout on c4eb0d6,sign-off,sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,c4eb0d6,2026-12-25,signoff_clean.rst
+hand-off views timed alone on 8284780,hand-off views,sign-off extraction rules,0.803,0.000,0.064,,,,,8284780+,2026-12-25,handoff_views.rst
