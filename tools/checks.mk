@@ -1,13 +1,15 @@
 CHECK_THREADS ?= 3
 checks := build/checks
-check_simulator := poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps -DFUNCTIONAL -nospecify --top scan_shift_tb --seed 1 -f
+check_poppy := poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps
+check_simulator := $(check_poppy) -DFUNCTIONAL -nospecify --top scan_shift_tb --seed 1 -f
 check_layout := laypnr -exit -no_splash -threads $(CHECK_THREADS)
 check_python := $(or $(PYTHON_EXE),python3)
 
 clock_modes := func shift
 clock_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: scan-shift scan-shift-case clock-check clock-check-case quick-clock-tree topmetal2-check topmetal2-check-case check-cases-own
+.PHONY: scan-shift scan-shift-case clock-check clock-check-case quick-clock-tree topmetal2-check topmetal2-check-case \
+  clock-gating clock-gating-case check-cases-own
 
 # the latest layout netlist unless SCAN_NETLIST names one
 scan-shift:
@@ -85,5 +87,32 @@ topmetal2-check-case:
 	for gds in $(memory_gds); do $(check_python) tests/check_topmetal2.py $$gds || exit 1; done
 	@echo "the topmetal2 check failed on its drawn case and passed on the kit's memories"
 
-check-cases-own: scan-shift-case clock-check-case topmetal2-check-case
+# $(call gating_run,folder,sources): the gate enables through two pages, with the kit's cell models
+define gating_run
+mkdir -p $(1) && printf '%s\n' $(sim_defines) $(kit_models) $(2) tests/clock_gating_tb.sv > $(1)/files.f; \
+start=$$(date +%s); \
+$(check_poppy) --top clock_gating_tb --seed 1 -f $(1)/files.f > $(1)/simulation.log 2>&1; status=$$?; \
+grep -E '^(lane|unpacker|packer|page|FAIL|clock gating)' $(1)/simulation.log || tail -20 $(1)/simulation.log; \
+echo "simulation $$(( $$(date +%s) - start )) s, exit $$status"; \
+[ $$status -eq 0 ] && grep -q '^clock gating check passes' $(1)/simulation.log
+endef
+
+gating := $(checks)/clock_gating
+clock-gating:
+	@$(call gating_run,$(gating)/design,$(SIM_RTL))
+
+# the unpacker's gate held open in a copy of its source: only that gate may fail, and in idle cycles
+clock-gating-case:
+	@mkdir -p $(gating)/case
+	sed "s/\.enable([^)]*)/.enable(1'b1)/" rtl/stream_unpacker.v > $(gating)/case/stream_unpacker.v
+	test "$$(diff rtl/stream_unpacker.v $(gating)/case/stream_unpacker.v | grep -c "^> .*\.enable(1'b1)")" -eq 1
+	@( $(call gating_run,$(gating)/case,$(subst rtl/stream_unpacker.v,$(gating)/case/stream_unpacker.v,$(SIM_RTL))) ) \
+	  > $(gating)/case/check.log 2>&1; test $$? -ne 0
+	@grep -E '^(FAIL|clock gating)' $(gating)/case/check.log
+	@grep -q '^clock gating check fails' $(gating)/case/check.log
+	@grep -q '^FAIL unpacker gate open in [0-9]* of [0-9]* idle cycles after reset' $(gating)/case/check.log
+	@! grep -E '^FAIL' $(gating)/case/check.log | grep -qv '^FAIL unpacker gate'
+	@echo "the clock gating check failed on the unpacker's gate held open"
+
+check-cases-own: scan-shift-case clock-check-case topmetal2-check-case clock-gating-case
 	@echo "every own check failed on its bad input"
