@@ -225,7 +225,7 @@ signoff: layout signoff/feed.toml
 	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 || status=1; \
 	tail -40 build/signoff.log; \
 	tests/check_kit_cells.sh || status=1; \
-	for check in final-check scan-shift clock-check topmetal2-check xcheck handoff-check handoff-timing; do \
+	for check in final-check scan-shift clock-check topmetal2-check xcheck clock-gating handoff-check handoff-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory compare-streams IHP_NETLIST=$(build)/6_final.v || status=1; \
 	exit $$status

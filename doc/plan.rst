@@ -97,6 +97,33 @@ Clocks, resets and scan
 
 ``clk_core`` enters from the south and drives one tree for the lanes, the unpacker, the packer, the mask reader and all ten macros. ``clk_axi`` enters from the south and drives the register file alone. The two clocks are timed together, and every path between them has one core period. Each lane has its own clock gate, open while the lane is enabled and has work, and the unpacker and packer are gated by page activity. A coverage store's clock is not gated. The trees are balanced to each other, the registers on each port interface are held within 300 ps of the mean arrival, and each macro's clock pin is reached about 0.5 ns before the registers around it, which serves both the read path and the macros' input hold of up to 1 ns. The ten macro clock pins are taken off the tree while it is built and then hung on it, each from a branch of its own with repeaters every 200 um, tapped from the tree net that brings the pin nearest 0.5 ns ahead of its neighbouring registers. ``clk_axi`` drives 552 sinks against 9,642, so its root is delayed by buffers until the two mean arrivals agree within 50 ps.
 
+A gate passes a rising edge of ``clk_core`` when its enable is 1 in the low phase before that edge. ``test_mode`` opens every gate. In functional mode the enables are the following. Registers that must see every cycle run on the ungated clock, among them the unpacker's input register and handshake, the write side of each pixel FIFO, the mask word buffer, the SRAM capture registers and the credit counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Instance
+     - Enable
+   * - lane ``j``
+     - ``g_lane[j].u_lane.u_clock_gate``
+     - the page-start cycle, in which every lane samples its enable and the page's configuration, or a pixel in the lane's FIFO, or work in its quantizer, coverage tracker or code grouper
+   * - unpacker
+     - ``u_stream_unpacker.u_clock_gate``
+     - a page is active, or a beat is held in the input or work register
+   * - packer
+     - ``u_plane_packer.u_clock_gate``
+     - a page is active
+
+A lane's idle flag is a register that is set when the lane has no pixel arriving or held, no work in its quantizer, coverage tracker or code grouper, and no mask fetch outstanding. The packer's idle flag is set when no group is queued, no beat is assembled or offered and no credit is owed. Both reach the unpacker through one hop register, and its drain counter ends the page after it has seen every flag set for 16 cycles. With ``test_mode`` at 0 the gates follow these rules, counted in rising edges of ``clk_core``:
+
+1. After a core reset every gate is closed until the first beat of a page is accepted, as long as the source offers no other beat before it.
+2. From the closed state, the unpacker's gate opens at the first edge after the edge that accepts a page's first beat, and the packer's at the second. Both stay open at every edge until the page ends.
+3. Every lane's gate is open in the page-start cycle, whether the lane is enabled or not. A disabled lane's gate is open in that cycle only and is closed for the rest of the page.
+4. An enabled lane's gate is open in at least one cycle for each pixel of the page, because the read side of its pixel FIFO runs on the gated clock.
+5. When the last of the idle flags rises at edge ``a``, the unpacker's and the packer's gates pass edges ``a+1`` to ``a+17`` and are closed from edge ``a+18``. The packer's flag rises one edge after the page's last output beat is accepted at the earliest, so the gates close at the 19th edge after that beat, or later where a lane is still writing back or fetching mask words.
+6. From edge ``a+18`` every gate is closed until the next page's first beat is accepted, again as long as the source offers no other beat before it.
+
 Each reset passes through a two-flop synchronizer of its own clock on assertion and on release, so it acts at a clock edge and never cuts a handshake, an SRAM access or a path between the clocks. Its minimum length of eight core cycles covers the synchronizer of the slower clock with a cycle to spare.
 
 Scan is full, in eight chains: seven on ``clk_core`` and one on ``clk_axi``, balanced by length. Flip-flops are swapped for ``sg13g2_sdfrbp_1`` after the floorplan and stitched by location after global placement. Chains 0 to 6 hold 1,274 ``clk_core`` flip-flops each. Chain 7 holds the remaining 722 ``clk_core`` flip-flops, one lockup latch (``sg13g2_dllrq_1``) and then all 552 ``clk_axi`` flip-flops, so it is one cell longer than the others and changes clock once. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case analysis, ``test_mode`` opens every clock gate and hands each synchronized reset to its port, and no chain ends on a synchronizer's first stage.

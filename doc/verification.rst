@@ -67,7 +67,7 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
      - none
      - survives. The mutant lowers ready at 7 and 6 free entries and raises it at 5. A pixel arrives three cycles after the ready on which the unpacker sent it, and the FIFO gains at most one entry a cycle, so a pixel sent on a ready raised at 11 entries leaves at most 15 of the 16 in use. No pixel is lost, and only the cycles in which ``s_axis_tready`` pauses change, which the specification leaves free.
    * - 10, enable of the unpacker's clock gate stuck at 1
-     - none
+     - none in the testbench. The clock gating check of `Own checks`_ fails on it.
      - survives. The gate is closed when no page is active and no beat is held. Of the registers behind it only the drain counter can then take a new value, and only after a core reset, which clears the counter while every lane and the packer are idle. With the gate held open the count completes before the first beat arrives, so the first page after a core reset passes to the lanes about 14 cycles sooner. The specification sets no time between a page's first accepted beat and its first pixel passing to the lanes, so both timings comply.
    * - 12, a new command of lane 3's coverage port marked as having waited
      - ``test_coverage_pairs`` in ``+test=passes +seed=1``: 36 pages of one to seven regions a line (widths 2 to 98), a tile that holds most positions in pass 0, strong bias, and input gaps and output bursts in four combinations, so that both lanes of every pair write back and read on both phases of their port
@@ -102,6 +102,9 @@ Own checks
    * - clock slew, skew, memory lead and fanout
      - ``make clock-check``
      - a tree stripped from one lane, and a tightened slew limit (``make clock-check-case``)
+   * - clock gate enables against the rules of the plan
+     - ``make clock-gating``
+     - a copy of the unpacker with its gate enable tied to 1 (``make clock-gating-case``)
    * - no TopMetal2 in the GDS
      - ``make topmetal2-check``
      - a generated GDS with TopMetal2 shapes (``make topmetal2-check-case``)
@@ -111,3 +114,5 @@ Own checks
    * - output streams of the two kits' netlists
      - ``make compare-streams``
      - two logs that differ in one beat (``make compare-streams-case``)
+
+The clock gating check (``tests/clock_gating_tb.sv``) runs the RTL with the kit's cell models through two short pages, the second with three of the six inks, and holds the enable of every clock gate inside the design to the rules in the clocking section of the plan. It answers the clock gating part of mutant 10, which the testbench cannot see because it may not look inside the design, and on that mutant it finds the unpacker's gate open in every idle cycle.
