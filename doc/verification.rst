@@ -114,5 +114,11 @@ Own checks
    * - output streams of the two kits' netlists
      - ``make compare-streams``
      - two logs that differ in one beat (``make compare-streams-case``)
+   * - hand-off views against each other and against sign-off's port slacks
+     - ``make handoff-check``
+     - a renamed LEF pin, a moved GDS label, a lengthened Liberty arc and a missing view (``make handoff-check-case``)
+   * - hand-off views timed alone against sign-off
+     - ``make handoff-timing``
+     - a setup slack moved by 0.5 ns (``make handoff-timing-case``)
 
 The clock gating check (``tests/clock_gating_tb.sv``) runs the RTL with the kit's cell models through two short pages, the second with three of the six inks, and holds the enable of every clock gate inside the design to the rules in the clocking section of the plan. It answers the clock gating part of mutant 10, which the testbench cannot see because it may not look inside the design, and on that mutant it finds the unpacker's gate open in every idle cycle.
