@@ -143,3 +143,5 @@ Not run or not checked
 ----------------------
 
 The hand-off SDC was read only by OpenSTA, and the LEF was not placed in a chip-level floorplan or routed to. The typical and fast Liberty views and all hold arcs were not set against sign-off. The GDS check reads pin labels, not the pin shapes themselves. A clean checkout was built once, from synthesis, but sign-off was not run on its layout, and no full sign-off followed these changes. The timing figures rest on the kit's SRAM timing views at every corner. ``flow/final.tcl`` still writes ``build/flow/halftone_engine.lef`` and ``6_final.spef`` in the old way for the stage reports, because changing it would rebuild the final stage. Neither is a hand-off view.
+
+The release run on a clean checkout of 4409030 later built the same views and repeated both checks with the same figures (``runs/release_1_0.rst``).
