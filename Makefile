@@ -180,25 +180,32 @@ handoff-timing: handoff
 	grep -h 'Error' $(handoff)/timing/*.log || true
 	tclsh tests/handoff_table.tcl $(SIGNOFF_OUT) $(handoff)/timing > $(handoff)/timing/table.txt; status=$$?; cat $(handoff)/timing/table.txt; exit $$status
 
-# pins, labels and ports of the views against each other, and the slow Liberty against sign-off
+# pins, labels and ports of the views against each other, and each corner's Liberty against sign-off
 handoff-check: handoff
-	$(check_python) tests/check_views.py $(handoff) $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv
+	$(check_python) tests/check_views.py $(handoff) $(SIGNOFF_OUT)/timing/func
 
-# damaged copies of the views: each damage must show, and a missing view must stop the check
+# damaged copies of the views: each damage must show, a missing view must stop the check,
+# and slow arcs in the fast view must fail the fast comparison and nothing else
 handoff-check-case: handoff
 	rm -rf $(handoff)/cases && mkdir -p $(handoff)/cases
 	$(check_python) tests/cases/damage_views.py $(handoff) $(handoff)/cases
-	$(check_python) tests/check_views.py $(handoff)/cases/damaged $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv \
+	$(check_python) tests/check_views.py $(handoff)/cases/damaged $(SIGNOFF_OUT)/timing/func \
 	  > $(handoff)/cases/damaged.log 2>&1 || true
 	grep '^FAIL' $(handoff)/cases/damaged.log
 	grep -q '^views check fails' $(handoff)/cases/damaged.log
 	for finding in 'port m_axis_tlast of the netlist has no LEF pin' 'label s_axi_bvalid on Metal3 .*, east edge, lies on no shape' \
 	  'Liberty setup arc of s_axis_tdata\[0\] gives a slack'; do \
 	  grep -q "^FAIL.*$$finding" $(handoff)/cases/damaged.log || { echo "missed: $$finding"; exit 1; }; done
-	$(check_python) tests/check_views.py $(handoff)/cases/missing $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv \
+	$(check_python) tests/check_views.py $(handoff)/cases/missing $(SIGNOFF_OUT)/timing/func \
 	  > $(handoff)/cases/missing.log 2>&1 || true
 	grep '^FAIL' $(handoff)/cases/missing.log
 	grep -q '^FAIL cannot run: no file .*halftone_engine_slow_1p08V_125C.lib' $(handoff)/cases/missing.log
+	$(check_python) tests/check_views.py $(handoff)/cases/slow_as_fast $(SIGNOFF_OUT)/timing/func \
+	  > $(handoff)/cases/slow_as_fast.log 2>&1 || true
+	grep '^FAIL' $(handoff)/cases/slow_as_fast.log
+	grep -q '^views check fails: [0-9]* findings' $(handoff)/cases/slow_as_fast.log
+	grep -q '^FAIL the fast_1p32V_m40C Liberty hold arc of s_axis_tdata\[0\] gives a slack' $(handoff)/cases/slow_as_fast.log
+	! grep '^FAIL' $(handoff)/cases/slow_as_fast.log | grep -v 'fast_1p32V_m40C Liberty'
 	@echo "the views check failed on each damaged view and on the missing one"
 
 # a hand-off slack moved beyond the tolerance must fail the comparison

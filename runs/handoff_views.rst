@@ -145,3 +145,17 @@ Not run or not checked
 The hand-off SDC was read only by OpenSTA, and the LEF was not placed in a chip-level floorplan or routed to. The typical and fast Liberty views and all hold arcs were not set against sign-off. The GDS check reads pin labels, not the pin shapes themselves. A clean checkout was built once, from synthesis, but sign-off was not run on its layout, and no full sign-off followed these changes. The timing figures rest on the kit's SRAM timing views at every corner. ``flow/final.tcl`` still writes ``build/flow/halftone_engine.lef`` and ``6_final.spef`` in the old way for the stage reports, because changing it would rebuild the final stage. Neither is a hand-off view.
 
 The release run on a clean checkout of 4409030 later built the same views and repeated both checks with the same figures (``runs/release_1_0.rst``).
+
+After the release the views check was extended to the typical view (setup and clock-to-output) and the fast view (input hold and the early clock-to-output arcs, with the reference register at its early arrival). On the same layout and sign-off reports, at the same 18 ports, the typical arcs lie within 0.039 ns of sign-off and the fast ones within 0.022 ns. A fast view that carries the slow view's arcs fails every fast row, the hold rows by 0.45 to 0.58 ns:
+
+.. code-block:: text
+
+   fast_1p32V_m40C hold and early clock-to-output arcs
+   port               arc     Liberty   expected   sign-off     apart
+   s_axis_tdata[0]    hold     0.5422     0.1240     0.1098    0.0142
+   m_axis_tuser[2]    output   0.9974     0.1813     0.2025   -0.0212
+   s_axi_wdata[3]     hold     0.4596     0.2013     0.1996    0.0017
+
+   FAIL the fast_1p32V_m40C Liberty hold arc of s_axis_tdata[0] gives a slack -0.576 ns from sign-off's (limit 0.167)
+
+Fast setup, slow and typical hold, and the ``shift`` mode are still not compared.

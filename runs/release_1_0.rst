@@ -96,4 +96,4 @@ The views check (``make handoff-check``) found the LEF's pins equal to the netli
 Open and not checked
 --------------------
 
-The mutant score, 24 of 30 against 26, is open after three attempts (``runs/mutant_tests.rst``). The SRAM layouts were not checked against their timing views, the chip's real supply feed is assumed (the integration notes give the feed points), and density and fill are left to the chip. The typical and fast Liberty views and the hold arcs were not compared with sign-off, and the LEF was not tried in a chip-level floorplan.
+The mutant score, 24 of 30 against 26, is open after three attempts (``runs/mutant_tests.rst``). The SRAM layouts were not checked against their timing views, the chip's real supply feed is assumed (the integration notes give the feed points), and density and fill are left to the chip. In the release run the views check compared the slow view alone. It was extended after the release to the typical view and to the fast view's hold and early arcs, which agree with sign-off within 0.039 ns on the same layout (``runs/handoff_views.rst``). The LEF was not tried in a chip-level floorplan.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: check_views.py VIEWS SIGNOFF_TSV
+# usage: check_views.py VIEWS SIGNOFF_TIMING
 import bisect
 import os
 import re
@@ -8,7 +8,10 @@ import sys
 import klayout.db as db
 
 TOP = 'halftone_engine'
-LIBERTY = 'halftone_engine_slow_1p08V_125C.lib'
+LIBERTY = 'halftone_engine_%s.lib'
+CORE_CLOCK = 'clk_core'
+# each corner's Liberty view against sign-off's setup (max) or hold (min) port slacks
+CORNERS = [('slow_1p08V_125C', 'max'), ('typ_1p20V_25C', 'max'), ('fast_1p32V_m40C', 'min')]
 # the kit's GDS numbers of the routing layers, and the datatype of pin labels
 LAYERS = {8: 'Metal1', 10: 'Metal2', 30: 'Metal3', 50: 'Metal4', 67: 'Metal5', 126: 'TopMetal1', 134: 'TopMetal2'}
 LABEL = 25
@@ -243,54 +246,113 @@ class Liberty:
                    for first, first_weight in weights(indexes[0], point[variables[0]])
                    for second, second_weight in weights(indexes[1], point[variables[1]]))
 
-    def arc(self, pin, kind, clock, tables, point):
-        """The largest late value of the pin's arcs of this kind from the clock."""
+    def arc(self, pin, kind, clock, tables, point, early=False):
+        """The largest late value, or the smallest early value, of the pin's arcs of this kind from the clock."""
         if pin not in self.pins:
             raise CannotRun('no pin %s in the Liberty cell' % pin)
         found = []
         for timing in self.pins[pin]['groups']:
-            if timing['kind'] != 'timing' or 'sdf_cond' in timing['attributes']:
+            # the views give early delays in the groups with an sdf_cond, late ones in the others
+            if timing['kind'] != 'timing' or ('sdf_cond' in timing['attributes']) != early:
                 continue
             if timing['attributes'].get('timing_type') != kind or timing['attributes'].get('related_pin') != clock:
                 continue
             found += [self.value(table, point) for table in timing['groups'] if table['kind'] in tables]
         if not found:
-            raise CannotRun('no %s arc from %s at pin %s' % (kind, clock, pin))
-        return max(found)
+            raise CannotRun('no %s%s arc from %s at pin %s' % ('early ' if early else '', kind, clock, pin))
+        return min(found) if early else max(found)
 
 
 def read_signoff(path):
-    """Periods, setup uncertainties, late derate, port delays, loads, reference arrivals and port slacks."""
+    """Periods, uncertainties, derates, port delays, loads, reference arrivals and port slacks of one corner."""
     text = read(path)
-    figures = {'period': {}, 'uncertainty': {}, 'delay': {}, 'load': {}, 'reference': {}, 'slack': {}, 'derate': None}
+    figures = {'period': {}, 'uncertainty': {'setup': {}, 'hold': {}}, 'derate': {}, 'delay': {'max': {}, 'min': {}},
+               'load': {}, 'reference': {}, 'slack': {'max': {}, 'min': {}}}
+    kinds = {'setup': 'max', 'output setup': 'max', 'hold': 'min', 'output hold': 'min'}
     for line in text.splitlines():
         fields = line.split('\t')
-        if fields[:2] == ['sdc', 'create_clock']:
-            figures['period'][fields[3]] = float(fields[5])
-        elif fields[:2] == ['sdc', 'set_clock_uncertainty'] and fields[2] == '-setup' and len(fields) == 5:
-            figures['uncertainty'][fields[4]] = float(fields[3])
-        elif fields[:2] == ['sdc', 'set_timing_derate'] and fields[2] == '-late' and len(fields) == 4:
-            figures['derate'] = float(fields[3])
-        elif fields[:2] in (['sdc', 'set_input_delay'], ['sdc', 'set_output_delay']) and '-max' in fields:
-            figures['delay'][fields[-1].replace('ports:', '')] = (float(fields[2]), fields[4].replace('clocks:', ''))
-        elif fields[:2] == ['sdc', 'set_load']:
-            # the sign-off session gives capacitance in fF, the Liberty views in pF
-            figures['load'][fields[-1].replace('ports:', '')] = float(fields[3]) / 1000.0
-        elif fields[0] == 'reference':
-            figures['reference'][fields[1]] = float(fields[3])
-        elif fields[0] == 'slack' and fields[1] == 'max' and fields[2] in ('setup', 'output setup'):
-            slack = float(fields[4])
-            port = fields[5] if fields[3] == '1' else fields[6]
-            figures['slack'][port] = min(slack, figures['slack'].get(port, slack))
-    if not figures['period'] or figures['derate'] is None or not figures['reference']:
-        raise CannotRun('%s gives no clocks, derate or reference arrivals' % path)
+        try:
+            if fields[:2] == ['sdc', 'create_clock']:
+                figures['period'][fields[3]] = float(fields[5])
+            elif fields[:2] == ['sdc', 'set_clock_uncertainty'] and fields[2] in ('-setup', '-hold') and len(fields) == 5:
+                figures['uncertainty'][fields[2][1:]][fields[4]] = float(fields[3])
+            elif fields[:2] == ['sdc', 'set_timing_derate']:
+                # only one early and one late derate for every cell and net is understood
+                if len(fields) != 4 or fields[2] not in ('-early', '-late'):
+                    raise ValueError
+                figures['derate'][fields[2][1:]] = float(fields[3])
+            elif fields[:2] in (['sdc', 'set_input_delay'], ['sdc', 'set_output_delay']) and fields[5:6] in (['-max'], ['-min']):
+                figures['delay'][fields[5][1:]][fields[-1].replace('ports:', '')] = (float(fields[2]), fields[4].replace('clocks:', ''))
+            elif fields[:2] == ['sdc', 'set_load']:
+                # the sign-off session gives capacitance in fF, the Liberty views in pF
+                figures['load'][fields[-1].replace('ports:', '')] = float(fields[3]) / 1000.0
+            elif fields[0] == 'reference':
+                figures['reference'][fields[1]] = float(fields[3])
+            elif fields[0] == 'slack' and fields[2] in kinds:
+                if len(fields) != 7 or kinds[fields[2]] != fields[1]:
+                    raise ValueError
+                slacks = figures['slack'][fields[1]]
+                slack = float(fields[4])
+                port = fields[5] if fields[3] == '1' else fields[6]
+                slacks[port] = min(slack, slacks.get(port, slack))
+        except (ValueError, IndexError):
+            raise CannotRun('cannot read this line of %s: %s' % (path, line.strip()))
+    if not figures['period'] or len(figures['derate']) != 2 or not figures['reference']:
+        raise CannotRun('%s gives no clocks, derates or reference arrivals' % path)
     return figures
+
+
+def compare(liberty, signoff, ports, paths, corner, limit, fail):
+    """Each port's Liberty arc, with sign-off's constraints, against sign-off's slack at the port."""
+    for port in PORTS:
+        if port not in signoff['delay'][paths] or port not in signoff['slack'][paths]:
+            raise CannotRun('sign-off gives no %s delay or slack for %s at %s' % (paths, port, corner))
+        delay, clock = signoff['delay'][paths][port]
+        check = 'setup' if paths == 'max' else 'hold'
+        if clock not in signoff['period'] or clock not in signoff['uncertainty'][check] or clock not in signoff['reference']:
+            raise CannotRun('sign-off gives no period, %s uncertainty or reference register for %s at %s' % (check, clock, corner))
+        period = signoff['period'][clock]
+        uncertainty = signoff['uncertainty'][check][clock]
+        constraint = {'related_pin_transition': 0.0, 'constrained_pin_transition': 0.0}
+        load = {'input_net_transition': 0.0, 'total_output_net_capacitance': signoff['load'].get(port, 0.0)}
+        if paths == 'max':
+            # the reference register's late arrival; sign-off gives the middle of early and late
+            derate = signoff['derate']['late']
+            reference = signoff['reference'][clock] * derate
+            if ports.get(port) == 'input':
+                arc = 'setup'
+                value = liberty.arc(port, 'setup_rising', clock, ('rise_constraint', 'fall_constraint'), constraint)
+                expected = period - uncertainty - delay - reference - value
+            else:
+                # the model's delay arcs carry no derate of their own, so the late one is applied, as a chip's timer does
+                arc = 'output'
+                value = liberty.arc(port, 'rising_edge', clock, ('cell_rise', 'cell_fall'), load)
+                expected = period - uncertainty - delay + reference - value * derate
+        else:
+            # sign-off takes the reference register at the path's own derate, so on hold paths it is
+            # early both where it launches (inputs) and where it captures (outputs)
+            derate = signoff['derate']['early']
+            reference = signoff['reference'][clock] * derate
+            if ports.get(port) == 'input':
+                arc = 'hold'
+                value = liberty.arc(port, 'hold_rising', clock, ('rise_constraint', 'fall_constraint'), constraint)
+                expected = delay + reference - uncertainty - value
+            else:
+                # the early arcs carry no derate either
+                arc = 'early output'
+                value = liberty.arc(port, 'rising_edge', clock, ('cell_rise', 'cell_fall'), load, early=True)
+                expected = value * derate + delay - uncertainty - reference
+        slack = signoff['slack'][paths][port]
+        apart = expected - slack
+        print('%-18s %-6s %8.4f %10.4f %10.4f %9.4f' % (port, arc.split()[-1], value, expected, slack, apart))
+        if abs(apart) > limit:
+            fail('the %s Liberty %s arc of %s gives a slack %.3f ns from sign-off\'s (limit %.3f)' % (corner, arc, port, apart, limit))
 
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit('usage: check_views.py VIEWS SIGNOFF_TSV')
-    views, tsv = sys.argv[1:]
+        sys.exit('usage: check_views.py VIEWS SIGNOFF_TIMING')
+    views, timing = sys.argv[1:]
     failures = []
 
     def fail(message):
@@ -345,34 +407,16 @@ def main():
     for name in sorted(set(labels) - set(pins)):
         fail('GDS label %s is no LEF pin' % name)
 
-    # slow Liberty arcs against the sign-off port slacks
-    liberty = Liberty(os.path.join(views, LIBERTY))
-    signoff = read_signoff(tsv)
-    limit = 0.02 * next(iter(signoff['period'].values()))
-    print('%-18s %-6s %8s %10s %10s %9s' % ('port', 'arc', 'Liberty', 'expected', 'sign-off', 'apart'))
-    for port in PORTS:
-        if port not in signoff['delay'] or port not in signoff['slack']:
-            raise CannotRun('sign-off gives no delay or slack for %s' % port)
-        delay, clock = signoff['delay'][port]
-        period = signoff['period'][clock]
-        uncertainty = signoff['uncertainty'][clock]
-        # the reference register's late arrival; sign-off gives the middle of early and late
-        reference = signoff['reference'][clock] * signoff['derate']
-        if ports.get(port) == 'input':
-            arc = 'setup'
-            value = liberty.arc(port, 'setup_rising', clock, ('rise_constraint', 'fall_constraint'),
-                                {'related_pin_transition': 0.0, 'constrained_pin_transition': 0.0})
-            expected = period - uncertainty - delay - reference - value
-        else:
-            # the model's delay arcs carry no derate of their own, so the late one is applied, as a chip's timer does
-            arc = 'output'
-            value = liberty.arc(port, 'rising_edge', clock, ('cell_rise', 'cell_fall'),
-                                {'input_net_transition': 0.0, 'total_output_net_capacitance': signoff['load'].get(port, 0.0)})
-            expected = period - uncertainty - delay + reference - value * signoff['derate']
-        apart = expected - signoff['slack'][port]
-        print('%-18s %-6s %8.4f %10.4f %10.4f %9.4f' % (port, arc, value, expected, signoff['slack'][port], apart))
-        if abs(apart) > limit:
-            fail('the Liberty %s arc of %s gives a slack %.3f ns from sign-off\'s (limit %.3f)' % (arc, port, apart, limit))
+    # each corner's Liberty arcs against the sign-off port slacks
+    for corner, paths in CORNERS:
+        liberty = Liberty(os.path.join(views, LIBERTY % corner))
+        signoff = read_signoff(os.path.join(timing, corner, 'sta.tsv'))
+        if CORE_CLOCK not in signoff['period']:
+            raise CannotRun('sign-off gives no clock %s at %s' % (CORE_CLOCK, corner))
+        limit = 0.02 * signoff['period'][CORE_CLOCK]
+        print('%s %s' % (corner, 'setup and clock-to-output arcs' if paths == 'max' else 'hold and early clock-to-output arcs'))
+        print('%-18s %-6s %8s %10s %10s %9s' % ('port', 'arc', 'Liberty', 'expected', 'sign-off', 'apart'))
+        compare(liberty, signoff, ports, paths, corner, limit, fail)
 
     if failures:
         print('views check fails: %d findings' % len(failures))

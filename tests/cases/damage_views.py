@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # usage: damage_views.py VIEWS CASES
-# writes two bad sets of hand-off views under CASES: damaged/, with a renamed LEF pin,
-# a GDS label moved to the far edge and a Liberty setup arc 0.5 ns longer, and
-# missing/, without its Liberty view
+# writes three bad sets of hand-off views under CASES: damaged/, with a renamed LEF pin,
+# a GDS label moved to the far edge and a Liberty setup arc 0.5 ns longer, missing/,
+# without its slow Liberty view, and slow_as_fast/, whose fast view holds the slow arcs
 import os
 import re
 import shutil
@@ -12,6 +12,8 @@ import klayout.db as db
 
 TOP = 'halftone_engine'
 LIBERTY = 'halftone_engine_slow_1p08V_125C.lib'
+TYPICAL = 'halftone_engine_typ_1p20V_25C.lib'
+FAST = 'halftone_engine_fast_1p32V_m40C.lib'
 RENAMED = 'm_axis_tlast'
 MOVED = 's_axi_bvalid'
 LONGER = 's_axis_tdata[0]'
@@ -19,10 +21,13 @@ LONGER = 's_axis_tdata[0]'
 views, cases = sys.argv[1], sys.argv[2]
 damaged = os.path.join(cases, 'damaged')
 missing = os.path.join(cases, 'missing')
-for folder in (damaged, missing):
+swapped = os.path.join(cases, 'slow_as_fast')
+for folder in (damaged, missing, swapped):
     os.makedirs(folder, exist_ok=True)
 for folder in (damaged, missing):
     shutil.copy(os.path.join(views, TOP + '.v'), folder)
+    for name in (TYPICAL, FAST):
+        os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(folder, name))
 shutil.copy(os.path.join(views, TOP + '.lef'), missing)
 
 # renamed pin
@@ -63,5 +68,12 @@ def longer(match):
 
 arc = re.sub(r'values\((.*?)\);', longer, liberty[setup:end], flags=re.S)
 open(os.path.join(damaged, LIBERTY), 'w').write(liberty[:setup] + arc + liberty[end:])
-print('wrote %s (pin %s renamed, label %s moved, setup of %s 0.5 ns longer) and %s (no Liberty)'
-      % (damaged, RENAMED, MOVED, LONGER, missing))
+
+# slow arcs under the fast view's name and conditions
+for name in (TOP + '.v', TOP + '.lef', TOP + '.gds', LIBERTY, TYPICAL):
+    os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(swapped, name))
+fast = open(os.path.join(views, FAST)).read()
+header = fast[:fast.index('  lu_table_template(')]
+open(os.path.join(swapped, FAST), 'w').write(header + liberty[liberty.index('  lu_table_template('):])
+print('wrote %s (pin %s renamed, label %s moved, setup of %s 0.5 ns longer), %s (no slow Liberty) and %s (slow arcs in the fast view)'
+      % (damaged, RENAMED, MOVED, LONGER, missing, swapped))
