@@ -13,7 +13,7 @@ foreach corner [dict keys $timing_corners] { read_spef -corner $corner [corner_p
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-# the register that the helper chose for each clock
+# the register that at_mean_arrival chose for each clock
 foreach key [array names ::clock_arrival::chosen] {
   lassign [split $key ,] clock pin
   dict set reference $clock $::clock_arrival::chosen($key)
@@ -51,7 +51,7 @@ foreach line $lines {
 }
 close $sdc
 
-# nothing may be left that needs the helper
+# nothing may be left that needs the sign-off procedures
 set written [open build/handoff/halftone_engine_$mode.sdc]
 set text [read $written]
 close $written

@@ -16,7 +16,7 @@ Four faults were found in the views as ``make layout`` and the repository gave t
 
 Parasitics. The layout tool's own extraction gives 3.3% more capacitance than sign-off's in total, and much more on some nets, and the flow wrote one SPEF for every corner. Sign-off extracts the routed DEF with OpenROAD and the kit's nominal rules, and times the slow corner with 1.12 times that capacitance and the fast corner with 0.88 times. The hand-off step now does the same (``flow/extract.tcl``) and writes ``halftone_engine_rc_max.spef``, ``_rc_typ`` and ``_rc_min``, each naming its corner in a comment below the first line. The typical file equals sign-off's typical SPEF after the header, and the other two differ from sign-off's scaled figures only in rounding.
 
-Constraints. The repository's SDC files take their port reference registers from the sign-off installation's helper, which also makes the clocks propagated once the tree is built. ``flow/constraints.tcl`` evaluates the helper in one timer session with all three corners loaded, so that one register serves every corner, and writes each mode's SDC with that register and the propagated clocks written out. Without ``set_propagated_clock``, which the helper had supplied, the hold slack at the slow corner is 0.56 ns from sign-off's (second table below). The chosen registers lie within 1 ps of their clock's mean arrival at every corner:
+Constraints. The repository's SDC files take their port reference registers from a procedure of the sign-off installation, which also makes the clocks propagated once the tree is built. ``flow/constraints.tcl`` evaluates that procedure in one timer session with all three corners loaded, so that one register serves every corner, and writes each mode's SDC with that register and the propagated clocks written out. Without ``set_propagated_clock``, which the procedure had supplied, the hold slack at the slow corner is 0.56 ns from sign-off's (second table below). The chosen registers lie within 1 ps of their clock's mean arrival at every corner:
 
 .. code-block:: text
 
