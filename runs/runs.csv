@@ -10,4 +10,5 @@ wires over 500 um buffered at placement,GDS,flow extraction,0.566,0.000,0.082,4,
 make signoff on b72e735,sign-off,sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,b72e735,2026-12-25,signoff_full.rst
 make signoff from a clean checkout on c4eb0d6,sign-off,sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,c4eb0d6,2026-12-25,signoff_clean.rst
 hand-off views timed alone on 8284780,hand-off views,sign-off extraction rules,0.803,0.000,0.064,,,,,8284780+,2026-12-25,handoff_views.rst
-release 1.0: make signoff --release from a clean checkout on 4409030,sign-off (release bars),sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,4409030,2026-12-25,release_1_0.rst
+first release run: make signoff --release from a clean checkout on 4409030,sign-off (release bars),sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,4409030,2026-12-25,release_1_0.rst
+release 1.0: make signoff --release from a clean checkout on 9bf6f23,sign-off (release bars),sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,9bf6f23,2026-12-26,release_1_0.rst
