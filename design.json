@@ -60,8 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=passes +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=11",
+      "+test=random +seed=2 +reseed=11",
       "+test=enables +seed=3",
       "+test=backtoback +seed=4",
       "+test=starve +seed=5",
@@ -69,7 +68,8 @@
       "+test=registers +seed=7",
       "+test=widths +seed=8",
       "+test=resets +seed=9",
-      "+test=reset_phase +seed=10"
+      "+test=reset_phase +seed=10",
+      "+test=latency +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

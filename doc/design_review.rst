@@ -127,3 +127,23 @@ The routed block and its sign-off were reviewed on the same terms before hand-of
      - medium
      - The whole sign-off is run from a fresh clone with an empty build folder before release.
      - clean-checkout sign-off run record
+
+Interface review
+----------------
+
+The mutant check left two survivors that change what is seen at the ports, and the interface specification was reviewed again against the neighbors' needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - I-1
+     - The specification gave neither the latency from a page's first contone beat to its first drop beats nor the number of beats that the block takes while the drop output is stalled. The DMA neighbor cannot size its buffering, the head formatter cannot plan its start, and a bench cannot check either. Mutant 9 (one input beat fewer before ``s_axis_tready`` stays low) and mutant 10 (the first page after a core reset about 14 cycles early) both comply with the old text.
+     - medium
+     - The section Latency and buffering of the interface specification gives both, derived from the stages, slots and depths of the design, for a page on an idle block, the first page after a core reset and a page that follows directly, and the integration notes repeat them for the chip team.
+     - run ``latency``, which checks each figure exactly

@@ -83,6 +83,29 @@ Each budget below is the delay outside the block, measured from the clock edge a
 
 Every signal pin is on Metal2 or Metal3. The clock, reset and test pins lie in the gap between the two west memories of the south row.
 
+Latency and buffering
+---------------------
+
+The neighbors can plan with these figures, which the interface specification derives in its section Latency and buffering, with the conditions under which they are exact. Cycles are ``clk_core`` cycles from the edge that accepts a page's first contone beat, with the source always valid and the sink always ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - first drop beat of each enabled ink, page on an idle block
+     - cycle 49 to 56, by the ink's mask slot
+   * - first drop beat of each enabled ink, first page after a core reset
+     - cycle 63 to 70
+   * - page directly after another
+     - starts 18 cycles or more after the previous page's last drop beat, then as on an idle block
+   * - beats that the block accepts while ``m_axis_tready`` is held low from the start of a page, one ink
+     - 62
+   * - the same, two to six inks
+     - 46
+
+The DMA neighbor must therefore be able to hold a page's input while the head formatter stalls the drop output: after those beats, ``s_axis_tready`` stays low until the drop output moves again. With tile offsets that are multiples of 16, the head formatter sees a page's first drop beats by cycle 70. Other offsets can add a wait in mid-line for a lane's second tile word.
+
 Test
 ----
 

@@ -428,6 +428,92 @@ Throughput
 
 With the source always valid and the sink always ready, every enabled lane takes one pixel per core cycle within a line. A line turnaround costs a lane at most 16 cycles. On a page of eight lines of 3,072 pixels the page rate, the page's pixels times 1000 over the nanoseconds from the first accepted input beat to the last accepted output beat, is at least 118.8 Mpixel/s.
 
+Latency and buffering
+---------------------
+
+The figures below hold with the source always valid and, for latency, the sink always ready. Cycles are counted in ``clk_core`` from the rising edge at which the page's first beat is accepted, and the cycle after that edge is cycle 1. They apply to a page whose enabled inks have tile offsets ``OX_i`` that are multiples of 16, with lines of at least 32 pixels for latency and of at least 128 pixels for buffering.
+
+Mask slots
+~~~~~~~~~~
+
+The lanes read the mask tile in a fixed schedule of eight cycles, in which lane ``i`` (ink ``i``) has slot ``i``. The schedule starts with the core reset. Let ``n`` be the number of cycles from the first rising edge of ``clk_core`` at which ``rst_core_n`` is high after a reset to the edge at which the page's first beat is accepted. A release that does not meet the synchronizer's setup time at that edge counts from the next edge. A lane waits ``w`` cycles, 0 to 7, for the slot of its first tile word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Page
+     - Wait ``w`` of ink ``i``
+     - First drop beat of ink ``i`` offered in cycle
+   * - started on an idle block
+     - ``(i - n - 3) mod 8``
+     - ``49 + w`` (49 to 56)
+   * - first page after a core reset
+     - ``(i - n - 1) mod 8``
+     - ``63 + w`` (63 to 70)
+
+``m_axis_tvalid`` for that beat rises one cycle earlier, at the end of cycle ``48 + w`` or ``62 + w``. The lanes have different slots, so with several inks their first beats are offered in different cycles and none waits for another at the output.
+
+Latency
+~~~~~~~
+
+The latency of a page on an idle block adds up from the stages of the data path, in rising edges after the accepting edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - the beat enters the unpacker's input register
+   * - 1
+     - the beat moves to the work register
+   * - 2
+     - the page starts (the settle count has already reached 15)
+   * - 3, 4
+     - every lane samples the page's configuration, then raises its first tile-word request
+   * - ``5 + w``
+     - the mask reader takes the request in the lane's slot
+   * - ``7 + w``
+     - the tile word arrives, after the store read and the capture register
+   * - ``9 + w`` to ``11 + w``
+     - the first pixel, waiting in stage A since edge 7, passes stages B and C and the decision
+   * - ``42 + w``
+     - the decision of pixel 32, one pixel a cycle after the first
+   * - ``44 + w``, ``45 + w``
+     - the fourth code group leaves the code grouper and its hop register
+   * - ``47 + w``, ``48 + w``
+     - the packer completes the beat and loads its output register
+
+The beat is offered in cycle ``49 + w``. The first pixel reaches its lane's FIFO at edge 6 and waits for the tile word, and the input keeps up with the lane from then on, because the unpacker takes a beat every other cycle.
+
+The first page after a core reset starts 14 cycles later. The reset clears the settle count, which must reach 15 before a page starts, and the unpacker's clock is gated while the block is idle, so the count starts only when the first beat is accepted. The page therefore starts at edge 16, and its first beats are offered in cycle ``63 + w``, however long the block was idle before.
+
+A page whose first beat arrives while the previous page is active waits in the unpacker's registers with ``s_axis_tready`` low. It starts once the previous page has left the block: the packer's last beat accepted, every lane idle with its memory writes issued, and then 15 more cycles of the settle count. This is 18 cycles after the previous page's last drop beat is accepted at the earliest. Its first drop beats follow the start by ``47 + w`` cycles, as on an idle block.
+
+A tile offset ``OX_i`` that is not a multiple of 16 shortens the first tile segment of the line, and the lane can wait in mid-line for its second tile word, which comes one slot period after the first.
+
+Input buffering
+~~~~~~~~~~~~~~~
+
+With ``m_axis_tready`` held low from before a page's first beat, the block accepts a fixed number of beats of the page, and then ``s_axis_tready`` stays low until the sink takes beats again. The page then completes unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enabled inks
+     - Beats accepted
+     - Pixels held in the lane that stops the input
+   * - one
+     - 62
+     - 124
+   * - two to six
+     - 46
+     - 92
+
+A lane that stops the input holds its pixels as follows: 32 codes in the output register, 32 in the packer's assembled beat, 24 in the packer's three group entries (the lane's credits), 16 in the code grouper's fill and output registers, 3 in the quantizer's stages A to C, 13 in the pixel FIFO, and 4 in the unpacker's input and work registers. With two or more inks the output register holds the beat of one ink only. Every other lane is full 32 codes sooner, so the input stops after 92 pixels. The lane whose beat is in the output register then holds its 88 codes in the packer and nothing in its FIFO.
+
+The pixel FIFO has 16 entries, and its ready falls once 10 are in use, keeping a margin of 6. Ready is a register and reaches the unpacker through a hop, and a pixel that the unpacker sends reaches the FIFO through its pixel register and a hop, so the three pixels sent while the fall is on its way still arrive and 13 entries are in use. The other three entries of the margin are not reached at one pixel a cycle.
+
 Test mode
 ---------
 

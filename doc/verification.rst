@@ -17,8 +17,8 @@ Every run checks the ports. A beat or response stays valid and unchanged until i
    * - ``+test=passes +seed=1``
      - drops on every region boundary and line turnaround in five tile patterns, for 1, 2, 4 and 8 passes and every bias shift, then random pages and pages whose out-of-order levels reach the error clamp, then the shared coverage stores: 36 pages of one to seven regions a line (widths 2 to 98, most ending in a two-column region) with a tile that puts most positions in pass 0 and strong bias, each width without stalls, with input gaps of one to three cycles, with output back-pressure in bursts and with both, so that both lanes of every pair write back and read in neighbouring cycles on both phases of their port
      - DR-1, coverage ports, mutants 12 and 18 (see `Mutants`_)
-   * - ``+test=random +seed=2``, ``+test=random +seed=11``
-     - random widths, heights, configurations and ink enables, random stalls on both streams, framing faults and ``PAGE_ACTIVE`` reads during pages
+   * - ``+test=random +seed=2 +reseed=11``
+     - random widths, heights, configurations and ink enables, random stalls on both streams, framing faults and ``PAGE_ACTIVE`` reads during pages, in two rounds of 18 pages, the second with every random source started again from seed 11
      - DR-1, DR-3, DR-6
    * - ``+test=enables +seed=3``
      - back-to-back pages that change the ink enables, pages with no ink among them, under heavy output back-pressure, then each ink alone on pages of one and two beats whose two columns lie in two mask words, alone and with a page queued behind, reading ``PAGE_ACTIVE`` and writing the tile until the page has delivered
@@ -44,6 +44,9 @@ Every run checks the ports. A beat or response stays valid and unchanged until i
    * - ``+test=reset_phase +seed=10``
      - a reset of the core, of the register file or of both, asserted in each of 36 consecutive core cycles of a mask read or write, followed by an access in the first cycle after it
      - DR-4, R2-4
+   * - ``+test=latency +seed=12``
+     - the cycle of each enabled ink's first drop beat, exactly as the interface specification gives it: six inks at each of the eight slot phases and each ink alone on an idle block, and the first page after a core reset (the run's first page, offered long after the initial reset, and eight pages offered 20 to 27 cycles after a core reset of minimum length, with six inks or one); then the beats accepted with ``m_axis_tready`` low from before the page's first beat, for each ink alone, six inks and a random set of two or more, each page then completed and checked against the model
+     - latency and buffering, I-1, mutants 9 and 10
 
 The reset runs are repeated from three random start states of the design (``make bench-random-start``). A short four-state simulation (``make xcheck``) holds both resets from an all-unknown start and requires every output but the two data buses to be known once the resets have acted. It fails on a design whose ``m_axis_tvalid`` register has no reset (``tests/cases/reset_x_broken.v``).
 
