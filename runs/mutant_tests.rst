@@ -41,4 +41,42 @@ Two tests were added. ``lane_tail_pages`` in the ``enables`` run drives each ink
 
 A third attempt ran each of the six remaining survivors on the mutant check's own bench against ten runs with seeds 100 to 129 and a random start state, 300 runs each. None failed. Mutants 3 and 8 failed on the first seed, which shows that the mutant switch of that bench acted.
 
-The mutant score stays open at 24 of 30, listed in ``signoff/pending``. The design was not changed. The control score, 17 of 20, meets its bar of 14.
+The mutant score stayed open at 24 of 30, listed in ``signoff/pending``. The design was not changed. The control score, 17 of 20, meets its bar of 14.
+
+Latency and buffering
+---------------------
+
+Mutants 9 and 10 change the number of beats that the block takes while its drop output is stalled, and the cycle of the first drop beats of the first page after a core reset. The interface specification now states both figures (section Latency and buffering), and the ``latency`` run checks them exactly. To keep twelve runs, the two random runs became one run of two rounds. Before the mutant check, the new run failed on copies of the RTL with the unpacker's gate enable tied to 1 (35 errors, the first page after the initial reset offered its beats 16 cycles early) and with bit 1 of every pixel FIFO's free count inverted (41 errors).
+
+``signoff run --only lock,design,bench,coverage,mutants`` on c915812 (``build/so_issue11``) then caught both:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 94 s
+   PASS  coverage     3 of 3 items passed, 112 s
+   FAIL  mutants      2 of 3 items passed, 347 s
+         fail pending/all: nothing fails under the pending row halftone_engine:mutants:all: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - All modules
+     - Control
+     - Survivors
+   * - mutants, with the ``latency`` run
+     - c915812
+     - 26 of 30
+     - 17 of 20
+     - 12, 18, 29, 31
+
+``mutants.csv`` of that run names ``test=latency,seed=12`` as the run that caught both 9 and 10. Their reruns on the check's own bench (``+signoff_mutant=N``) show how:
+
+.. code-block:: text
+
+   mutant 9:  inks 3f with the sink stalled: 45 beats accepted, expected 46
+              inks 35 with the sink stalled: 45 beats accepted, expected 46
+   mutant 10: first page, inks 3f, 193 cycles after the reset: first beat of ink 0 in cycle 53, expected 69
+
+With ink 2 alone, mutant 9 still lets 62 beats in, so only the runs with two or more inks see it. The only failing item was the pending row itself, which was then removed. Coverage stayed at 100% of lines and 99.2% of branches.
