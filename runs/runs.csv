@@ -12,3 +12,4 @@ make signoff from a clean checkout on c4eb0d6,sign-off,sign-off extraction,0.803
 hand-off views timed alone on 8284780,hand-off views,sign-off extraction rules,0.803,0.000,0.064,,,,,8284780+,2026-12-25,handoff_views.rst
 first release run: make signoff --release from a clean checkout on 4409030,sign-off (release bars),sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,4409030,2026-12-25,release_1_0.rst
 release 1.0: make signoff --release from a clean checkout on 9bf6f23,sign-off (release bars),sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,9bf6f23,2026-12-26,release_1_0.rst
+release 1.1: make signoff --release from a clean checkout on aa0db6a,sign-off (release bars),sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,aa0db6a,2026-12-26,release_1_1.rst
