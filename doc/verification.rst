@@ -45,7 +45,7 @@ Every run checks the ports. A beat or response stays valid and unchanged until i
      - a reset of the core, of the register file or of both, asserted in each of 36 consecutive core cycles of a mask read or write, followed by an access in the first cycle after it
      - DR-4, R2-4
    * - ``+test=latency +seed=12``
-     - the cycle of each enabled ink's first drop beat, exactly as the interface specification gives it: six inks after idle gaps of 0 to 7 cycles and each ink alone on an idle block, which puts each lane's first tile word at four of its eight slot waits (the input takes a beat every other cycle, and in this run the accepting edge always falls on the same parity of ``n``), and the first page after a core reset (the run's first page, offered long after the initial reset, and eight pages offered 20 to 27 cycles after a core reset of minimum length, with six inks or one); then the beats accepted with ``m_axis_tready`` low from before the page's first beat, for each ink alone, six inks and a random set of two or more, each page then completed and checked against the model
+     - the cycle of each enabled ink's first drop beat, exactly as the interface specification gives it: six inks after idle gaps of 0 to 7 cycles and each ink alone on an idle block, which puts each lane's first tile word at four of its eight slot waits (the input takes a beat every other cycle, and in this run the accepting edge always falls on the same parity of ``n``), and the first page after a core reset (the run's first page, offered long after the initial reset, and eight pages offered 20 to 27 cycles after a core reset of minimum length, with six inks or one); two pages queued back to back, whose second page must offer no drop beat sooner than 18 + 47 cycles after the first page's last one; then the beats accepted with ``m_axis_tready`` low from before the page's first beat, for each ink alone, six inks and a random set of two or more, each page then completed and checked against the model
      - latency and buffering, I-1, mutants 9 and 10
 
 The reset runs are repeated from three random start states of the design (``make bench-random-start``). A short four-state simulation (``make xcheck``) holds both resets from an all-unknown start and requires every output but the two data buses to be known once the resets have acted. It fails on a design whose ``m_axis_tvalid`` register has no reset (``tests/cases/reset_x_broken.v``).
