@@ -117,7 +117,7 @@ Own checks
    * - output streams of the two kits' netlists
      - ``make compare-streams``
      - two logs that differ in one beat (``make compare-streams-case``)
-   * - hand-off views against each other, and the three Liberty views against sign-off's port slacks at their corners (setup and clock-to-output at slow and typical, hold and early clock-to-output at fast)
+   * - hand-off views against each other, and the three Liberty views against sign-off's port slacks at their corners, setup and clock-to-output arcs as well as hold and early clock-to-output arcs
      - ``make handoff-check``
      - a renamed LEF pin, a moved GDS label, a lengthened Liberty arc, a fast view that carries the slow view's arcs, and a missing view (``make handoff-check-case``)
    * - hand-off views timed alone against sign-off

@@ -158,4 +158,15 @@ After the release the views check was extended to the typical view (setup and cl
 
    FAIL the fast_1p32V_m40C Liberty hold arc of s_axis_tdata[0] gives a slack -0.576 ns from sign-off's (limit 0.167)
 
-Fast setup, slow and typical hold, and the ``shift`` mode are still not compared.
+Later, on the views and sign-off reports of the release 1.1 run (aa0db6a), the check was extended to the other path kind at each corner: hold and early clock-to-output arcs at slow and typical, and setup and clock-to-output arcs at fast. These comparisons skip a port whose register sign-off lists under a path from elsewhere, and fail when fewer than half of the 18 ports remain. Only ``s_axi_wvalid`` was skipped, at slow hold. The new rows lie within 0.059 ns of sign-off at slow, 0.035 ns at typical and 0.023 ns at fast:
+
+.. code-block:: text
+
+   slow_1p08V_125C hold and early clock-to-output arcs
+   m_axis_tuser[2]    output   2.2869     0.5147     0.5741   -0.0594
+   s_axi_wvalid       no path from or to the port is sign-off's worst at its register
+   fast_1p32V_m40C setup and clock-to-output arcs
+   m_axis_tuser[2]    output   1.0195     3.6041     3.5807    0.0234
+   views check passes
+
+The damaged views still fail as before, and the fast view with the slow arcs now also fails its setup rows (``make handoff-check-case``). The ``shift`` mode is still not compared, since the Liberty views are written from the ``func`` constraints.

@@ -23,7 +23,7 @@ Verdict
             period_ns=8.333 setup_slack_ns=0.80327 hold_slack_ns=0.064087
    SIGNOFF PASS halftone_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every line of the verdict is in ``runs/signoff_verdict.txt``. The mutant check caught 26 of 30 over all modules and 17 of 20 in control, with mutants 12, 18, 29 and 31 surviving, as in the function run on c915812 (``runs/mutant_tests.rst``). ``signoff/pending`` is empty. The recorded figures of ``runs/signoff.csv`` held within 2%.
+Every line of the verdict is in ``runs/signoff_verdict.txt``. The mutant check caught 26 of 30 over all modules and 17 of 20 in control, with mutants 12, 18, 29 and 31 surviving, as in the function run on c915812 (``runs/mutant_tests.rst``). ``signoff/pending`` is empty. The twelve runs of the testbench took 2.8 s together in Verilator (``rtl_simulation_s``), against the 40 s that sign-off allows. The recorded figures of ``runs/signoff.csv`` held within 2%.
 
 The release bars leave out the kit's extra DRC rules on a block of over 10,000 cells, and the DRC check does not run the density rules. The extra rules found nothing on the same layout in the run from a clean checkout of c4eb0d6 (``runs/signoff_clean.rst``).
 
@@ -60,4 +60,4 @@ The hand-off netlist, SPEF and SDC, timed alone in a fresh OpenSTA session for e
 Not checked
 -----------
 
-The SRAM layouts were not checked against their timing views, the chip's real supply feed is assumed (the integration notes give the feed points), and density and fill are left to the chip. Fast setup, slow and typical hold and the ``shift`` mode are not compared in the views check, and the LEF was not tried in a chip-level floorplan. The chip team has not yet taken the views.
+The SRAM layouts were not checked against their timing views, the chip's real supply feed is assumed (the integration notes give the feed points), and density and fill are left to the chip. In this run the views check did not compare fast setup or slow and typical hold, which a later commit added (``runs/handoff_views.rst``); the ``shift`` mode is not compared, and the LEF was not tried in a chip-level floorplan. The chip team has not yet taken the views.

@@ -10,8 +10,11 @@ import klayout.db as db
 TOP = 'halftone_engine'
 LIBERTY = 'halftone_engine_%s.lib'
 CORE_CLOCK = 'clk_core'
-# each corner's Liberty view against sign-off's setup (max) or hold (min) port slacks
-CORNERS = [('slow_1p08V_125C', 'max'), ('typ_1p20V_25C', 'max'), ('fast_1p32V_m40C', 'min')]
+# each corner's Liberty view against sign-off's setup (max) and hold (min) port slacks; where a
+# comparison is not required, sign-off may list a port's endpoint under a path from elsewhere
+CORNERS = [('slow_1p08V_125C', 'max', True), ('slow_1p08V_125C', 'min', False),
+           ('typ_1p20V_25C', 'max', True), ('typ_1p20V_25C', 'min', False),
+           ('fast_1p32V_m40C', 'min', True), ('fast_1p32V_m40C', 'max', False)]
 # the kit's GDS numbers of the routing layers, and the datatype of pin labels
 LAYERS = {8: 'Metal1', 10: 'Metal2', 30: 'Metal3', 50: 'Metal4', 67: 'Metal5', 126: 'TopMetal1', 134: 'TopMetal2'}
 LABEL = 25
@@ -302,11 +305,18 @@ def read_signoff(path):
     return figures
 
 
-def compare(liberty, signoff, ports, paths, corner, limit, fail):
+def compare(liberty, signoff, ports, paths, corner, limit, required, fail):
     """Each port's Liberty arc, with sign-off's constraints, against sign-off's slack at the port."""
+    compared = 0
     for port in PORTS:
-        if port not in signoff['delay'][paths] or port not in signoff['slack'][paths]:
-            raise CannotRun('sign-off gives no %s delay or slack for %s at %s' % (paths, port, corner))
+        if port not in signoff['delay'][paths]:
+            raise CannotRun('sign-off gives no %s delay for %s at %s' % (paths, port, corner))
+        if port not in signoff['slack'][paths]:
+            if required:
+                raise CannotRun('sign-off gives no %s slack for %s at %s' % (paths, port, corner))
+            print('%-18s no path from or to the port is sign-off\'s worst at its register' % port)
+            continue
+        compared += 1
         delay, clock = signoff['delay'][paths][port]
         check = 'setup' if paths == 'max' else 'hold'
         if clock not in signoff['period'] or clock not in signoff['uncertainty'][check] or clock not in signoff['reference']:
@@ -347,6 +357,8 @@ def compare(liberty, signoff, ports, paths, corner, limit, fail):
         print('%-18s %-6s %8.4f %10.4f %10.4f %9.4f' % (port, arc.split()[-1], value, expected, slack, apart))
         if abs(apart) > limit:
             fail('the %s Liberty %s arc of %s gives a slack %.3f ns from sign-off\'s (limit %.3f)' % (corner, arc, port, apart, limit))
+    if 2 * compared < len(PORTS):
+        fail('only %d of %d ports have a sign-off %s slack at %s' % (compared, len(PORTS), paths, corner))
 
 
 def main():
@@ -408,7 +420,7 @@ def main():
         fail('GDS label %s is no LEF pin' % name)
 
     # each corner's Liberty arcs against the sign-off port slacks
-    for corner, paths in CORNERS:
+    for corner, paths, required in CORNERS:
         liberty = Liberty(os.path.join(views, LIBERTY % corner))
         signoff = read_signoff(os.path.join(timing, corner, 'sta.tsv'))
         if CORE_CLOCK not in signoff['period']:
@@ -416,7 +428,7 @@ def main():
         limit = 0.02 * signoff['period'][CORE_CLOCK]
         print('%s %s' % (corner, 'setup and clock-to-output arcs' if paths == 'max' else 'hold and early clock-to-output arcs'))
         print('%-18s %-6s %8s %10s %10s %9s' % ('port', 'arc', 'Liberty', 'expected', 'sign-off', 'apart'))
-        compare(liberty, signoff, ports, paths, corner, limit, fail)
+        compare(liberty, signoff, ports, paths, corner, limit, required, fail)
 
     if failures:
         print('views check fails: %d findings' % len(failures))
