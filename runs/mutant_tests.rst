@@ -80,3 +80,14 @@ Mutants 9 and 10 change the number of beats that the block takes while its drop 
    mutant 10: first page, inks 3f, 193 cycles after the reset: first beat of ink 0 in cycle 53, expected 69
 
 With ink 2 alone, mutant 9 still lets 62 beats in, so only the runs with two or more inks see it. The only failing item was the pending row itself, which was then removed. Coverage stayed at 100% of lines and 99.2% of branches.
+
+After release 1.1 the ``latency`` run gained a check of two pages queued back to back. The first form of it waited on a method call of the page record, which the bench's Verilator build cannot compile (``__Vtrigprevexpr`` not declared), and the function checks on f441102 ended with ERROR for bench and coverage. With a polling loop in its place, the function checks on 90aacaf (``build/so_f441102``) passed again with the same score:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 106 s
+   PASS  coverage     3 of 3 items passed, 108 s
+   PASS  mutants      2 of 2 items passed, 310 s
+   SIGNOFF PARTIAL halftone_engine (not signed off): 5 passed; not run: gatesim, size, ...
+
+The survivors are again 12, 18, 29 and 31 over all modules. The new check also passed on the routed IHP netlist and on the sky130 reference netlist (``tests/netlist_bench.sh``, one run each).
