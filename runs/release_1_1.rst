@@ -25,7 +25,19 @@ Verdict
 
 Every line of the verdict is in ``runs/signoff_verdict.txt``. The mutant check caught 26 of 30 over all modules and 17 of 20 in control, with mutants 12, 18, 29 and 31 surviving, as in the function run on c915812 (``runs/mutant_tests.rst``). ``signoff/pending`` is empty. The twelve runs of the testbench took 2.8 s together in Verilator (``rtl_simulation_s``), against the 40 s that sign-off allows. The recorded figures of ``runs/signoff.csv`` held within 2%.
 
-The release bars leave out the kit's extra DRC rules on a block of over 10,000 cells, and the DRC check does not run the density rules. The extra rules found nothing on the same layout in the run from a clean checkout of c4eb0d6 (``runs/signoff_clean.rst``).
+The release bars leave out the kit's extra DRC rules on a block of over 10,000 cells, and the DRC check does not run the density rules. The extra rules found nothing on the same layout in the run without the release bars below.
+
+Run without the release bars
+----------------------------
+
+``make signoff`` without ``--release``, in the working tree of aa0db6a with its existing build, ran the same checks with the kit's extra DRC rules included and also ended SIGNOFF PASS, 30 checks passed. The DRC deck ran 862 KLayout rules with no marker, in 3,610 s. While it ran, later commits changed the testbench and the views check. Its benches had been compiled from aa0db6a by then, and its views check at the end was the extended one of b210b6e (``runs/handoff_views.rst``), which passed. Every other project check passed as well.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3610 s
+           note: density was not checked
+   PASS  mutants      2 of 2 items passed, 1738 s
+   SIGNOFF PASS halftone_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Project checks
 --------------
