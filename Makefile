@@ -6,7 +6,7 @@ handoff := build/handoff
 # sources from the design description; RTL=... overrides
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan global-place place cts global-route route final gds views layout picture signoff signoff-timing \
+.PHONY: synth floorplan global-place place cts global-route route final gds views layout picture signoff signoff-timing density-report \
   flow-ci flow-checks equivalence early floorplan-check place-check final-check check-cases clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -241,6 +241,16 @@ signoff: layout signoff/feed.toml
 signoff/feed.toml: $(build)/6_final.def flow/feed_points.py
 	python3 flow/feed_points.py $(build)/6_final.def $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the kit's density rules on the unfilled block, as figures for the chip's fill; the deck
+# exits 1 on the minimum densities that the fill must meet, so only a missing table fails
+density_deck := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+density-report: $(build)/6_final.gds
+	rm -rf build/density && mkdir -p build/density
+	$(check_python) $(density_deck) --path=$(build)/6_final.gds --topcell=halftone_engine --density_only \
+	  --density_thr=$(FLOW_THREADS) --run_dir=$(abspath build/density) > build/density/run.log 2>&1 || true
+	grep -h 'Density % =' build/density/*density.log | sed 's/.*: //' | tee build/density/table.txt
+	test $$(wc -l < build/density/table.txt) -ge 9
 
 # timing groups only, while the layout changes
 signoff-timing: layout

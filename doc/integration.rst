@@ -136,12 +136,39 @@ The static IR-drop limit of 3% per rail is shared between the block and the chip
 Fill and density
 ----------------
 
-The block holds no metal fill, and the kit's density rules were not run on it. Fill and density are left to the chip, across the block as elsewhere.
+The block holds no metal fill. Fill and density are left to the chip, across the block as elsewhere. The kit's density rules, run on the unfilled block (``make density-report``), show how much the fill must add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density without fill
+     - Kit's range
+   * - Activ
+     - 33.4%
+     - 35% to 55%
+   * - GatPoly
+     - 24.2%
+     - at least 15%
+   * - Metal1
+     - 27.9%
+     - 35% to 60%
+   * - Metal2 to Metal5
+     - 16.7%, 19.1%, 17.7%, 11.3%
+     - 35% to 60%
+   * - TopMetal1
+     - 8.7%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%
+     - 25% to 70%
+
+Metal1 to Metal5 also fall below 25% in some 800 by 800 um windows. No maximum density and no slit rule fails, so the fill only adds.
 
 Not checked
 -----------
 
 * The SRAM macros' layouts were not checked against their timing views. Every figure that passes through a macro rests on the kit's Liberty.
 * The chip's real supply feed. The IR drop above rests on the assumed feed points.
-* Density and fill, as above.
+* Fill, and density after fill, as above.
 * Timing with the chip's own clock tree and port drivers beyond the stated budgets, drivers and loads.
