@@ -6,7 +6,7 @@ module clock_gating_tb;
   localparam int gates = lanes + 2;
   localparam int unpacker = lanes;
   localparam int packer = lanes + 1;
-  localparam int pages = 2;
+  localparam int pages = 3;
 
   // from the first cycle that sees every idle flag set to the first closed cycle
   localparam int drain_cycles = 17;
@@ -114,9 +114,12 @@ module clock_gating_tb;
   endfunction
 
   // pages
-  int page_width [1:pages] = '{64, 32};
-  int page_height [1:pages] = '{2, 2};
-  bit [5:0] page_inks [1:pages] = '{6'h3F, 6'h16};
+  int page_width [1:pages] = '{64, 32, 96};
+  int page_height [1:pages] = '{2, 2, 2};
+  bit [5:0] page_inks [1:pages] = '{6'h3F, 6'h16, 6'h2D};
+
+  // the last page meets a sink that stalls 7 cycles in every 16
+  bit [1:pages] page_stalled = '{1'b0, 1'b0, 1'b1};
 
   function automatic int expected_beats(int page);
     return $countones(page_inks[page]) * page_height[page] * ((page_width[page] + 31) / 32);
@@ -176,6 +179,7 @@ module clock_gating_tb;
   // each falling edge drives and samples for the rising edge that follows it
   always @(negedge clk_core) begin
     cycle++;
+    m_axis_tready = !(page > 0 && page_stalled[page] && cycle % 16 < 7);
     if (source_taken)
       void'(source.pop_front());
     s_axis_tvalid = page_open && source.size() > 0;
@@ -397,11 +401,13 @@ module clock_gating_tb;
     judge();
 
     for (int gate = 0; gate < gates; gate++)
-      $display("%-8s gate: %4d cycles open, %4d closed; open %0d and %0d in pages 1 and 2",
-               gate_name(gate), open_cycles[gate], closed_cycles[gate], page_open_cycles[gate][1], page_open_cycles[gate][2]);
+      $display("%-8s gate: %4d cycles open, %4d closed; open %0d, %0d and %0d in pages 1 to 3",
+               gate_name(gate), open_cycles[gate], closed_cycles[gate], page_open_cycles[gate][1], page_open_cycles[gate][2],
+               page_open_cycles[gate][3]);
     for (int p = 1; p <= pages; p++)
-      $display("page %0d: inks %06b, %0d x %0d pixels, %0d beats out, first beat in cycle %0d, last beat out in %0d, every gate closed from %0d",
-               p, page_inks[p], page_width[p], page_height[p], beats[p], first_cycle[p], last_beat_cycle[p], closing[p]);
+      $display("page %0d: inks %06b, %0d x %0d pixels%s, %0d beats out, first beat in cycle %0d, last beat out in %0d, every gate closed from %0d",
+               p, page_inks[p], page_width[p], page_height[p], page_stalled[p] ? " with the sink stalling" : "", beats[p],
+               first_cycle[p], last_beat_cycle[p], closing[p]);
     if (failures == 0) begin
       $display("clock gating check passes");
     end else begin
