@@ -236,7 +236,7 @@ Every long route has one ``hop_register`` stage. Pixels go out from the unpacker
      - ten entries above the margin cover the six-cycle round trip, so a lane's FIFO does not run dry when ready rises again
    * - ``PIX_MARGIN``
      - 6
-     - at most five pixels are in flight that ``pix_ready`` does not yet show (send register, hop, FIFO write, ready register, hop back)
+     - ``pix_ready`` is computed from the level after the current write, and the unpacker sees it through a hop, so the pixels sent in the three cycles before it sees a fall still arrive (send register, hop, FIFO write); the other three entries are spare, and with the sink stalled 13 entries are in use
    * - ``CREDITS``
      - 3
      - a credit returns within 6 cycles, or 12 when six inks complete a beat together, and a lane spends one per 8 pixels
