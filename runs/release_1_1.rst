@@ -39,6 +39,22 @@ Run without the release bars
    PASS  mutants      2 of 2 items passed, 1738 s
    SIGNOFF PASS halftone_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Repeat on de7cdd6
+-----------------
+
+After the release, the ``latency`` run gained the check of two pages queued back to back, the views check compares both path kinds at every corner, and the clock-gating check runs a third page under back-pressure. ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of de7cdd6, with an empty build folder and ``HOME``, again ended SIGNOFF PASS with 30 checks, and every project check passed, the extended ones included. The mutant score stayed at 26 of 30 and 17 of 20 with the same survivors, the twelve runs took 2.7 s, and the netlist, LEF and Liberty sums equal release 1.0's. It took 31 minutes.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 935 s
+   PASS  drc          3 of 3 items passed, 1257 s
+   PASS  mutants      2 of 2 items passed, 1296 s
+   SIGNOFF PASS halftone_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock gating check passes
+   views check passes
+   hand-off timing agrees with sign-off within 0.167 ns
+   stream comparison of build/reference/synth.v and build/flow/6_final.v: 12 passed, 0 failed
+
 Project checks
 --------------
 
@@ -72,4 +88,4 @@ The hand-off netlist, SPEF and SDC, timed alone in a fresh OpenSTA session for e
 Not checked
 -----------
 
-The SRAM layouts were not checked against their timing views, the chip's real supply feed is assumed (the integration notes give the feed points), and density and fill are left to the chip. In this run the views check did not compare fast setup or slow and typical hold, which a later commit added (``runs/handoff_views.rst``); the ``shift`` mode is not compared, and the LEF was not tried in a chip-level floorplan. The chip team has not yet taken the views.
+The SRAM layouts were not checked against their timing views, the chip's real supply feed is assumed (the integration notes give the feed points), and density and fill are left to the chip. In the run on aa0db6a the views check did not compare fast setup or slow and typical hold, which the repeat on de7cdd6 did (``runs/handoff_views.rst``); the ``shift`` mode is not compared, and the LEF was not tried in a chip-level floorplan. The chip team has not yet taken the views.

@@ -14,3 +14,4 @@ first release run: make signoff --release from a clean checkout on 4409030,sign-
 release 1.0: make signoff --release from a clean checkout on 9bf6f23,sign-off (release bars),sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,9bf6f23,2026-12-26,release_1_0.rst
 release 1.1: make signoff --release from a clean checkout on aa0db6a,sign-off (release bars),sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,aa0db6a,2026-12-26,release_1_1.rst
 make signoff without release bars on aa0db6a (extended views check of b210b6e),sign-off,sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,aa0db6a+,2026-12-26,release_1_1.rst
+repeat of the release run from a clean checkout on de7cdd6,sign-off (release bars),sign-off extraction,0.803,0.000,0.064,2,0,2685086,57.6,de7cdd6,2026-12-26,release_1_1.rst
