@@ -124,4 +124,4 @@ Own checks
      - ``make handoff-timing``
      - a setup slack moved by 0.5 ns (``make handoff-timing-case``)
 
-The clock gating check (``tests/clock_gating_tb.sv``) runs the RTL with the kit's cell models through three short pages, the second with three of the six inks and the third with four under a sink that stalls 7 cycles in every 16, and holds the enable of every clock gate inside the design to the rules in the clocking section of the plan. On mutant 10 it finds the unpacker's gate open in every idle cycle, which the testbench sees only through the later start of the first page after a core reset.
+The clock gating check (``tests/clock_gating_tb.sv``) runs the RTL with the kit's cell models through five short pages, the second with three of the six inks, the third with four under a sink that stalls 7 cycles in every 16, the fourth cut by a core reset of eight cycles after its first beats, and the fifth as the first page after that reset, and holds the enable of every clock gate inside the design to the rules in the clocking section of the plan. On mutant 10 it finds the unpacker's gate open in every idle cycle, which the testbench sees only through the later start of the first page after a core reset.

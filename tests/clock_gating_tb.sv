@@ -6,7 +6,10 @@ module clock_gating_tb;
   localparam int gates = lanes + 2;
   localparam int unpacker = lanes;
   localparam int packer = lanes + 1;
-  localparam int pages = 3;
+  localparam int pages = 5;
+  localparam int reset_cycles = 8;
+  // beats of the cut page that leave before its core reset
+  localparam int beats_before_reset = 5;
 
   // from the first cycle that sees every idle flag set to the first closed cycle
   localparam int drain_cycles = 17;
@@ -114,12 +117,14 @@ module clock_gating_tb;
   endfunction
 
   // pages
-  int page_width [1:pages] = '{64, 32, 96};
-  int page_height [1:pages] = '{2, 2, 2};
-  bit [5:0] page_inks [1:pages] = '{6'h3F, 6'h16, 6'h2D};
+  int page_width [1:pages] = '{64, 32, 96, 256, 32};
+  int page_height [1:pages] = '{2, 2, 2, 2, 2};
+  bit [5:0] page_inks [1:pages] = '{6'h3F, 6'h16, 6'h2D, 6'h3F, 6'h09};
 
-  // the last page meets a sink that stalls 7 cycles in every 16
-  bit [1:pages] page_stalled = '{1'b0, 1'b0, 1'b1};
+  // page 3 meets a sink that stalls 7 cycles in every 16, and a core reset cuts page 4
+  bit [1:pages] page_stalled = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+  bit [1:pages] page_cut = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+  longint reset_cycle = 0;
 
   function automatic int expected_beats(int page);
     return $countones(page_inks[page]) * page_height[page] * ((page_width[page] + 31) / 32);
@@ -265,6 +270,24 @@ module clock_gating_tb;
     write_register(ink_enable_address, page_inks[next]);
     queue_page(next);
     page_open = 1'b1;
+    if (page_cut[next]) begin
+      while (beats[next] < beats_before_reset && waited < page_timeout) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      rst_core_n = 1'b0;
+      reset_cycle = cycle;
+      page_open = 1'b0;
+      source.delete();
+      repeat (reset_cycles)
+        @(negedge clk_core);
+      rst_core_n = 1'b1;
+      if (beats[next] < beats_before_reset)
+        fail($sformatf("page %0d delivered %0d beats before its reset, expected %0d", next, beats[next], beats_before_reset));
+      repeat (idle_cycles)
+        @(negedge clk_core);
+      return;
+    end
     while (last_beat_cycle[next] == 0 && waited < page_timeout) begin
       @(negedge clk_core);
       waited++;
@@ -328,6 +351,14 @@ module clock_gating_tb;
     check_idle(watch_cycle, first_cycle[1] - 1, "after reset");
 
     for (int p = 1; p <= pages; p++) begin
+      // the synchronized reset acts within three edges, and every gate stays closed from then to the next page
+      if (page_cut[p]) begin
+        if (reset_cycle == 0 || first_cycle[p] > reset_cycle)
+          fail($sformatf("page %0d was not cut by a core reset", p));
+        else
+          check_idle(reset_cycle + 3, first_cycle[p + 1] - 1, $sformatf("after the core reset in page %0d", p));
+        continue;
+      end
       if (first_cycle[p] > last || last_beat_cycle[p] == 0)
         continue;
       window_end = first_cycle[p + 1] - 1;
@@ -401,13 +432,17 @@ module clock_gating_tb;
     judge();
 
     for (int gate = 0; gate < gates; gate++)
-      $display("%-8s gate: %4d cycles open, %4d closed; open %0d, %0d and %0d in pages 1 to 3",
+      $display("%-8s gate: %4d cycles open, %4d closed; open %0d, %0d, %0d and %0d in pages 1, 2, 3 and 5",
                gate_name(gate), open_cycles[gate], closed_cycles[gate], page_open_cycles[gate][1], page_open_cycles[gate][2],
-               page_open_cycles[gate][3]);
+               page_open_cycles[gate][3], page_open_cycles[gate][5]);
     for (int p = 1; p <= pages; p++)
-      $display("page %0d: inks %06b, %0d x %0d pixels%s, %0d beats out, first beat in cycle %0d, last beat out in %0d, every gate closed from %0d",
-               p, page_inks[p], page_width[p], page_height[p], page_stalled[p] ? " with the sink stalling" : "", beats[p],
-               first_cycle[p], last_beat_cycle[p], closing[p]);
+      if (page_cut[p])
+        $display("page %0d: inks %06b, %0d x %0d pixels, cut by a core reset in cycle %0d after %0d beats out, first beat in cycle %0d",
+                 p, page_inks[p], page_width[p], page_height[p], reset_cycle, beats[p], first_cycle[p]);
+      else
+        $display("page %0d: inks %06b, %0d x %0d pixels%s, %0d beats out, first beat in cycle %0d, last beat out in %0d, every gate closed from %0d",
+                 p, page_inks[p], page_width[p], page_height[p], page_stalled[p] ? " with the sink stalling" : "", beats[p],
+                 first_cycle[p], last_beat_cycle[p], closing[p]);
     if (failures == 0) begin
       $display("clock gating check passes");
     end else begin
