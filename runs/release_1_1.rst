@@ -55,6 +55,17 @@ After the release, the ``latency`` run gained the check of two pages queued back
    hand-off timing agrees with sign-off within 0.167 ns
    stream comparison of build/reference/synth.v and build/flow/6_final.v: 12 passed, 0 failed
 
+On dfa0e4d the clock-gating check gained a fourth page cut by an eight-cycle core reset and a fifth page after it. ``make clock-gating`` passes there (every gate closed from the third cycle of the reset to the fifth page's first beat), and ``make clock-gating-case`` fails on the held-open unpacker gate in that stretch too:
+
+.. code-block:: text
+
+   page 4: inks 111111, 256 x 2 pixels, cut by a core reset in cycle 868 after 6 beats out, first beat in cycle 814
+   page 5: inks 001001, 32 x 2 pixels, 4 beats out, first beat in cycle 942, last beat out in 1050, every gate closed from 1069
+   clock gating check passes
+   FAIL unpacker gate open in 71 of 71 idle cycles after the core reset in page 4
+
+No whole sign-off run followed that change.
+
 Project checks
 --------------
 
