@@ -2,6 +2,7 @@ CHECK_THREADS ?= 3
 checks := build/checks
 check_poppy := poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps
 check_simulator := $(check_poppy) -DFUNCTIONAL -nospecify --top scan_shift_tb --seed 1 -f
+check_rtl_simulator := $(check_poppy) -DFUNCTIONAL -DUNIT_DELAY= --x-initial 0 --seed 1 -f
 check_layout := laypnr -exit -no_splash -threads $(CHECK_THREADS)
 check_python := $(or $(PYTHON_EXE),python3)
 
@@ -13,7 +14,7 @@ clock_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # the latest layout netlist unless SCAN_NETLIST names one
 scan-shift:
-	SIMULATE="$(check_simulator)" tests/scan_shift.sh $(SCAN_NETLIST)
+	SIMULATE="$(check_simulator)" RTL_SIMULATE="$(check_rtl_simulator)" tests/scan_shift.sh $(SCAN_NETLIST)
 
 # one chain broken in a copy of the placed netlist: the trace and the flush must both fail on chain 3
 scan-shift-case:
@@ -28,35 +29,59 @@ scan-shift-case:
 	grep -q '^FAIL chain 3: 1274 cells, [0-9]* bits checked, [1-9]' $(checks)/scan_case/scan_shift.log
 	@echo "the scan shift check failed on its broken chain"
 
-# the held bank gate's GATE pin tied high in a copy of the placed netlist: that bank must load
-# in capture, while the flush and the open bank still pass
+# one bank gate's GATE pin tied high, then low, in copies of the placed netlist: the captures must
+# fail on that gate alone, its bank loading where the workload holds it and holding where it loads,
+# while the flush passes
 held_gate := g_lane[0].u_lane.u_pixel_fifo.g_entry[0].u_entry_gate.u_cell
+held_pattern := $(subst [,\[,$(subst ],\],$(subst .,\.,$(held_gate))))
 scan-capture-case:
 	@test -s build/flow/3_3_place.v || { echo "FAIL no placed netlist"; exit 1; }
 	mkdir -p $(checks)/scan_capture
-	python3 tests/cases/tie_gate_enable.py build/flow/3_3_place.v $(checks)/scan_capture/tied.v '$(held_gate)'
-	SIMULATE="$(check_simulator)" SCAN_FOLDER=$(checks)/scan_capture/run tests/scan_shift.sh $(checks)/scan_capture/tied.v \
-	  > $(checks)/scan_capture/scan_shift.log 2>&1 || true
-	cat $(checks)/scan_capture/scan_shift.log
-	grep -q '^scan shift check fails' $(checks)/scan_capture/scan_shift.log
-	grep -q '^FAIL capture held bank: enable 1, [0-7] of 8 flops kept' $(checks)/scan_capture/scan_shift.log
-	grep -q '^PASS capture open bank: enable 1, 8 of 8' $(checks)/scan_capture/scan_shift.log
-	grep -q '^scan shift passes' $(checks)/scan_capture/scan_shift.log
-	! grep -E '^FAIL' $(checks)/scan_capture/scan_shift.log | grep -qv '^FAIL capture held bank'
-	@echo "the scan capture check failed on the held bank's gate tied open"
+	python3 tests/cases/tie_gate_enable.py build/flow/3_3_place.v $(checks)/scan_capture/tied_high.v '$(held_gate)' 1
+	SIMULATE="$(check_simulator)" RTL_SIMULATE="$(check_rtl_simulator)" SCAN_FOLDER=$(checks)/scan_capture/high \
+	  tests/scan_shift.sh $(checks)/scan_capture/tied_high.v > $(checks)/scan_capture/high.log 2>&1 || true
+	grep -E '^(FAIL|NOTE bank|scan shift)' $(checks)/scan_capture/high.log
+	grep -q '^scan shift check fails' $(checks)/scan_capture/high.log
+	grep -q '^scan shift passes' $(checks)/scan_capture/high.log
+	grep -q '^FAIL gate $(held_pattern): bank differs from the RTL in [1-9][0-9]* captures, first capture [0-9]*, enable 0 in the RTL' \
+	  $(checks)/scan_capture/high.log
+	! grep '^FAIL' $(checks)/scan_capture/high.log | grep -v -e '^FAIL gate $(held_pattern): ' \
+	  -e '^FAIL capture [0-9]*, .* behind $(held_pattern) ([1-8]), first ' -e '^FAIL capture: '
+	python3 tests/cases/tie_gate_enable.py build/flow/3_3_place.v $(checks)/scan_capture/tied_low.v '$(held_gate)' 0
+	SIMULATE="$(check_simulator)" RTL_SIMULATE="$(check_rtl_simulator)" SCAN_FOLDER=$(checks)/scan_capture/low \
+	  tests/scan_shift.sh $(checks)/scan_capture/tied_low.v > $(checks)/scan_capture/low.log 2>&1 || true
+	grep -E '^(FAIL|NOTE bank|scan shift)' $(checks)/scan_capture/low.log
+	grep -q '^scan shift check fails' $(checks)/scan_capture/low.log
+	grep -q '^scan shift passes' $(checks)/scan_capture/low.log
+	grep -q '^FAIL gate $(held_pattern) held closed, never loads' $(checks)/scan_capture/low.log
+	! grep '^FAIL' $(checks)/scan_capture/low.log | grep -v -e '^FAIL gate $(held_pattern)[: ]' \
+	  -e '^FAIL capture [0-9]*, .* behind $(held_pattern) ([1-8]), first ' -e '^FAIL capture: '
+	@echo "the scan capture check failed on one bank gate tied open and on the same gate tied closed"
 
-# $(call clock_runs,database,folder[,constraints]): every mode and corner, each in a session of its own
+# $(call clock_runs,database,folder[,constraints[,parasitics]]): every mode and corner, each in a session of its own,
+# then the worst slew of each kind at the typical corner, where it is judged, beside the other corners
 define clock_runs
 rm -rf $(2) && mkdir -p $(2); \
 status=0; for mode in $(if $(3),func,$(clock_modes)); do for corner in $(clock_corners); do \
   log=$(2)/$${mode}_$${corner}.log; \
-  CLOCK_DB=$(1) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_WORK=$(2) CLOCK_REPORT=$(2)/figures.tsv $(if $(3),CLOCK_SDC=$(3)) \
+  CLOCK_DB=$(1) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_WORK=$(2) CLOCK_REPORT=$(2)/figures.tsv $(if $(3),CLOCK_SDC=$(3)) $(if $(4),CLOCK_SPEF=$(4)) \
     $(check_layout) tests/check_clocks.tcl > $$log 2>&1; \
-  grep -E '^(FAIL|database|clock check)' $$log | head -24; \
+  grep -E '^(FAIL|database)' $$log | grep -v ' um long, over ' | head -24; \
+  grep -m 5 ' um long, over ' $$log; grep -E '^(clk_[a-z]*_gated_nets_over|clock check)' $$log; \
   grep -qE '^clock check passes' $$log || { status=1; grep -qE '^clock check' $$log || { grep -E '^Error|ERROR' $$log; echo "clock check did not finish, see $$log"; }; }; \
 done; done; \
+awk -F '\t' '$$3 ~ /_(port|buffer_input|logic_input|gate_clock|gate_output|register_clock|memory_clock)_slew_ns$$/ { \
+  key = $$1 " " $$3; if (!(key in value)) order[++count] = key; split($$4, word, " "); value[key] = 1; \
+  worst[key, $$2] = word[1]; if ($$2 ~ /^typ/) where[key] = word[3] } \
+  END { for (i = 1; i <= count; i++) printf "slew %s: typical %s at %s, slow %s, fast %s\n", order[i], \
+  worst[order[i], "typ_1p20V_25C"], where[order[i]], worst[order[i], "slow_1p08V_125C"], worst[order[i], "fast_1p32V_m40C"] }' $(2)/figures.tsv; \
 grep -h '^summary' $(2)/*.log; exit $$status
 endef
+
+# $(call clock_news,case log,log of the untouched database): the case's findings that the untouched database
+# does not give, with figures and counts blanked so that the same finding on a changed figure is not new
+clock_findings = grep '^FAIL' $(1) | sed -E 's/(^|[ (])-?[0-9]+\.[0-9]+/\1N/g; s/ [0-9]+ more/ N more/' | sort -u
+clock_news = $(call clock_findings,$(2)) > $(1).known; $(call clock_findings,$(1)) | comm -23 - $(1).known
 
 # the latest database with a clock tree unless CLOCK_DB names one
 CLOCK_DB ?= $(lastword $(sort $(wildcard build/flow/4_*cts*.odb build/flow/5_*.odb build/flow/6_*.odb)))
@@ -74,9 +99,14 @@ $(checks)/cts/4_quick_cts.odb: tests/cases/quick_clock_tree.tcl
 	grep -E 'CTS-0901' $(@D)/quick_cts.log
 
 # lane 0 without its tree and a slew limit far below the tree's, on the stand-in
-# tree; on the flow's trees, a bank gate without its buffers, which only the
-# fanout check and the memory lead beside the moved registers may fail on, and the final wires with the first clk_core net ten
-# times as heavy at a leaf, which must break the typical clock-pin slew
+# tree. Every case on the flow's trees is held against its untouched database in
+# the same mode and corner, and may add only the findings of its own damage: a
+# bank gate without its buffers (its fanout, its long output net and the memory
+# lead beside the moved registers), a branch buffer placed 400 um away (the
+# nets on both sides of it), the final wires with a leaf net ten times as heavy
+# (its register clock pins) and with a memory branch net 30 times as heavy (the
+# next repeater's input), and a leaf buffer made a delay cell (the skew of paths
+# to and from its registers at the slow corner)
 clock-check-case: $(checks)/cts/4_quick_cts.odb
 	mkdir -p $(checks)/clock_case
 	$(check_layout) tests/cases/unbuffered_clock.tcl > $(checks)/clock_case/unbuffered.log 2>&1 || { tail -20 $(checks)/clock_case/unbuffered.log; exit 1; }
@@ -85,23 +115,58 @@ clock-check-case: $(checks)/cts/4_quick_cts.odb
 	grep -m 3 '^FAIL clk_core net .* drives [0-9]* pins, over 8' $(checks)/clock_case/unbuffered_check.log
 	( $(call clock_runs,$(checks)/cts/4_quick_cts.odb,$(checks)/clock_case/tight,tests/cases/tight_clock_slew.sdc) ) > $(checks)/clock_case/tight_check.log 2>&1; test $$? -ne 0
 	grep -m 3 '^FAIL clk_core slew .* over 0.060' $(checks)/clock_case/tight_check.log
+
 	@test -s build/flow/4_1_cts.odb || { echo "FAIL no clock-tree database build/flow/4_1_cts.odb"; exit 1; }
+	( $(call clock_runs,build/flow/4_1_cts.odb,$(checks)/clock_case/cts,constraints/func.sdc) ) > $(checks)/clock_case/cts_check.log 2>&1 || true
+	! grep -L '^clock check' $(checks)/clock_case/cts/*.log | grep .
 	$(check_layout) tests/cases/unbuffered_bank_gate.tcl > $(checks)/clock_case/bank_gate.log 2>&1 || { tail -20 $(checks)/clock_case/bank_gate.log; exit 1; }
 	grep "clock pins on" $(checks)/clock_case/bank_gate.log
 	( $(call clock_runs,$(checks)/clock_case/unbuffered_bank_gate.odb,$(checks)/clock_case/bank_gate,constraints/func.sdc) ) \
 	  > $(checks)/clock_case/bank_gate_check.log 2>&1; test $$? -ne 0
+	for log in $(checks)/clock_case/bank_gate/*.log; do $(call clock_news,$$log,$(checks)/clock_case/cts/$$(basename $$log)); done > $(checks)/clock_case/bank_gate.news; cat $(checks)/clock_case/bank_gate.news
 	net=$$(sed -n 's/^[0-9]* clock pins on \([^ ,]*\),.*/\1/p' $(checks)/clock_case/bank_gate.log); test -n "$$net" && \
 	  test "$$(grep -cF "FAIL clk_core net $$net drives 79 pins, over 8" $(checks)/clock_case/bank_gate_check.log)" -eq 3 && \
-	  ! grep '^FAIL' $(checks)/clock_case/bank_gate_check.log | grep -vF "FAIL clk_core net $$net drives" | grep -v 'is clocked .* ahead of its registers'
+	  ! grep -vF -e "FAIL clk_core net $$net drives" -e "FAIL clk_core net $$net below" $(checks)/clock_case/bank_gate.news | grep -v 'is clocked N ns ahead of its registers'
 	grep -h '^clk_core_gate_fanout_max' $(checks)/clock_case/bank_gate/*.log
 	test "$$(cat $(checks)/clock_case/bank_gate/*.log | grep -c '^clk_core_gate_fanout_max *79 at g_lane\[0\]\.u_lane\.u_configuration_gate\.u_cell$$')" -eq 3
+	$(check_layout) tests/cases/moved_branch_buffer.tcl > $(checks)/clock_case/moved.log 2>&1 || { tail -20 $(checks)/clock_case/moved.log; exit 1; }
+	grep "moved 400 um" $(checks)/clock_case/moved.log
+	CLOCK_DB=$(checks)/clock_case/moved_buffer.odb CLOCK_MODE=func CLOCK_CORNER=typ_1p20V_25C CLOCK_WORK=$(checks)/clock_case/moved \
+	  $(check_layout) tests/check_clocks.tcl > $(checks)/clock_case/moved_check.log 2>&1
+	grep -q '^clock check fails' $(checks)/clock_case/moved_check.log
+	$(call clock_news,$(checks)/clock_case/moved_check.log,$(checks)/clock_case/cts/func_typ_1p20V_25C.log) > $(checks)/clock_case/moved.news; cat $(checks)/clock_case/moved.news
+	set -- $$(sed -n 's/.* with \([^ ]*\) into it and \([^ ]*\) out of it$$/\1 \2/p' $(checks)/clock_case/moved.log); test $$# -eq 2 && \
+	  grep -qF "FAIL clk_core net $$2 below " $(checks)/clock_case/moved.news && \
+	  ! grep -vF -e "FAIL clk_core net $$1 below " -e "FAIL clk_core net $$2 below " $(checks)/clock_case/moved.news
+
 	@test -s build/flow/6_final.odb || { echo "FAIL no final database build/flow/6_final.odb"; exit 1; }
 	$(check_layout) tests/cases/heavy_clock_net.tcl > $(checks)/clock_case/heavy.log 2>&1 || { tail -20 $(checks)/clock_case/heavy.log; exit 1; }
 	grep "ten times as heavy" $(checks)/clock_case/heavy.log
+	( $(call clock_runs,build/flow/6_final.odb,$(checks)/clock_case/final,constraints/func.sdc,$(checks)/clock_case/extracted.spef) ) > $(checks)/clock_case/final_check.log 2>&1 || true
+	! grep -L '^clock check' $(checks)/clock_case/final/*.log | grep .
 	CLOCK_DB=build/flow/6_final.odb CLOCK_MODE=func CLOCK_CORNER=typ_1p20V_25C CLOCK_WORK=$(checks)/clock_case/heavy \
 	  CLOCK_SPEF=$(checks)/clock_case/heavy.spef $(check_layout) tests/check_clocks.tcl > $(checks)/clock_case/heavy_check.log 2>&1
 	grep -q '^clock check fails' $(checks)/clock_case/heavy_check.log
-	grep -m 3 '^FAIL clk_core input slew .* over 0.150' $(checks)/clock_case/heavy_check.log
+	$(call clock_news,$(checks)/clock_case/heavy_check.log,$(checks)/clock_case/final/func_typ_1p20V_25C.log) > $(checks)/clock_case/heavy.news; cat $(checks)/clock_case/heavy.news
+	grep -q '^FAIL clk_core input slew N ns at .* (register clock), over N$$' $(checks)/clock_case/heavy.news
+	! grep -v -e ' (register clock), over N$$' -e '^FAIL clk_core has N more tree pins over N$$' $(checks)/clock_case/heavy.news
+	$(check_layout) tests/cases/heavy_branch_net.tcl > $(checks)/clock_case/branch.log 2>&1 || { tail -20 $(checks)/clock_case/branch.log; exit 1; }
+	grep "times as heavy at" $(checks)/clock_case/branch.log
+	CLOCK_DB=build/flow/6_final.odb CLOCK_MODE=func CLOCK_CORNER=typ_1p20V_25C CLOCK_WORK=$(checks)/clock_case/branch \
+	  CLOCK_SPEF=$(checks)/clock_case/heavy_branch.spef $(check_layout) tests/check_clocks.tcl > $(checks)/clock_case/branch_check.log 2>&1
+	grep -q '^clock check fails' $(checks)/clock_case/branch_check.log
+	$(call clock_news,$(checks)/clock_case/branch_check.log,$(checks)/clock_case/final/func_typ_1p20V_25C.log) > $(checks)/clock_case/branch.news; cat $(checks)/clock_case/branch.news
+	load=$$(sed -n 's/.* times as heavy at \([^:]*\):.*/\1/p' $(checks)/clock_case/branch.log); test -n "$$load" && \
+	  test "$$(cat $(checks)/clock_case/branch.news)" = "FAIL clk_core input slew N ns at $$load (buffer input), over N"
+	$(check_layout) tests/cases/delayed_clock_leaf.tcl > $(checks)/clock_case/delayed.log 2>&1 || { tail -20 $(checks)/clock_case/delayed.log; exit 1; }
+	grep "registers late" $(checks)/clock_case/delayed.log
+	CLOCK_DB=$(checks)/clock_case/delayed_leaf.odb CLOCK_MODE=func CLOCK_CORNER=slow_1p08V_125C CLOCK_WORK=$(checks)/clock_case/delayed \
+	  CLOCK_SPEF=$(checks)/clock_case/extracted.spef $(check_layout) tests/check_clocks.tcl > $(checks)/clock_case/delayed_check.log 2>&1
+	grep -q '^clock check fails' $(checks)/clock_case/delayed_check.log
+	$(call clock_news,$(checks)/clock_case/delayed_check.log,$(checks)/clock_case/final/func_slow_1p08V_125C.log) > $(checks)/clock_case/delayed.news; cat $(checks)/clock_case/delayed.news
+	sed -n 's/.* registers late: //p' $(checks)/clock_case/delayed.log | tr ' ' '\n' | sed 's|.*| &/CLK |' > $(checks)/clock_case/late_pins.txt
+	grep -qF -f $(checks)/clock_case/late_pins.txt $(checks)/clock_case/delayed.news
+	! grep -vF -f $(checks)/clock_case/late_pins.txt $(checks)/clock_case/delayed.news | grep -vx 'FAIL N more register pairs joined by a path are over N ns apart'
 	@echo "the clock check failed on its bad inputs"
 
 # the latest GDS unless CHECK_GDS names one

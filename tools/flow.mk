@@ -74,12 +74,29 @@ done
 grep -h -E '^(clock pin slew|cells)' $(build)/$(1).typ_1p20V_25C.func.rpt
 endef
 
-# $(call write_views,folder,constraints): one session for each corner, from the constraints without
-# the driving cells, which the timing model would otherwise count into every arc
+# $(call write_views,folder,hand-off folder): one session for each mode and corner, since a session
+# that loads several corners gives every view the slow delays, from the hand-off constraints
+# without the driving cells, which the timing model would otherwise count into every arc
 define write_views
 mkdir -p $(1)
-grep -v '^set_driving_cell' $(2) > $(1)/func.sdc
-for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-  VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(1)/$$corner.log 2>&1 || { grep -E 'Error|ERROR' $(1)/$$corner.log; exit 1; }; \
+for mode in $(handoff_modes); do \
+  grep -v '^set_driving_cell' $(2)/halftone_engine_$$mode.sdc > $(1)/$$mode.sdc; \
+  for corner in $(handoff_corners); do \
+    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(1)/$$mode.$$corner.log 2>&1 || { grep -E 'Error|ERROR' $(1)/$$mode.$$corner.log; exit 1; }; \
+  done; \
+done
+endef
+
+# $(call port_paths,folder,hand-off folder): the timer's paths at every port, one session for each
+# mode and corner, with the constraints that the views are written from
+define port_paths
+rm -rf $(1) && mkdir -p $(1)
+for mode in $(handoff_modes); do \
+  grep -v '^set_driving_cell' $(2)/halftone_engine_$$mode.sdc > $(1)/$$mode.sdc; \
+  for corner in $(handoff_corners); do \
+    PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SDC=$(1)/$$mode.sdc PATHS_OUT=$(1)/$$mode.$$corner.tsv \
+      $(LAYOUT) tests/port_paths.tcl > $(1)/$$mode.$$corner.log 2>&1 || { grep -E 'Error|ERROR' $(1)/$$mode.$$corner.log; exit 1; }; \
+    tail -1 $(1)/$$mode.$$corner.log; \
+  done; \
 done
 endef
