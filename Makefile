@@ -104,11 +104,11 @@ $(build)/6_final.gds: $(build)/6_gds.sha | $(build)/6_final.odb
 	klayout -zz -rd source=$(build)/6_final.def -rd target=$@ -r flow/gds.py > $(build)/6_final.gds.log 2>&1 || { tail -20 $(build)/6_final.gds.log; exit 1; }
 	tail -1 $(build)/6_final.gds.log
 
-# each corner's view is timed with that corner's parasitics and the functional constraints of the hand-off
+# each corner's view of each mode is timed with that corner's parasitics and the mode's hand-off constraints
 $(build)/views.sha: $(handoff)/constraints.sha flow/views.tcl FORCE
 	$(content)
-$(build)/halftone_engine_slow_1p08V_125C.lib: $(build)/views.sha | $(build)/6_final.odb $(handoff)/halftone_engine_func.sdc
-	$(call write_views,$(build)/views,$(handoff)/halftone_engine_func.sdc)
+$(build)/halftone_engine_slow_1p08V_125C.lib: $(build)/views.sha | $(build)/6_final.odb $(handoff)/halftone_engine_func.sdc $(handoff)/halftone_engine_shift.sdc
+	$(call write_views,$(build)/views,$(handoff))
 
 # hand-off views
 handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -116,6 +116,7 @@ handoff_modes := func shift
 # each view with its corner or mode and the stage that writes it
 handoff_views := halftone_engine.gds:all:gds halftone_engine.lef:all:abstract halftone_engine.v:all:final \
   $(foreach corner,$(handoff_corners),halftone_engine_$(corner).lib:$(corner):views) \
+  $(foreach corner,$(handoff_corners),halftone_engine_shift_$(corner).lib:shift_$(corner):views) \
   $(foreach rc,max typ min,halftone_engine_rc_$(rc).spef:rc_$(rc):extraction) \
   $(foreach mode,$(handoff_modes),halftone_engine_$(mode).sdc:$(mode):constraints)
 SIGNOFF_OUT ?= build/signoff
@@ -180,32 +181,40 @@ handoff-timing: handoff
 	grep -h 'Error' $(handoff)/timing/*.log || true
 	tclsh tests/handoff_table.tcl $(SIGNOFF_OUT) $(handoff)/timing > $(handoff)/timing/table.txt; status=$$?; cat $(handoff)/timing/table.txt; exit $$status
 
-# pins, labels and ports of the views against each other, and each corner's Liberty against sign-off
-handoff-check: handoff
-	$(check_python) tests/check_views.py $(handoff) $(SIGNOFF_OUT)/timing/func
+# the timer's own paths at the ports, in each mode at each corner, on the final layout
+$(handoff)/ports.sha: $(build)/views.sha tests/port_paths.tcl FORCE
+	$(content)
+$(handoff)/ports/func.slow_1p08V_125C.tsv: $(handoff)/ports.sha | $(build)/halftone_engine_slow_1p08V_125C.lib
+	$(call port_paths,$(handoff)/ports,$(handoff))
 
-# damaged copies of the views: each damage must show, a missing view must stop the check,
-# and slow arcs in the fast view must fail the fast comparison and nothing else
-handoff-check-case: handoff
+# pins, labels and ports of the views against each other, and each mode's and corner's Liberty
+# against the timer's port paths
+handoff-check: handoff $(handoff)/ports/func.slow_1p08V_125C.tsv
+	$(check_python) tests/check_views.py $(handoff) $(handoff)/ports
+
+# damaged copies of the views: each damage must show, in either mode, a missing view must stop
+# the check, and slow arcs in the fast view must fail the fast comparison and nothing else
+handoff-check-case: handoff $(handoff)/ports/func.slow_1p08V_125C.tsv
 	rm -rf $(handoff)/cases && mkdir -p $(handoff)/cases
 	$(check_python) tests/cases/damage_views.py $(handoff) $(handoff)/cases
-	$(check_python) tests/check_views.py $(handoff)/cases/damaged $(SIGNOFF_OUT)/timing/func \
+	$(check_python) tests/check_views.py $(handoff)/cases/damaged $(handoff)/ports \
 	  > $(handoff)/cases/damaged.log 2>&1 || true
 	grep '^FAIL' $(handoff)/cases/damaged.log
 	grep -q '^views check fails' $(handoff)/cases/damaged.log
 	for finding in 'port m_axis_tlast of the netlist has no LEF pin' 'label s_axi_bvalid on Metal3 .*, east edge, lies on no shape' \
-	  'Liberty setup arc of s_axis_tdata\[0\] gives a slack'; do \
+	  'func slow_1p08V_125C: the Liberty setup arc of s_axis_tdata\[0\] (rise' \
+	  'shift typ_1p20V_25C: the Liberty late arc of scan_out\[7\] (rise'; do \
 	  grep -q "^FAIL.*$$finding" $(handoff)/cases/damaged.log || { echo "missed: $$finding"; exit 1; }; done
-	$(check_python) tests/check_views.py $(handoff)/cases/missing $(SIGNOFF_OUT)/timing/func \
+	$(check_python) tests/check_views.py $(handoff)/cases/missing $(handoff)/ports \
 	  > $(handoff)/cases/missing.log 2>&1 || true
 	grep '^FAIL' $(handoff)/cases/missing.log
 	grep -q '^FAIL cannot run: no file .*halftone_engine_slow_1p08V_125C.lib' $(handoff)/cases/missing.log
-	$(check_python) tests/check_views.py $(handoff)/cases/slow_as_fast $(SIGNOFF_OUT)/timing/func \
+	$(check_python) tests/check_views.py $(handoff)/cases/slow_as_fast $(handoff)/ports \
 	  > $(handoff)/cases/slow_as_fast.log 2>&1 || true
-	grep '^FAIL' $(handoff)/cases/slow_as_fast.log
+	grep '^FAIL' $(handoff)/cases/slow_as_fast.log | head -3
 	grep -q '^views check fails: [0-9]* findings' $(handoff)/cases/slow_as_fast.log
-	grep -q '^FAIL the fast_1p32V_m40C Liberty hold arc of s_axis_tdata\[0\] gives a slack' $(handoff)/cases/slow_as_fast.log
-	! grep '^FAIL' $(handoff)/cases/slow_as_fast.log | grep -v 'fast_1p32V_m40C Liberty'
+	grep -q '^FAIL func fast_1p32V_m40C: the Liberty early arc of m_axis_tdata\[0\]' $(handoff)/cases/slow_as_fast.log
+	! grep '^FAIL' $(handoff)/cases/slow_as_fast.log | grep -v '^FAIL func fast_1p32V_m40C: '
 	@echo "the views check failed on each damaged view and on the missing one"
 
 # a hand-off slack moved beyond the tolerance must fail the comparison

@@ -18,7 +18,7 @@ Views
    * - abstract
      - LEF with signal pins on Metal2 and Metal3 at their edges, ``VDD`` and ``VSS`` pins on TopMetal1, obstructions on Metal1 to Metal5 and nothing on TopMetal2
    * - timing
-     - Liberty for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each written in a session that loads its corner alone
+     - Liberty for ``func`` (``halftone_engine_CORNER.lib``) and ``shift`` (``halftone_engine_shift_CORNER.lib``) at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each written from its mode's SDC without the driving cells, in a session that loads its corner alone
    * - netlist
      - the final Verilog netlist, with scan chains and clock trees
    * - parasitics

@@ -119,12 +119,12 @@ Own checks
    * - kit cells only in the wrappers
      - ``tests/check_kit_cells.sh``
      - ``tests/cases/kit_cell_outside_wrapper.v``
-   * - scan flush through all eight chains, and a capture cycle in which a closed bank gate holds its bank while an open one loads
+   * - scan flush through all eight chains, and capture cycles from the workload in which every flip-flop must take the RTL's next state and every bank gate is seen loading and holding its bank
      - ``make scan-shift``
-     - a netlist with two scan inputs swapped (``make scan-shift-case``), and a netlist with the held bank gate's enable tied high (``make scan-capture-case``)
-   * - clock slew, skew, memory lead and fanout, with the gates, buffers and insertion delays of gated and ungated sinks
+     - a netlist with two scan inputs swapped (``make scan-shift-case``), and copies of the placed netlist with the enable of one bank gate tied high and tied low (``make scan-capture-case``)
+   * - clock slew, length of the gated nets, skew, memory lead and fanout, with the gates, buffers and insertion delays of gated and ungated sinks
      - ``make clock-check``
-     - a tree stripped from one lane, a tightened slew limit, a bank gate that drives its 79 registers straight, and a first tree net ten times as heavy (``make clock-check-case``)
+     - a tree stripped from one lane, a tightened slew limit, a bank gate that drives its 79 registers straight, a branch buffer placed 400 um away, a leaf net ten times as heavy, a memory branch net 30 times as heavy, and a leaf buffer swapped for a delay cell (``make clock-check-case``)
    * - clock gate enables against the rules of the plan, and every bank gate open in exactly the cycles in which its bank loads
      - ``make clock-gating``
      - a copy of the unpacker with its gate enable tied to 1 and one with its configuration's bank gate held open (``make clock-gating-case``), and a copy of the register file with the pass-count register's gate held closed (``make clock-gating-case-closed``)
@@ -137,13 +137,96 @@ Own checks
    * - output streams of the two kits' netlists
      - ``make compare-streams``
      - two logs that differ in one beat (``make compare-streams-case``)
-   * - hand-off views against each other, and the three Liberty views against sign-off's port slacks at their corners, setup and clock-to-output arcs as well as hold and early clock-to-output arcs
+   * - hand-off views against each other, and the Liberty view of each mode and corner against the timer's own paths at the ports
      - ``make handoff-check``
-     - a renamed LEF pin, a moved GDS label, a lengthened Liberty arc, a fast view that carries the slow view's arcs, and a missing view (``make handoff-check-case``)
+     - a renamed LEF pin, a moved GDS label, a setup arc 0.5 ns longer, a ``shift`` clock-to-output arc 50 ps longer, a fast view that carries the slow view's arcs, and a missing view (``make handoff-check-case``)
    * - hand-off views timed alone against sign-off
      - ``make handoff-timing``
      - a setup slack moved by 0.5 ns (``make handoff-timing-case``)
 
+The clock check (``tests/check_clocks.tcl``) runs one session for each mode and corner on a database with a clock tree. It follows each clock from its port through buffers, inverters and clock gates to the register and memory clock pins, and judges the figures below. On a routed database it extracts the wires itself with the kit's via resistances from the technology LEF, because the flow's database keeps the placement estimate's values, a tenth of the kit's. Slew and path skew are not judged on the placement estimate, which puts the tree's slews far above the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Judged at
+   * - fanout of every tree net
+     - 8
+     - every corner
+   * - slew at the clock port, at every buffer, inverter and gate input, at every gate output and at every register and memory clock pin
+     - 150 ps
+     - the typical corner, on extracted or given wires
+   * - slew at every tree pin, where the constraints set a clock-path limit
+     - that limit
+     - every corner
+   * - length of every tree net below a clock gate
+     - 200 um
+     - every corner
+   * - skew between registers joined by a path
+     - 150 ps
+     - the slow corner, on extracted or given wires
+   * - distance of a port interface's register from the interface's mean arrival
+     - 300 ps
+     - every corner
+   * - memory clock ahead of the registers on the memory's pins
+     - 0.35 to 0.65 ns
+     - the slow corner
+
+The length of a net is the half-perimeter of the box round its pins' centres, and the routed length is reported beside it. The limit is the repeater spacing of the memory branches, and it holds from the gate's output net down to the registers. The skew between registers joined by a path is the capture register's clock arrival less the launch register's, over the worst setup path and the worst hold path of every register endpoint. Paths from ports and memories, and paths to ports, memories and gates, are left out. Arrivals are read without on-chip variation. The spread of the arrivals over each clock's registers, memories left out, is reported as well. It is the clock skew of sign-off, and the two agree when the check reads sign-off's parasitics. Every session also reports the worst slew of each kind of pin, the longest gated and ungated nets, the mean, least and greatest insertion delay of the gated and the ungated registers of each clock, and the gate and buffer counts. ``make clock-check`` lists the worst slews at the typical corner beside those at the slow and fast corners.
+
+Each failing case on the flow's own databases is run beside the untouched database in the same mode and corner, and the case passes only where the check adds the findings of its own damage and no other. The known findings of a release therefore can't hide a case.
+
 The clock gating check (``tests/clock_gating_tb.sv``) runs the RTL with the kit's cell models through five short pages, the second with three of the six inks, the third with four under a sink that stalls 7 cycles in every 16, the fourth cut by a core reset of eight cycles after its first beats, and the fifth as the first page after that reset, and holds the enable of every clock gate inside the design to the rules in the clocking section of the plan. On mutant 10 it finds the unpacker's gate open in every idle cycle, which the testbench sees only through the later start of the first page after a core reset. Before the first page it writes the pass count, the bias and every ink's registers, writes and reads the tile through the mask window and reads a register, and every ink's column offset is 15, so that every one of the 275 bank gates loads at least once. Each bank gate's output is sampled around every rising edge of its clock, and the gate must pass the edge exactly when its bank's load condition holds, taken from the signals around the bank. A gate that never opens fails as well.
 
-The scan capture cycle loads the pixel FIFO entry 0 of lane 0 and of lane 1 with the complement of their inputs, sets lane 0's pixel-hop valid bit to 0 and lane 1's to 1 with both write pointers at 0, and pulses one clock with ``scan_en`` at 0 and ``test_mode`` at 1. Lane 0's entry must keep its eight bits and lane 1's must take its inputs. It covers two of the 275 bank gates, so it shows that capture uses the functional enable, not that every enable is testable.
+The scan check takes its capture states from the ``workload`` run of the testbench on the RTL. A second top module beside the bench (``tests/scan_states.sv``) records, a quarter period before every rising edge of ``clk_core``, the register bit behind every scan flip-flop of the netlist, the enable of every clock gate and every input port. The netlist's flip-flop names give the register bits, and a register with a reset value of 1 is held inverted in its reset flip-flop. The run starts every register at 0, so that no recorded bit is unknown, and a cycle can be captured once both reset inputs are high.
+
+Each capture shifts a recorded state into the eight chains and applies one rising edge of ``clk_core`` with that cycle's input ports. ``scan_en`` and ``test_mode`` are 0 for the capture edge, so every gate follows its own enable and the flip-flops take their resets from the synchronizers, as in functional mode. ``clk_axi`` rises with the capture edge exactly where it rose at that edge of the workload and is held low otherwise, so no capture edge is one that the workload lacks. The result is shifted out while the next state goes in, and every compared flip-flop must hold the RTL's value after the edge. The chains set neither the memories nor their output registers, so a flip-flop is left out when its D input, or the enable of a gate on its clock, is reached through logic from a memory output. That rule takes out the ten SRAM capture registers (544 flip-flops) and nothing else, and the check prints the count.
+
+The bank gates are the clock gate cells of the netlist other than the units' ``u_clock_gate``. A gate is seen open in a capture when an edge reaches it (its clock rises and every gate above it is open), its enable is 1 at the pin and in the RTL, and its bank takes at least one new value. It is seen closed when an edge reaches it, its enable is 0, and the D pin of at least one of its flip-flops differs from the flip-flop's value, so that an edge let through would show. The captures are chosen from the record by a fixed rule. The cycle in the middle third of the run that loads most banks and the last cycle that shows a gate come first. Then the cycle that shows the most loads, and closed gates, that the chosen cycles lack is taken until none is left, and among equals the one farthest from those chosen. A closed gate is sought at the last edge that reaches it within eight cycles before a load, where its input often holds the value that it loads next, at up to two such cycles a gate. A gate that the RTL loads in a capturable cycle but that no capture shows loading fails as held closed. A gate that no state of the workload can show one way is printed as a NOTE with its reason.
+
+On the routed netlist of release 1.2 (``build/flow/6_final.v``) the check chooses 73 cycles from 18 to 26,448 of the workload's 26,450. They cover the tile writes, the register writes, the page start, the whole page and the reads of ``STATUS`` after it, and 47 of them let ``clk_axi`` rise. Every compared flip-flop takes the RTL's next state in every capture, and the whole check takes about 45 s. The placed netlist (``build/flow/3_3_place.v``) gives the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Count
+   * - scan flip-flops compared in each capture
+     - 9,649 of 10,193
+   * - flip-flops left out (error-line capture of each lane, capture of each coverage store and of the mask store)
+     - 544
+   * - bank gates, over 6,047 flip-flops
+     - 275
+   * - seen open
+     - 249
+   * - seen closed
+     - 259
+   * - seen both ways
+     - 243
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank gates not seen both ways
+     - Seen
+     - Reason
+   * - the SRAM capture registers: ``u_quantizer.u_capture_gate`` of every lane, ``u_capture_gate`` of every coverage port and of the mask reader (10)
+     - neither way
+     - their flip-flops are left out, though the enables agree with the RTL in every capture
+   * - ``u_register_file`` ``g_global[0]`` and ``g_global[4]``, ``g_kind[0]`` and ``g_kind[1]`` of every ink and ``g_kind[2]`` of ink 0 (15)
+     - closed only
+     - the workload writes none of these registers, so the gates open only while the synchronized reset is still low, and load the reset values again
+   * - ``u_mask_reader.u_read_data_gate``
+     - closed only
+     - the workload never reads the tile, so the gate opens only while the synchronized reset is still low
+   * - ``u_configuration_gate`` of every lane (6)
+     - open only
+     - before the page the lane's gate is closed, so no edge reaches the bank, and during the page the registers hold the values that it loaded
+
+``make scan-capture-case`` ties the enable of lane 0's pixel FIFO entry 0 high, then low, in copies of the placed netlist. Tied high, the entry takes the pixel bus in 41 of the 73 captures, where the workload holds it. Tied low, it keeps its value in the two captures where the workload loads it, and the gate is reported held closed. No other gate or flip-flop fails in either copy, and the flush passes in both.
+
+The views check (``tests/check_views.py``) holds each Liberty view to the timer's own paths on the final layout. For each mode and corner, ``tests/port_paths.tcl`` times ``6_final.odb`` with that corner's SPEF and the mode's hand-off SDC without its driving cells, as the views are written. For every port it gives the worst setup and hold constraint against the clock at the clock port, and the worst late and early clock-to-output delay, each for both edges of the port. The check reads the views' tables at zero input and clock transitions, and at an output at the SDC's 10 fF plus the pin's own capacitance, which a chip's timer adds to the net. The delay arcs carry no derate, so they are scaled by the mode's late or early derate before they are compared. Setup and hold arcs must agree with the timer within 0.1 ps, since the tables hold them to 0.01 ps. Clock-to-output arcs must agree within 5 ps, because they are interpolated linearly in load and their late and early values stand a little apart from the timer's. On the release 1.2 layout every one of the 1,152 arcs of each of the six views agrees, the constraints within 0.01 ps and the delays within 2.1 ps.
+
+Every arc of a view needs a timer path and every timer path an arc. The 22 sampled ports, from each interface and the scan chains, must have both in every mode and corner, and ``scan_en`` and ``test_mode``, which case analysis holds in both modes, must have neither. The resets are bounded by ``set_max_delay`` alone and are not compared. The views of the two modes differ only in their transition ranges and in a setup arc on ``rst_axi_n``, so the check tells them apart by their library names, which must also give the corner's voltage and temperature.

@@ -77,12 +77,31 @@ if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "read from $::env(CLOCK_SPEF)"
 } elseif {$routed} {
+  # the database keeps the via resistances of the placement estimate, a tenth
+  # of the kit's, so the cut layers take theirs from the technology LEF again,
+  # as sign-off's extraction does
+  set file [open $platform/lef/sg13g2_tech.lef]
+  set layer ""
+  set cut 0
+  foreach line [split [read $file] \n] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {[regexp {^LAYER\s+(\S+)$} $line -> layer]} { set cut 0 }
+    if {[regexp {^TYPE\s+CUT\s*;} $line]} { set cut 1 }
+    if {[regexp {^END\s} $line]} { set cut 0 }
+    if {$cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      lappend via_resistance $layer $ohms
+    }
+  }
+  close $file
+  if {![info exists via_resistance]} { error "no cut resistance in the technology LEF" }
+
   # extraction reaches the timer only through a SPEF
   set spef $work/${mode}_$corner.spef
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
-  set parasitics "extracted with the flow's nominal rules"
+  set parasitics "extracted with the flow's nominal rules and the LEF's via resistances ([join $via_resistance { }] ohm)"
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
@@ -106,6 +125,8 @@ set data_loads {}
 set tree_gates {}
 set tree_cells {}
 set gates_above {}
+set net_objects {}
+set nets_above {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   dict set sinks $name {}
@@ -121,6 +142,8 @@ foreach clock [all_clocks] {
     if {$net eq "" || [dict exists $seen [get_full_name $net]]} continue
     dict set seen [get_full_name $net] 1
     dict lappend tree_nets $name [get_full_name $net]
+    dict set net_objects [get_full_name $net] $net
+    dict set nets_above [get_full_name $net] $above
     dict lappend tree_pins $name $driver
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
       dict lappend tree_pins $name $load
@@ -185,20 +208,79 @@ dict for {name nets} $tree_nets {
   lappend summary "$name fanout $worst"
 }
 
-# slew at every pin of the trees, by kind of pin. The clock pins of registers,
-# memories and gates are also held to the clock-pin target at the typical
-# corner, as sign-off holds them, but only on extracted or given wires, since the
-# placement estimate puts the tree's slews far above them; the inputs of the
-# tree's own buffers are reported.
+# length of every tree net, taken as the half-perimeter of the box round its
+# pins' centres, with the routed length beside it where the net has wires. A
+# net below a clock gate is held to the repeater spacing of the memory branches.
+set branch_length 200.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc net_length {net} {
+  set db_net [sta::sta_to_db_net $net]
+  set xs {}
+  set ys {}
+  foreach term [concat [$db_net getITerms] [$db_net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set length [expr {($width + $height) / $::dbu}]
+  set wire [$db_net getWire]
+  list $length [expr {$wire eq "NULL" ? "" : [$wire getLength] / double($::dbu)}]
+}
+proc routed_text {routed} { expr {$routed eq "" ? "not routed" : [format "routed %.1f um" $routed]} }
+dict for {name nets} $tree_nets {
+  set gated {}
+  set ungated {}
+  foreach net $nets {
+    lassign [net_length [dict get $net_objects $net]] length routed
+    set above [dict get $nets_above $net]
+    if {[llength $above]} {
+      lappend gated [list $length $net $routed [lindex $above end]]
+    } else {
+      lappend ungated [list $length $net $routed]
+    }
+  }
+  if {[llength $gated]} {
+    set gated [lsort -real -decreasing -index 0 $gated]
+    set over 0
+    foreach item $gated {
+      lassign $item length net routed gate
+      if {$length <= $branch_length} break
+      fail [format "%s net %s below %s is %.1f um long, over %.0f (%s)" $name $net $gate $length $branch_length [routed_text $routed]]
+      incr over
+    }
+    lassign [lindex $gated 0] length net routed gate
+    figure ${name}_gated_nets [llength $gated]
+    figure ${name}_gated_nets_over $over
+    figure ${name}_gated_net_length_um [format "%.1f at %s below %s, %s" $length $net $gate [routed_text $routed]]
+    lappend summary [format "%s longest gated net %.1f um" $name $length]
+  }
+  if {[llength $ungated]} {
+    lassign [lindex [lsort -real -decreasing -index 0 $ungated] 0] length net routed
+    figure ${name}_ungated_net_length_um [format "%.1f at %s, %s" $length $net [routed_text $routed]]
+  }
+}
+
+# slew at every pin of the trees, by kind of pin. At the typical corner the
+# port, every input and every gate output are held to the clock-pin target, as
+# sign-off holds the clock pins, but only on extracted or given wires, since the
+# placement estimate puts the tree's slews far above it. A buffer's output is
+# only reported, because the slew at its loads is never lower.
 set input_slews {}
-set judge_inputs [expr {$corner eq $input_slew_corner && ![string match estimated* $parasitics]}]
+set judge_slews [expr {$corner eq $input_slew_corner && ![string match estimated* $parasitics]}]
 proc pin_kind {pin sink} {
   if {[llength [get_ports -quiet [get_full_name $pin]]]} { return port }
-  if {[dict exists $sink [get_full_name $pin]]} { return clock_pin }
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_clock_gate]} { return gate }
-  if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} { return buffer }
-  return logic
+  if {[dict exists $sink [get_full_name $pin]]} { return [expr {[is_memory $cell] ? "memory_clock" : "register_clock"}] }
+  set side [expr {[get_property $pin direction] eq "input" ? "input" : "output"}]
+  if {[get_property $cell is_clock_gate]} { return [expr {$side eq "input" ? "gate_clock" : "gate_output"}] }
+  if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} { return buffer_$side }
+  return logic_$side
+}
+set broad_kinds {
+  port port register_clock clock_pin memory_clock clock_pin gate_clock gate gate_output gate
+  buffer_input buffer buffer_output buffer logic_input logic logic_output logic
 }
 dict for {name pins} $tree_pins {
   set sink {}
@@ -208,35 +290,51 @@ dict for {name pins} $tree_pins {
     if {$clock eq $name && ($limit eq "" || $slew < $limit)} { set limit $slew }
   }
   set worst {}
+  set worst_broad {}
   set over 0
   set input_worst 0.0
   set sink_worst 0.0
-  set input_over 0
+  set judged {}
   foreach pin $pins {
     set slew [get_property $pin slew_max]
     set kind [pin_kind $pin $sink]
+    set broad [dict get $broad_kinds $kind]
     if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 0]} {
       dict set worst $kind [list $slew [get_full_name $pin]]
+    }
+    if {![dict exists $worst_broad $broad] || $slew > [lindex [dict get $worst_broad $broad] 0]} {
+      dict set worst_broad $broad [list $slew [get_full_name $pin]]
     }
     if {$limit ne "" && $slew > $limit && [incr over] <= 10} {
       fail [format "%s slew %.3f ns at %s, over %.3f" $name $slew [get_full_name $pin] $limit]
     }
+    if {$judge_slews && $kind ni {buffer_output logic_output} && $slew > $input_slew} {
+      lappend judged [list $slew [get_full_name $pin] $kind]
+    }
     if {$kind eq "port" || [get_property $pin direction] ne "input"} continue
     set input_worst [expr {max($input_worst, $slew)}]
-    if {$kind ni {clock_pin gate}} continue
-    set sink_worst [expr {max($sink_worst, $slew)}]
-    if {$judge_inputs && $slew > $input_slew && [incr input_over] <= 10} {
-      fail [format "%s input slew %.3f ns at %s, over %.3f" $name $slew [get_full_name $pin] $input_slew]
-    }
+    if {$broad in {clock_pin gate}} { set sink_worst [expr {max($sink_worst, $slew)}] }
   }
   if {$over > 10} { fail "$name has [expr {$over - 10}] more pins over its slew limit" }
-  if {$input_over > 10} { fail "$name has [expr {$input_over - 10}] more inputs over $input_slew" }
-  dict set input_slews $name [list $sink_worst $input_worst]
+
+  # worst first, so that the capped list shows them
+  set judged [lsort -real -decreasing -index 0 $judged]
+  foreach item [lrange $judged 0 9] {
+    lassign $item slew pin kind
+    set side [expr {$kind eq "port" ? "port" : ([string match *_output $kind] ? "output" : "input")}]
+    fail [format "%s %s slew %.3f ns at %s (%s), over %.3f" $name $side $slew $pin [string map {_ " "} $kind] $input_slew]
+  }
+  if {[llength $judged] > 10} { fail "$name has [expr {[llength $judged] - 10}] more tree pins over $input_slew" }
+
+  dict set input_slews $name [list $sink_worst $input_worst [llength $judged]]
   figure ${name}_pins [llength $pins]
   set highest 0.0
-  dict for {kind found} $worst {
+  dict for {kind found} $worst_broad {
     figure ${name}_${kind}_slew_ns [format "%.3f at %s" {*}$found]
     set highest [expr {max($highest, [lindex $found 0])}]
+  }
+  foreach kind {buffer_input buffer_output logic_input logic_output gate_clock gate_output register_clock memory_clock} {
+    if {[dict exists $worst $kind]} { figure ${name}_${kind}_slew_ns [format "%.3f at %s" {*}[dict get $worst $kind]] }
   }
   if {$limit eq ""} {
     puts "NOTE $name: the constraints set no clock-path slew limit"
@@ -255,6 +353,7 @@ set register_mean {}
 dict for {name pins} $sinks {
   set registers {}
   set macros {}
+  set timed {}
   foreach pin $pins {
     set at [arrival $pin]
     if {$at eq "" || $at eq "INF" || $at eq "-INF"} {
@@ -263,7 +362,12 @@ dict for {name pins} $sinks {
     }
     dict set arrival_of [get_full_name $pin] $at
     dict set clock_of [get_full_name $pin] $name
-    if {[is_memory [get_cells -of_objects $pin]]} { lappend macros $at } else { lappend registers $at }
+    if {[is_memory [get_cells -of_objects $pin]]} {
+      lappend macros $at
+    } else {
+      lappend registers $at
+      lappend timed [list $at [get_full_name $pin]]
+    }
   }
   foreach {kind values} [list registers $registers memories $macros] {
     if {![llength $values]} continue
@@ -273,6 +377,15 @@ dict for {name pins} $sinks {
     lappend summary [format "%s %s %.3f-%.3f" $name $kind $low $high]
   }
   if {[llength $registers]} { dict set register_mean $name [mean $registers] }
+
+  # spread over the registers alone, as sign-off takes its clock skew
+  if {[llength $timed]} {
+    set timed [lsort -real -index 0 $timed]
+    lassign [lindex $timed 0] early early_pin
+    lassign [lindex $timed end] late late_pin
+    figure ${name}_register_spread_ns [format "%.3f from %s at %.3f to %s at %.3f" [expr {$late - $early}] $early_pin $early $late_pin $late]
+    lappend summary [format "%s spread %.3f" $name [expr {$late - $early}]]
+  }
 }
 if {[dict size $register_mean] > 1} {
   set means [dict values $register_mean]
@@ -281,11 +394,70 @@ if {[dict size $register_mean] > 1} {
   lappend summary [format "trees %.3f apart" $apart]
 }
 
+# skew between registers joined by a path, taken as the capture register's
+# clock arrival less the launch register's over the worst setup and the worst
+# hold path of every register endpoint. Paths from ports and memories, and
+# those to ports, memories and gates, have no pair of registers and are left out.
+set path_skew_limit 0.150
+set path_skew_corner slow_1p08V_125C
+proc clock_pin {cell} {
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[dict exists $::arrival_of [get_full_name $pin]]} { return [get_full_name $pin] }
+  }
+  return ""
+}
+proc register_clock {pin} {
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} { return "" }
+  set cell [get_cells -of_objects $pin]
+  if {[is_memory $cell] || [get_property $cell is_clock_gate] || ![dict exists $::register_cells [get_full_name $cell]]} { return "" }
+  clock_pin $cell
+}
+set pairs {}
+foreach {side check} {max setup min hold} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+    if {[$end check_role] ni [list $check "latch $check"]} continue
+    set endpoint [get_property $end endpoint]
+    set capture [register_clock $endpoint]
+    set launch [register_clock [get_property $end startpoint]]
+    if {$capture eq "" || $launch eq "" || [dict exists $ends [get_full_name $endpoint]]} continue
+    dict set ends [get_full_name $endpoint] 1
+    set skew [expr {[dict get $arrival_of $capture] - [dict get $arrival_of $launch]}]
+    dict set pairs [list $launch $capture] [list $skew $launch $capture $check]
+  }
+  figure path_skew_${check}_paths [dict size $ends]
+}
+if {![dict size $pairs]} {
+  fail "no path joins two registers"
+} else {
+  set ranked [lsort -real -index 0 [dict values $pairs]]
+  set by_size [lsort -real -decreasing -index 0 [lmap item $ranked { linsert $item 0 [expr {abs([lindex $item 0])}] }]]
+  foreach {kind item} [list most_positive [lindex $ranked end] most_negative [lindex $ranked 0] largest [lrange [lindex $by_size 0] 1 end]] {
+    figure path_skew_${kind}_ns [format "%.3f from %s to %s, %s" {*}$item]
+  }
+  lappend summary [format "path skew %+.3f to %+.3f" [lindex $ranked 0 0] [lindex $ranked end 0]]
+
+  # judged at the slow corner, where the tree's delays and their spread are largest
+  if {$corner eq $path_skew_corner && ![string match estimated* $parasitics]} {
+    set over 0
+    foreach item $by_size {
+      lassign $item size skew launch capture check
+      if {$size <= $path_skew_limit} break
+      if {[incr over] <= 10} {
+        fail [format "path skew %.3f ns from %s to %s (%s), over %.3f" $skew $launch $capture $check $path_skew_limit]
+      }
+    }
+    if {$over > 10} { fail "[expr {$over - 10}] more register pairs joined by a path are over $path_skew_limit ns apart" }
+    figure path_skew_pairs_over $over
+  } else {
+    puts "NOTE path skew is judged against $path_skew_limit only at $path_skew_corner on extracted or given wires"
+  }
+}
+
 # gates, buffers and gated registers
 # the lane, unpacker and packer gates (unit gates below) are the wrappers named
 # u_clock_gate, and every other gate is a bank gate
 set unit_gates *.u_clock_gate.u_cell
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 proc center {cell} {
   set box [[sta::sta_to_db_inst $cell] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
@@ -390,24 +562,19 @@ dict for {name gates} $tree_gates {
   }
   lappend tree_summary $line
 }
-if {$corner eq $input_slew_corner && !$judge_inputs} {
-  puts "NOTE input slews are not judged against $input_slew on wires $parasitics"
+if {$corner eq $input_slew_corner && !$judge_slews} {
+  puts "NOTE tree slews are not judged against $input_slew on wires $parasitics"
 }
 dict for {name slews} $input_slews {
-  lassign $slews sink_slew input_slew_worst
+  lassign $slews sink_slew input_slew_worst slews_over
   figure ${name}_clock_pin_slew_ns [format "%.3f" $sink_slew]
   figure ${name}_input_slew_ns [format "%.3f" $input_slew_worst]
-  lappend tree_summary [format "%s clock pins slew %.3f%s, every tree input %.3f" $name $sink_slew \
-    [expr {$judge_inputs ? " of $input_slew" : ""}] $input_slew_worst]
+  if {$judge_slews} { figure ${name}_pins_over_slew $slews_over }
+  lappend tree_summary [format "%s clock pins slew %.3f, every tree input %.3f%s" $name $sink_slew $input_slew_worst \
+    [expr {$judge_slews ? ", $slews_over pins over $input_slew" : ""}]]
 }
 
 # registers on each port interface, within a limit of their mean
-proc clock_pin {cell} {
-  foreach pin [get_pins -quiet -of_objects $cell] {
-    if {[dict exists $::arrival_of [get_full_name $pin]]} { return [get_full_name $pin] }
-  }
-  return ""
-}
 proc port_registers {inputs outputs} {
   set found {}
   if {[llength $inputs]} {

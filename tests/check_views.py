@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: check_views.py VIEWS SIGNOFF_TIMING
+# usage: check_views.py VIEWS PORT_PATHS
 import bisect
 import os
 import re
@@ -8,14 +8,13 @@ import sys
 import klayout.db as db
 
 TOP = 'halftone_engine'
-LIBERTY = 'halftone_engine_%s.lib'
-CORE_CLOCK = 'clk_core'
-# each corner's Liberty view against sign-off's setup (max) and hold (min) port slacks; where a
-# comparison is not required, sign-off may list a port's endpoint under a path from elsewhere,
-# as it lists s_axi_wvalid's register under a setup path from inside the block since release 1.2
-CORNERS = [('slow_1p08V_125C', 'max', False), ('slow_1p08V_125C', 'min', False),
-           ('typ_1p20V_25C', 'max', False), ('typ_1p20V_25C', 'min', False),
-           ('fast_1p32V_m40C', 'min', True), ('fast_1p32V_m40C', 'max', False)]
+# each mode's Liberty view of a corner, held to the timer's own port paths of that mode and corner
+VIEWS = {'func': 'halftone_engine_%s.lib', 'shift': 'halftone_engine_shift_%s.lib'}
+CORNERS = ['slow_1p08V_125C', 'typ_1p20V_25C', 'fast_1p32V_m40C']
+PATHS = '%s.%s.tsv'
+# the tables hold the setup and hold arcs to 0.01 ps; the clock-to-output arcs are interpolated
+# linearly in load, and their late and early values stand a little apart from the timer's
+TOLERANCE = {'setup': 0.0001, 'hold': 0.0001, 'late': 0.005, 'early': 0.005}
 # the kit's GDS numbers of the routing layers, and the datatype of pin labels
 LAYERS = {8: 'Metal1', 10: 'Metal2', 30: 'Metal3', 50: 'Metal4', 67: 'Metal5', 126: 'TopMetal1', 134: 'TopMetal2'}
 LABEL = 25
@@ -24,11 +23,17 @@ OBSTRUCTED = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
 SUPPLY_LAYER = 'TopMetal1'
 # the edge of each interface in the integration notes, with every other pin on the south edge
 EDGES = {'s_axis_': 'west', 's_axi_': 'west', 'm_axis_': 'east'}
-# ports of each interface whose Liberty arcs are held to the sign-off slacks
+# sampled ports of every interface and of test, which must compare in every mode and corner
+# unless the mode holds them by case analysis
 PORTS = ['s_axis_tdata[0]', 's_axis_tdata[47]', 's_axis_tdata[95]', 's_axis_tvalid', 's_axis_tready',
          'm_axis_tdata[0]', 'm_axis_tdata[63]', 'm_axis_tuser[2]', 'm_axis_tvalid', 'm_axis_tready',
          's_axi_awaddr[5]', 's_axi_wdata[3]', 's_axi_wdata[31]', 's_axi_wvalid', 's_axi_rdata[3]', 's_axi_rdata[31]',
-         's_axi_bvalid', 's_axi_arready']
+         's_axi_bvalid', 's_axi_arready', 'scan_in[0]', 'scan_in[7]', 'scan_out[0]', 'scan_out[7]', 'scan_en', 'test_mode']
+# the value at which each mode's case analysis holds a port, so that no path is timed from it
+# and neither the timer nor the view may give it an arc
+UNTIMED = {'func': {'scan_en': '0', 'test_mode': '0'}, 'shift': {'scan_en': '1', 'test_mode': '1'}}
+# the resets are bounded by set_max_delay alone, which no arc against a clock states
+UNCOMPARED = ['rst_core_n', 'rst_axi_n']
 
 
 class CannotRun(Exception):
@@ -250,122 +255,167 @@ class Liberty:
                    for first, first_weight in weights(indexes[0], point[variables[0]])
                    for second, second_weight in weights(indexes[1], point[variables[1]]))
 
-    def arc(self, pin, kind, clock, tables, point, early=False):
-        """The largest late value, or the smallest early value, of the pin's arcs of this kind from the clock."""
+    def arcs(self, pin, load):
+        """The pin's setup, hold and clock-to-output arcs as {(check, port edge, clock, clock edge): value},
+        at zero transitions and, at an output, at the load plus the pin's own capacitance, with the
+        timing types of its other arcs."""
         if pin not in self.pins:
             raise CannotRun('no pin %s in the Liberty cell' % pin)
-        found = []
+        found, other = {}, set()
+        attributes = self.pins[pin]['attributes']
         for timing in self.pins[pin]['groups']:
-            # the views give early delays in the groups with an sdf_cond, late ones in the others
-            if timing['kind'] != 'timing' or ('sdf_cond' in timing['attributes']) != early:
+            if timing['kind'] != 'timing':
                 continue
-            if timing['attributes'].get('timing_type') != kind or timing['attributes'].get('related_pin') != clock:
+            kind = timing['attributes'].get('timing_type', 'combinational')
+            clock = timing['attributes'].get('related_pin')
+            constraint = re.fullmatch(r'(setup|hold)_(rising|falling)', kind)
+            delay = re.fullmatch(r'(rising|falling)_edge', kind)
+            if not (constraint or delay) or not clock:
+                other.add(kind)
                 continue
-            found += [self.value(table, point) for table in timing['groups'] if table['kind'] in tables]
-        if not found:
-            raise CannotRun('no %s%s arc from %s at pin %s' % ('early ' if early else '', kind, clock, pin))
-        return min(found) if early else max(found)
+            for table in timing['groups']:
+                edge = re.fullmatch(r'(rise|fall)_constraint' if constraint else r'cell_(rise|fall)', table['kind'])
+                if not edge:
+                    continue
+                if constraint:
+                    check, clock_edge = constraint.group(1), constraint.group(2)
+                    point = {'related_pin_transition': 0.0, 'constrained_pin_transition': 0.0}
+                else:
+                    # the views give early delays in the groups with an sdf_cond, late ones in the others
+                    check, clock_edge = 'early' if 'sdf_cond' in timing['attributes'] else 'late', delay.group(1)
+                    # the chip's timer adds the pin's own capacitance to the load of the net
+                    own = attributes.get('%s_capacitance' % edge.group(1), attributes.get('capacitance'))
+                    if own is None:
+                        raise CannotRun('output pin %s has no capacitance' % pin)
+                    point = {'input_net_transition': 0.0, 'total_output_net_capacitance': load + float(own)}
+                key = (check, edge.group(1), clock, {'rising': 'rise', 'falling': 'fall'}[clock_edge])
+                value = self.value(table, point)
+                worse = min if check == 'early' else max
+                found[key] = worse(found.get(key, value), value)
+        return found, other
 
 
-def read_signoff(path):
-    """Periods, uncertainties, derates, port delays, loads, reference arrivals and port slacks of one corner."""
+def read_paths(path):
+    """Mode, corner, constraints and the timer's worst arc of each port, from a port_paths.tcl table."""
     text = read(path)
-    figures = {'period': {}, 'uncertainty': {'setup': {}, 'hold': {}}, 'derate': {}, 'delay': {'max': {}, 'min': {}},
-               'load': {}, 'reference': {}, 'slack': {'max': {}, 'min': {}}}
-    kinds = {'setup': 'max', 'output setup': 'max', 'hold': 'min', 'output hold': 'min'}
+    table = {'arcs': {}, 'direction': {}}
+    ended = False
     for line in text.splitlines():
         fields = line.split('\t')
         try:
-            if fields[:2] == ['sdc', 'create_clock']:
-                figures['period'][fields[3]] = float(fields[5])
-            elif fields[:2] == ['sdc', 'set_clock_uncertainty'] and fields[2] in ('-setup', '-hold') and len(fields) == 5:
-                figures['uncertainty'][fields[2][1:]][fields[4]] = float(fields[3])
-            elif fields[:2] == ['sdc', 'set_timing_derate']:
-                # only one early and one late derate for every cell and net is understood
-                if len(fields) != 4 or fields[2] not in ('-early', '-late'):
-                    raise ValueError
-                figures['derate'][fields[2][1:]] = float(fields[3])
-            elif fields[:2] in (['sdc', 'set_input_delay'], ['sdc', 'set_output_delay']) and fields[5:6] in (['-max'], ['-min']):
-                figures['delay'][fields[5][1:]][fields[-1].replace('ports:', '')] = (float(fields[2]), fields[4].replace('clocks:', ''))
-            elif fields[:2] == ['sdc', 'set_load']:
-                # the sign-off session gives capacitance in fF, the Liberty views in pF
-                figures['load'][fields[-1].replace('ports:', '')] = float(fields[3]) / 1000.0
-            elif fields[0] == 'reference':
-                figures['reference'][fields[1]] = float(fields[3])
-            elif fields[0] == 'slack' and fields[2] in kinds:
-                if len(fields) != 7 or kinds[fields[2]] != fields[1]:
-                    raise ValueError
-                slacks = figures['slack'][fields[1]]
-                slack = float(fields[4])
-                port = fields[5] if fields[3] == '1' else fields[6]
-                slacks[port] = min(slack, slacks.get(port, slack))
-        except (ValueError, IndexError):
+            if ended:
+                raise ValueError
+            if fields[0] in ('mode', 'corner', 'constraints', 'parasitics') and len(fields) == 2:
+                table[fields[0]] = fields[1]
+            elif fields[0] == 'arc' and len(fields) == 10:
+                port, direction, check, edge, clock, clock_edge, value, start, end = fields[1:]
+                table['direction'][port] = direction
+                table['arcs'].setdefault(port, {})[(check, edge, clock, clock_edge)] = (float(value), start, end)
+            elif (fields[0], len(fields)) in (('other', 5), ('none', 3)):
+                # ports with paths of other kinds only, or with none
+                table['direction'][fields[1]] = fields[2]
+            elif fields == ['end']:
+                ended = True
+            else:
+                raise ValueError
+        except ValueError:
             raise CannotRun('cannot read this line of %s: %s' % (path, line.strip()))
-    if not figures['period'] or len(figures['derate']) != 2 or not figures['reference']:
-        raise CannotRun('%s gives no clocks, derates or reference arrivals' % path)
-    return figures
+    if not ended or any(name not in table for name in ('mode', 'corner', 'constraints')):
+        raise CannotRun('%s is not a whole table of port paths' % path)
+    return table
 
 
-def compare(liberty, signoff, ports, paths, corner, limit, required, fail):
-    """Each port's Liberty arc, with sign-off's constraints, against sign-off's slack at the port."""
-    compared = 0
-    for port in PORTS:
-        if port not in signoff['delay'][paths]:
-            raise CannotRun('sign-off gives no %s delay for %s at %s' % (paths, port, corner))
-        if port not in signoff['slack'][paths]:
-            if required:
-                raise CannotRun('sign-off gives no %s slack for %s at %s' % (paths, port, corner))
-            print('%-18s no path from or to the port is sign-off\'s worst at its register' % port)
+def read_constraints(path):
+    """The derate on cells and nets, early and late, the load on the outputs and the ports held by
+    case analysis, from the mode's SDC."""
+    text = read(path)
+    derates = {}
+    for timing, kind, value in re.findall(r'^set_timing_derate -(early|late) -(cell_delay|net_delay) (\S+)\s*$', text, re.M):
+        derates.setdefault(timing, set()).add(float(value))
+    loads = re.findall(r'^set_load (\S+) \[all_outputs\]\s*$', text, re.M)
+    # only one early and one late derate for every cell and net, and one load, is understood
+    if any(len(derates.get(timing, ())) != 1 for timing in ('early', 'late')) or \
+            len(re.findall(r'^\s*set_timing_derate', text, re.M)) != 4 or len(loads) != 1 or \
+            len(re.findall(r'^\s*set_load', text, re.M)) != 1:
+        raise CannotRun('%s sets other derates or loads than one for each of early, late and the outputs' % path)
+    cases = dict((port, value) for value, port in re.findall(r'^set_case_analysis ([01]) \[get_ports (\w+)\]\s*$', text, re.M))
+    return {timing: derates[timing].pop() for timing in ('early', 'late')}, float(loads[0]), cases
+
+
+def compare(liberty, timer, derates, load, cases, mode, corner, fail):
+    """Each port's Liberty arcs against the timer's own arcs at the port; the worst difference."""
+    worst = (0.0, None)
+    compared = untimed = 0
+    # a wrong view fails at nearly every arc, so only its first findings are listed
+    findings = []
+
+    def finding(message):
+        findings.append(message)
+        if len(findings) <= 10:
+            fail(message)
+
+    print('%s %s: the Liberty view against the timer\'s port paths' % (mode, corner))
+    print('%-18s %-5s %-4s %-8s %9s %9s %9s %8s' % ('port', 'arc', 'edge', 'clock', 'Liberty', 'as timed', 'timer', 'apart ps'))
+    for port in sorted(timer['direction']):
+        if port in UNCOMPARED:
+            print('%-18s not compared: bounded by set_max_delay alone' % port)
             continue
-        compared += 1
-        delay, clock = signoff['delay'][paths][port]
-        check = 'setup' if paths == 'max' else 'hold'
-        if clock not in signoff['period'] or clock not in signoff['uncertainty'][check] or clock not in signoff['reference']:
-            raise CannotRun('sign-off gives no period, %s uncertainty or reference register for %s at %s' % (check, clock, corner))
-        period = signoff['period'][clock]
-        uncertainty = signoff['uncertainty'][check][clock]
-        constraint = {'related_pin_transition': 0.0, 'constrained_pin_transition': 0.0}
-        load = {'input_net_transition': 0.0, 'total_output_net_capacitance': signoff['load'].get(port, 0.0)}
-        if paths == 'max':
-            # the reference register's late arrival; sign-off gives the middle of early and late
-            derate = signoff['derate']['late']
-            reference = signoff['reference'][clock] * derate
-            if ports.get(port) == 'input':
-                arc = 'setup'
-                value = liberty.arc(port, 'setup_rising', clock, ('rise_constraint', 'fall_constraint'), constraint)
-                expected = period - uncertainty - delay - reference - value
-            else:
-                # the model's delay arcs carry no derate of their own, so the late one is applied, as a chip's timer does
-                arc = 'output'
-                value = liberty.arc(port, 'rising_edge', clock, ('cell_rise', 'cell_fall'), load)
-                expected = period - uncertainty - delay + reference - value * derate
-        else:
-            # sign-off takes the reference register at the path's own derate, so on hold paths it is
-            # early both where it launches (inputs) and where it captures (outputs)
-            derate = signoff['derate']['early']
-            reference = signoff['reference'][clock] * derate
-            if ports.get(port) == 'input':
-                arc = 'hold'
-                value = liberty.arc(port, 'hold_rising', clock, ('rise_constraint', 'fall_constraint'), constraint)
-                expected = delay + reference - uncertainty - value
-            else:
-                # the early arcs carry no derate either
-                arc = 'early output'
-                value = liberty.arc(port, 'rising_edge', clock, ('cell_rise', 'cell_fall'), load, early=True)
-                expected = value * derate + delay - uncertainty - reference
-        slack = signoff['slack'][paths][port]
-        apart = expected - slack
-        print('%-18s %-6s %8.4f %10.4f %10.4f %9.4f' % (port, arc.split()[-1], value, expected, slack, apart))
-        if abs(apart) > limit:
-            fail('the %s Liberty %s arc of %s gives a slack %.3f ns from sign-off\'s (limit %.3f)' % (corner, arc, port, apart, limit))
-    if 2 * compared < len(PORTS):
-        fail('only %d of %d ports have a sign-off %s slack at %s' % (compared, len(PORTS), paths, corner))
+        found, other = liberty.arcs(port, load if timer['direction'][port] == 'output' else 0.0)
+        paths = timer['arcs'].get(port, {})
+        if port in UNTIMED[mode]:
+            print('%-18s no path in %s: held at %s by case analysis' % (port, mode, UNTIMED[mode][port]))
+            if cases.get(port) != UNTIMED[mode][port]:
+                finding('%s %s: the constraints do not hold %s at %s' % (mode, corner, port, UNTIMED[mode][port]))
+            if paths or found:
+                finding('%s %s: %s has %d timer and %d Liberty arcs, though held by case analysis' % (mode, corner, port, len(paths), len(found)))
+            continue
+        if not paths and not found:
+            if port in PORTS:
+                finding('%s %s: the sampled port %s has no timer path and no Liberty arc' % (mode, corner, port))
+            untimed += 1
+            continue
+        for key in sorted(set(found) - set(paths)):
+            finding('%s %s: the Liberty %s arc of %s (%s, %s %s) has no timer path' % ((mode, corner, key[0], port) + key[1:]))
+        lines = {}
+        for key in sorted(paths):
+            check, edge, clock, clock_edge = key
+            value, start, end = paths[key]
+            if key not in found:
+                finding('%s %s: the timer\'s %s path from %s to %s (%s, %s %s) has no Liberty arc'
+                        % (mode, corner, check, start, end, edge, clock, clock_edge))
+                continue
+            compared += 1
+            # the delay arcs carry no derate of their own, so the mode's derate is applied, as the chip's timer does
+            timed = found[key] * derates[check] if check in derates else found[key]
+            apart = timed - value
+            if abs(apart) > abs(worst[0]):
+                worst = (apart, '%s %s %s' % (port, check, edge))
+            if abs(apart) > TOLERANCE[check]:
+                finding('%s %s: the Liberty %s arc of %s (%s, %s) is %.2f ps from the timer\'s (%s to %s), over %.1f ps'
+                        % (mode, corner, check, port, edge, clock, apart * 1000, start, end, TOLERANCE[check] * 1000))
+            line = '%-18s %-5s %-4s %-8s %9.4f %9.4f %9.4f %8.2f' % (port, check, edge, clock, found[key], timed, value, apart * 1000)
+            if port in PORTS and abs(apart) >= abs(lines.get(check, (0.0, ''))[0]):
+                lines[check] = (apart, line)
+        for check in sorted(lines):
+            print(lines[check][1])
+        if other and port in PORTS:
+            print('%-18s also has Liberty arcs not compared: %s' % (port, ' '.join(sorted(other))))
+    missing = [port for port in PORTS if port not in timer['direction']]
+    if missing:
+        raise CannotRun('the timer gives no line for %s in %s at %s' % (' '.join(missing), mode, corner))
+    if len(findings) > 10:
+        fail('%s %s: %d findings in all, the first 10 listed' % (mode, corner, len(findings)))
+    if not compared:
+        fail('%s %s: no arc compared' % (mode, corner))
+    print('%s %s: %d arcs compared, %d ports without an arc in either, worst difference %.2f ps%s'
+          % (mode, corner, compared, untimed, worst[0] * 1000, ' (%s)' % worst[1] if worst[1] else ''))
+    return compared, worst
 
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit('usage: check_views.py VIEWS SIGNOFF_TIMING')
-    views, timing = sys.argv[1:]
+        sys.exit('usage: check_views.py VIEWS PORT_PATHS')
+    views, port_paths = sys.argv[1:]
     failures = []
 
     def fail(message):
@@ -420,16 +470,29 @@ def main():
     for name in sorted(set(labels) - set(pins)):
         fail('GDS label %s is no LEF pin' % name)
 
-    # each corner's Liberty arcs against the sign-off port slacks
-    for corner, paths, required in CORNERS:
-        liberty = Liberty(os.path.join(views, LIBERTY % corner))
-        signoff = read_signoff(os.path.join(timing, corner, 'sta.tsv'))
-        if CORE_CLOCK not in signoff['period']:
-            raise CannotRun('sign-off gives no clock %s at %s' % (CORE_CLOCK, corner))
-        limit = 0.02 * signoff['period'][CORE_CLOCK]
-        print('%s %s' % (corner, 'setup and clock-to-output arcs' if paths == 'max' else 'hold and early clock-to-output arcs'))
-        print('%-18s %-6s %8s %10s %10s %9s' % ('port', 'arc', 'Liberty', 'expected', 'sign-off', 'apart'))
-        compare(liberty, signoff, ports, paths, corner, limit, required, fail)
+    # each mode's and corner's Liberty arcs against the timer's own port paths
+    summary = []
+    for mode in VIEWS:
+        for corner in CORNERS:
+            liberty = Liberty(os.path.join(views, VIEWS[mode] % corner))
+            # the arcs of the two modes hardly differ, so the library name and conditions tell the views apart
+            name = (VIEWS[mode] % corner)[:-len('.lib')]
+            voltage, below, temperature = re.search(r'_(\d+p\d+)V_(m?)(\d+)C$', corner).groups()
+            conditions = (float(voltage.replace('p', '.')), float(temperature) * (-1 if below else 1))
+            header = liberty.library['attributes']
+            stated = (float(header.get('nom_voltage', 'nan')), float(header.get('nom_temperature', 'nan')))
+            if liberty.library['args'] != [name] or stated != conditions:
+                fail('%s is library %s at %s V and %s C, not %s at %.2f V and %.0f C'
+                     % (VIEWS[mode] % corner, ' '.join(liberty.library['args']), header.get('nom_voltage'),
+                        header.get('nom_temperature'), name, conditions[0], conditions[1]))
+            timer = read_paths(os.path.join(port_paths, PATHS % (mode, corner)))
+            if (timer['mode'], timer['corner']) != (mode, corner):
+                raise CannotRun('the port paths of %s at %s hold %s at %s' % (mode, corner, timer['mode'], timer['corner']))
+            derates, load, cases = read_constraints(timer['constraints'])
+            summary.append((mode, corner) + compare(liberty, timer, derates, load, cases, mode, corner, fail))
+    print('%-6s %-16s %6s %10s  %s' % ('mode', 'corner', 'arcs', 'worst ps', 'at'))
+    for mode, corner, compared, (apart, where) in summary:
+        print('%-6s %-16s %6d %10.2f  %s' % (mode, corner, compared, apart * 1000, where or ''))
 
     if failures:
         print('views check fails: %d findings' % len(failures))

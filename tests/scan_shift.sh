@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: tests/scan_shift.sh [NETLIST]
-# SIMULATE is the simulator's command up to its file list (tools/checks.mk
-# sets it); SCAN_FOLDER moves the work folder and STITCH_LOG the chain lengths
+# SIMULATE and RTL_SIMULATE are the simulator's commands for the netlist and for
+# the RTL, each up to its file list (tools/checks.mk sets them); SCAN_FOLDER moves
+# the work folder and STITCH_LOG the chain lengths
 set -u
 cd "$(dirname "$0")/.."
 
@@ -18,8 +19,7 @@ echo "netlist $netlist"
 grep '^scan chain [0-7]: [0-9]* cells' "$stitch_log" | sed 's/^scan chain \([0-7]\): \([0-9]*\) cells/\1 \2/' > "$folder/stitched.txt"
 test "$(wc -l < "$folder/stitched.txt")" -eq 8 || { echo "FAIL $stitch_log gives $(wc -l < "$folder/stitched.txt") of 8 chains"; exit 1; }
 
-# chains as the netlist holds them, from scan_in through every SCD to scan_out,
-# and the capture pattern placed on them
+# chains as the netlist holds them, from scan_in through every SCD to scan_out
 python3 - "$netlist" "$folder/stitched.txt" "$folder" > "$folder/trace.log" <<'EOF'
 import re
 import sys
@@ -30,10 +30,8 @@ expected = dict(tuple(map(int, line.split())) for line in open(stitched))
 text = re.sub(r'//[^\n]*|/\*.*?\*/', '', open(netlist).read(), flags=re.S)
 identifier = r'(?:\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?)'
 loads = {}
-drivers = {}
 masters = {}
 ports = {}
-output_pins = {'Q', 'Q_N', 'X', 'Y', 'Z', 'GCLK', 'L_HI', 'L_LO'}
 for statement in text.split(';'):
     statement = statement.strip()
     assign = re.match(r'assign\s+(%s)\s*=\s*(%s)$' % (identifier, identifier), statement)
@@ -55,8 +53,6 @@ for statement in text.split(';'):
     ports[name] = pins
     for pin, net in pins.items():
         loads.setdefault(net, []).append((name, pin))
-        if pin in output_pins and master.startswith('sg13g2_'):
-            drivers[net] = (name, pin)
 
 def passes(master):
     if re.match(r'sg13g2_(buf|dlygate)', master):
@@ -142,149 +138,51 @@ print('%s %d of %d scan flops on a chain' % ('PASS' if chained == len(flops) els
 if chained != len(flops):
     failures += 1
 
-# capture on lane 0's first pixel FIFO entry, held shut by push at 0, and on
-# lane 1's, opened by push at 1 with the write pointer at 0
-held_gate = 'g_lane[0].u_lane.u_pixel_fifo.g_entry[0].u_entry_gate.u_cell'
-open_gate = 'g_lane[1].u_lane.u_pixel_fifo.g_entry[0].u_entry_gate.u_cell'
-
-def verilog_name(name):
-    return name if re.fullmatch(r'[A-Za-z_]\w*', name) else '\\%s ' % name
-
-# a register bit as synthesis names its flop
-def flop_named(register):
-    found = [name for name in flops if name == register or name.startswith(register + '$')]
-    if len(found) != 1:
-        problems.append('%d flops for %s' % (len(found), register))
-        return None
-    return found[0]
-
-# flops whose clock pin a gate output reaches through the tree's buffers
-def clocked(net, seen):
-    found = []
-    for name, pin in loads.get(net, []):
-        if name == 'assign' or name in seen:
-            continue
-        seen.add(name)
-        master = masters[name]
-        if master.startswith('sg13g2_sdf') and pin == 'CLK':
-            found.append(name)
-        elif re.match(r'sg13g2_(buf|inv|dlygate)', master) and pin == 'A':
-            found += clocked(ports[name].get('X', ports[name].get('Y')), seen)
-    return found
-
-# the flop behind a net through buffers and inverters, with the parity between
-def source(net, parity=0):
-    if net not in drivers:
-        return None, parity
-    name, pin = drivers[net]
-    master = masters[name]
-    if master.startswith('sg13g2_sdf'):
-        return name, parity ^ (pin == 'Q_N')
-    step = passes(master)
-    if step and not master.startswith('sg13g2_dllrq'):
-        return source(ports[name][step[0]], parity ^ step[2])
-    return None, parity
-
-# flops, ports and constants that an enable is built from
-def cone(net, seen):
-    if net in seen:
-        return []
-    seen.add(net)
-    if net not in drivers:
-        return ['net ' + net]
-    name, pin = drivers[net]
-    master = masters[name]
-    if master.startswith('sg13g2_sdf'):
-        return [name]
-    if master.startswith('sg13g2_tie'):
-        return ['constant ' + master]
-    found = []
-    for input_pin, input_net in ports[name].items():
-        if input_pin not in output_pins:
-            found += cone(input_net, seen)
-    return found
-
-flop_value = {}
-roles = {}
-problems = []
-
-def assign(name, value, role=0):
-    if flop_value.setdefault(name, value) != value:
-        problems.append('%s is asked for both 0 and 1' % name)
-    if role:
-        roles[name] = role
-
-for gate, role, lane, bank_pattern in ((held_gate, 1, 0, 0xa5), (open_gate, 2, 1, 0x3c)):
-    if masters.get(gate) != 'sg13g2_slgcp_1':
-        problems.append('no gate %s' % gate)
-        continue
-
-    # the RTL's enable, push & write_pointer[3:0] == 0 with push the pixel hop's valid
-    # bit, and not a trace of the GATE pin, so that a wrong gate in the netlist shows
-    # in the simulation
-    push = flop_named('g_lane[%d].u_hop_pixel.g_stages.stage[0][8]' % lane)
-    pointer = [flop_named('g_lane[%d].u_lane.u_pixel_fifo.write_pointer[%d]' % (lane, bit)) for bit in range(4)]
-    if push is None or None in pointer:
-        continue
-    assign(push, int(role == 2))
-    for name in pointer:
-        assign(name, 0)
-
-    bank = sorted(clocked(ports[gate].get('GCLK'), set()))
-    if not bank:
-        problems.append('no flops behind %s' % gate)
-    for bit, name in enumerate(bank):
-        loaded = bank_pattern >> bit % 8 & 1
-        driver, inverted = source(ports[name].get('D'), 0)
-        if driver is None:
-            problems.append('the D pin of %s is not a flop behind buffers' % name)
-            continue
-        # the bank flop is loaded with the complement of its D, so a load shows in every bit
-        assign(name, loaded, role)
-        assign(driver, (loaded ^ 1) ^ inverted)
-    inputs = sorted(cone(ports[gate].get('GATE'), set()))
-    print('capture %s gate %s: %d flops, GATE from %s' % ('held' if role == 1 else 'open', gate, len(bank),
-        ', '.join(name.split('$')[0] for name in inputs)))
-
-unplaced = sorted(name for name in flop_value if name not in position)
-if unplaced:
-    problems.append('%d flops of the pattern are on no chain, first %s' % (len(unplaced), unplaced[0]))
-if failures:
-    problems.append('the chains do not trace')
-
-# one line a flop: chain, position, bit shifted in, bit expected out, role
-if problems:
-    for problem in problems:
-        print('FAIL capture pattern: %s' % problem)
-    failures += 1
-else:
-    with open(folder + '/capture.txt', 'w') as pattern:
-        for name in sorted(flop_value, key=lambda name: position[name][:2]):
-            chain, index, parity = position[name]
-            loaded = flop_value[name]
-            expected = loaded
-            if roles.get(name) == 2:
-                driver, inverted = source(ports[name]['D'], 0)
-                expected = flop_value[driver] ^ inverted
-            pattern.write('%d %d %d %d %d\n' % (chain, index, loaded ^ parity, expected ^ parity, roles.get(name, 0)))
-    print('capture pattern: %d flops set, %d held and %d open bank flops checked' % (len(flop_value),
-        list(roles.values()).count(1), list(roles.values()).count(2)))
-
-# the GATE pins as the testbench reads them
-with open(folder + '/capture_probe.sv', 'w') as module:
-    module.write('module scan_capture_probe (\n  output wire held_enable,\n  output wire open_enable\n);\n\n')
-    for port, gate in (('held_enable', held_gate), ('open_enable', open_gate)):
-        target = 'scan_shift_tb.dut.%s.GATE' % verilog_name(gate) if gate in masters else "1'bx"
-        module.write('  assign %s = %s;\n' % (port, target))
-    module.write('\nendmodule\n')
+# every flop's chain, its place counted from scan_in and the inversions ahead of it
+with open(folder + '/chains.txt', 'w') as chains:
+    for name in sorted(position):
+        chains.write('%s %d %d %d\n' % ((name,) + position[name]))
 
 sys.exit(1 if failures else 0)
 EOF
 traced=$?
 cat "$folder/trace.log"
 
-# flush through every chain; the cell models are the kit's
+# clock gates, banks and the flops left out of the capture, with a probe module
+# for each simulation; a stub probe keeps the flush running without them
+probed=1
+if [ "$traced" -eq 0 ]; then
+  python3 tests/scan_capture.py probes "$netlist" "$folder" && probed=0
+fi
+test "$probed" -eq 0 || printf 'module scan_capture_probe;\n  task automatic write_pins(int file);\n  endtask\nendmodule\n' > "$folder/capture_probe.sv"
+
+# the workload on the RTL, every cycle's state written by a second top beside the testbench
 models=$PDK_ROOT/ihp-sg13g2/libs.ref
+recorded=1
+if [ "$probed" -eq 0 ] && [ -z "${RTL_SIMULATE:-}" ]; then
+  echo "FAIL no simulator command in RTL_SIMULATE"
+elif [ "$probed" -eq 0 ]; then
+  start=$(date +%s)
+  {
+    printf '%s\n' --top halftone_tb --top scan_states "+incdir+$folder"
+    printf "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_%s.v\n" 512x64_c2_bm_bist 256x64_c2_bm_bist core_behavioral_bm_bist
+    printf '%s\n' "$models"/sg13g2_stdcell/verilog/sg13g2_udp.v "$models"/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+    python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; print("\n".join(["+incdir+" + f for f in b["inc"] + d["inc"]] + d["files"] + b["files"]))'
+    echo tests/scan_states.sv
+  } > "$folder/rtl_files.f"
+  timeout "${SCAN_TIMEOUT:-1800}" $RTL_SIMULATE "$folder/rtl_files.f" +test=workload "+states=$folder/states.txt" \
+    > "$folder/workload.log" 2>&1
+  status=$?
+  if [ "$status" -eq 0 ] && grep -q '^BENCH PASS' "$folder/workload.log"; then
+    python3 tests/scan_capture.py patterns "$folder" && recorded=0
+  else
+    tail -5 "$folder/workload.log"
+    echo "FAIL workload run on the RTL, exit $status"
+  fi
+  echo "workload states $(( $(date +%s) - start )) s"
+fi
+
+# flush through every chain, then the captures; the cell models are the kit's
 {
   printf '%s\n' "$models"/sg13g2_stdcell/verilog/sg13g2_udp.v "$models"/sg13g2_stdcell/verilog/sg13g2_stdcell.v
   printf "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_%s.v\n" 512x64_c2_bm_bist 256x64_c2_bm_bist core_behavioral_bm_bist
@@ -292,15 +190,22 @@ models=$PDK_ROOT/ihp-sg13g2/libs.ref
 } > "$folder/files.f"
 lengths=$(awk '{ printf "+length_%d=%d ", $1, $2 }' "$folder/stitched.txt")
 start=$(date +%s)
-capture=
-test -s "$folder/capture.txt" && capture=+capture=$folder/capture.txt
-timeout "${SCAN_TIMEOUT:-1800}" $SIMULATE "$folder/files.f" $lengths $capture > "$folder/simulation.log" 2>&1
+states=
+test "$recorded" -eq 0 && states="+patterns=$folder/patterns.txt +observed=$folder/observed.txt"
+rm -f "$folder/observed.txt"
+timeout "${SCAN_TIMEOUT:-1800}" $SIMULATE "$folder/files.f" $lengths $states > "$folder/simulation.log" 2>&1
 simulated=$?
 grep -E '^(PASS|FAIL|chain|scan (shift|capture))' "$folder/simulation.log"
 echo "simulation $(( $(date +%s) - start )) s, exit $simulated"
 
-if [ "$traced" -ne 0 ] || [ "$simulated" -ne 0 ] || ! grep -q '^scan shift passes' "$folder/simulation.log" \
-  || ! grep -q '^scan capture passes' "$folder/simulation.log"; then
+compared=1
+if [ "$recorded" -eq 0 ] && [ "$simulated" -eq 0 ]; then
+  python3 tests/scan_capture.py compare "$folder" > "$folder/compare.log"
+  compared=$?
+  cat "$folder/compare.log"
+fi
+
+if [ "$traced" -ne 0 ] || [ "$simulated" -ne 0 ] || [ "$compared" -ne 0 ] || ! grep -q '^scan shift passes' "$folder/simulation.log"; then
   grep -qE '^(PASS|FAIL|scan (shift|capture))' "$folder/simulation.log" || tail -20 "$folder/simulation.log"
   echo "scan shift check fails"
   exit 1

@@ -81,18 +81,13 @@ module scan_shift_tb;
     .s_axi_rready(s_axi_rready)
   );
 
-  wire held_enable;
-  wire open_enable;
+  scan_capture_probe probe ();
 
-  scan_capture_probe probe (
-    .held_enable(held_enable),
-    .open_enable(open_enable)
-  );
-
-  // both shift clocks at 25 MHz, rising together
+  // both shift clocks at 25 MHz, rising together; a capture may hold clk_axi low
+  logic axi_held = 1'b0;
   always #(half_period) begin
     clk_core = ~clk_core;
-    clk_axi = ~clk_axi;
+    clk_axi = clk_core & ~axi_held;
   end
 
   int length [chains];
@@ -114,14 +109,6 @@ module scan_shift_tb;
   int walked [chains];
   int zeros [chains];
   string first_wrong [chains];
-
-  logic load_bit [chains][];
-  logic expected_bit [chains][];
-  int role [chains][];
-  int banked [3];
-  int matched [3];
-  string first_miss [3];
-  logic enable_seen [3];
 
   initial begin
     automatic int failures = 0;
@@ -179,97 +166,108 @@ module scan_shift_tb;
     $finish;
   end
 
-  // capture pattern, one line a flop: chain, position from scan_in, bit in, bit out,
-  // role (0 set only, 1 held bank, 2 open bank)
-  function automatic int read_pattern(string file_name);
-    automatic int file = $fopen(file_name, "r");
-    automatic int entries = 0;
-    automatic int chain, index, bit_in, bit_out, kind, fields;
-    if (file == 0) return 0;
-    foreach (load_bit[k]) begin
-      load_bit[k] = new[length[k] + 1];
-      expected_bit[k] = new[length[k] + 1];
-      role[k] = new[length[k] + 1];
-      for (int index = 0; index <= length[k]; index++) begin
-        load_bit[k][index] = 1'b0;
-        role[k][index] = 0;
-      end
-    end
-    while ((fields = $fscanf(file, "%d %d %d %d %d", chain, index, bit_in, bit_out, kind)) == 5) begin
-      if (chain < 0 || chain >= chains || index < 1 || index > length[chain] || kind < 0 || kind > 2) begin
-        $display("FAIL capture pattern line %0d out of range", entries + 1);
-        $fclose(file);
-        return 0;
-      end
-      load_bit[chain][index] = bit_in[0];
-      expected_bit[chain][index] = bit_out[0];
-      role[chain][index] = kind;
-      if (kind != 0) banked[kind]++;
-      entries++;
-    end
-    $fclose(file);
-    if (fields != -1) begin
-      $display("FAIL capture pattern line %0d unread", entries + 1);
-      return 0;
-    end
-    return entries;
+  // the ports in the order of the state records
+  task automatic apply_ports(logic [198:0] ports);
+    {rst_core_n, rst_axi_n, s_axis_tdata, s_axis_tvalid, s_axis_tlast, s_axis_tuser, m_axis_tready,
+     s_axi_awaddr, s_axi_awvalid, s_axi_wdata, s_axi_wstrb, s_axi_wvalid, s_axi_bready,
+     s_axi_araddr, s_axi_arvalid, s_axi_rready} = ports;
+  endtask
+
+  // a capture's header and its eight chains, one character a position from scan_in
+  function automatic bit read_capture(int file, ref int rises, ref logic [198:0] ports, ref string load [chains]);
+    int number;
+    int cycle;
+    if ($fscanf(file, "%d %d %d %h", number, cycle, rises, ports) != 4) return 1'b0;
+    foreach (load[k])
+      if ($fscanf(file, "%s", load[k]) != 1 || load[k].len() != length[k]) return 1'b0;
+    return 1'b1;
   endfunction
 
-  // shift the pattern in, one capture edge with scan_en low, shift it out
+  // each state shifted in, one clk_core edge in functional mode with its cycle's ports, and the
+  // result shifted out while the next state goes in; the bits are judged outside
   task automatic capture(ref int failures);
-    automatic string file_name;
-    if (!$value$plusargs("capture=%s", file_name) || read_pattern(file_name) == 0 || banked[1] == 0 || banked[2] == 0) begin
-      $display("FAIL capture: no pattern with held and open bank flops");
-      $display("scan capture fails");
+    string patterns_name;
+    string observed_name;
+    string load [chains];
+    string next_load [chains];
+    byte result [chains][];
+    int patterns;
+    int observed;
+    int count;
+    int rises;
+    int next_rises;
+    logic [198:0] ports;
+    logic [198:0] next_ports;
+
+    if (!$value$plusargs("patterns=%s", patterns_name) || !$value$plusargs("observed=%s", observed_name)) begin
+      $display("FAIL capture: no states to capture");
       failures++;
       return;
     end
+    patterns = $fopen(patterns_name, "r");
+    observed = $fopen(observed_name, "w");
+    if (patterns == 0 || observed == 0 || $fscanf(patterns, "%d", count) != 1 || count < 1
+        || !read_capture(patterns, rises, ports, load)) begin
+      $display("FAIL capture: %s unread", patterns_name);
+      failures++;
+      return;
+    end
+    foreach (result[k])
+      result[k] = new[length[k]];
 
-    // the bit for position p goes in at shift longest - p + 1
+    // the first state goes in alone
     for (int shift = 1; shift <= longest; shift++) begin
       @(negedge clk_core);
       for (int k = 0; k < chains; k++) begin
         automatic int index = longest - shift + 1;
-        scan_in[k] = index <= length[k] ? load_bit[k][index] : 1'b0;
+        scan_in[k] = index <= length[k] ? load[k][index - 1] == "1" : 1'b0;
       end
     end
 
-    // one capture edge, the bank gates on their own enables
-    @(negedge clk_core);
-    scan_en = 1'b0;
-    #(half_period / 2);
-    enable_seen[1] = held_enable;
-    enable_seen[2] = open_enable;
-    @(negedge clk_core);
-    scan_en = 1'b1;
+    for (int number = 0; number < count; number++) begin
+      // capture with the bank and unit gates on their own enables and the resets from their synchronizers
+      @(negedge clk_core);
+      apply_ports(ports);
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      axi_held = rises == 0;
+      #(half_period / 2);
+      probe.write_pins(observed);
+      @(negedge clk_core);
+      scan_en = 1'b1;
+      test_mode = 1'b1;
+      axi_held = 1'b0;
 
-    // position p is at scan_out after length - p shifts
-    for (int shift = 0; shift < longest; shift++) begin
-      if (shift > 0) @(negedge clk_core);
-      for (int k = 0; k < chains; k++) begin
-        automatic int index = length[k] - shift;
-        if (index >= 1 && role[k][index] != 0) begin
-          automatic int kind = role[k][index];
-          if (scan_out[k] === expected_bit[k][index])
-            matched[kind]++;
-          else if (first_miss[kind] == "")
-            first_miss[kind] = $sformatf(", first at chain %0d position %0d: %b for %b",
-              k, index, scan_out[k], expected_bit[k][index]);
+      if (number + 1 < count && !read_capture(patterns, next_rises, next_ports, next_load)) begin
+        $display("FAIL capture: state %0d of %s unread", number + 1, patterns_name);
+        failures++;
+        count = number + 1;
+      end
+
+      // position p is at scan_out after length - p shifts
+      for (int shift = 0; shift < longest; shift++) begin
+        if (shift > 0) @(negedge clk_core);
+        for (int k = 0; k < chains; k++) begin
+          automatic int out_index = length[k] - shift;
+          automatic int in_index = longest - shift;
+          if (out_index >= 1)
+            result[k][out_index - 1] = scan_out[k] === 1'b1 ? "1" : scan_out[k] === 1'b0 ? "0" : "x";
+          scan_in[k] = number + 1 < count && in_index <= length[k] ? next_load[k][in_index - 1] == "1" : 1'b0;
         end
-        scan_in[k] = 1'b0;
       end
-    end
+      for (int k = 0; k < chains; k++) begin
+        $fwrite(observed, "chain %0d ", k);
+        foreach (result[k][index])
+          $fwrite(observed, "%c", result[k][index]);
+        $fwrite(observed, "\n");
+      end
 
-    $display("%s capture held bank: enable %b, %0d of %0d flops kept their shifted-in values%s",
-      enable_seen[1] === 1'b0 && matched[1] == banked[1] ? "PASS" : "FAIL", enable_seen[1], matched[1], banked[1], first_miss[1]);
-    $display("%s capture open bank: enable %b, %0d of %0d flops took their D values%s",
-      enable_seen[2] === 1'b1 && matched[2] == banked[2] ? "PASS" : "FAIL", enable_seen[2], matched[2], banked[2], first_miss[2]);
-    if (enable_seen[1] === 1'b0 && matched[1] == banked[1] && enable_seen[2] === 1'b1 && matched[2] == banked[2]) begin
-      $display("scan capture passes");
-    end else begin
-      $display("scan capture fails");
-      failures++;
+      rises = next_rises;
+      ports = next_ports;
     end
+    $fclose(patterns);
+    $fclose(observed);
+    $display("scan capture: %0d states captured", count);
   endtask
 
 endmodule

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # usage: damage_views.py VIEWS CASES
 # writes three bad sets of hand-off views under CASES: damaged/, with a renamed LEF pin,
-# a GDS label moved to the far edge and a Liberty setup arc 0.5 ns longer, missing/,
-# without its slow Liberty view, and slow_as_fast/, whose fast view holds the slow arcs
+# a GDS label moved to the far edge, a Liberty setup arc 0.5 ns longer and a shift-mode
+# clock-to-output arc 50 ps longer, missing/, without its slow Liberty view, and
+# slow_as_fast/, whose fast view holds the slow arcs
 import os
 import re
 import shutil
@@ -14,9 +15,12 @@ TOP = 'halftone_engine'
 LIBERTY = 'halftone_engine_slow_1p08V_125C.lib'
 TYPICAL = 'halftone_engine_typ_1p20V_25C.lib'
 FAST = 'halftone_engine_fast_1p32V_m40C.lib'
+SHIFT = ['halftone_engine_shift_%s.lib' % corner for corner in ('slow_1p08V_125C', 'typ_1p20V_25C', 'fast_1p32V_m40C')]
+SHIFTED = 'halftone_engine_shift_typ_1p20V_25C.lib'
 RENAMED = 'm_axis_tlast'
 MOVED = 's_axi_bvalid'
 LONGER = 's_axis_tdata[0]'
+LATER = 'scan_out[7]'
 
 views, cases = sys.argv[1], sys.argv[2]
 damaged = os.path.join(cases, 'damaged')
@@ -26,7 +30,7 @@ for folder in (damaged, missing, swapped):
     os.makedirs(folder, exist_ok=True)
 for folder in (damaged, missing):
     shutil.copy(os.path.join(views, TOP + '.v'), folder)
-    for name in (TYPICAL, FAST):
+    for name in [TYPICAL, FAST] + [name for name in SHIFT if folder != damaged or name != SHIFTED]:
         os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(folder, name))
 shutil.copy(os.path.join(views, TOP + '.lef'), missing)
 
@@ -54,26 +58,41 @@ if moved != 1:
 layout.write(os.path.join(damaged, TOP + '.gds'))
 os.symlink(os.path.abspath(os.path.join(views, TOP + '.gds')), os.path.join(missing, TOP + '.gds'))
 
+
+def added(offset):
+    """For re.sub: the matched table with offset added to every value."""
+    def values(match):
+        rows = re.findall(r'"([^"]*)"', match.group(2))
+        return match.group(1) + 'values(%s);' % ', \\\n '.join(
+            '"%s"' % ','.join('%.5f' % (float(value) + offset) for value in row.split(',')) for row in rows)
+    return values
+
+
 # longer setup arc
 liberty = open(os.path.join(views, LIBERTY)).read()
 pin = liberty.index('pin("%s")' % LONGER)
 setup = liberty.index('timing_type : setup_rising;', pin)
 end = min(liberty.index('timing()', setup), liberty.index('pin(', setup))
-
-
-def longer(match):
-    return 'values(%s);' % ', \\\n '.join('"%s"' % ','.join('%.5f' % (float(value) + 0.5) for value in row.split(','))
-                                         for row in re.findall(r'"([^"]*)"', match.group(1)))
-
-
-arc = re.sub(r'values\((.*?)\);', longer, liberty[setup:end], flags=re.S)
+arc = re.sub(r'()values\((.*?)\);', added(0.5), liberty[setup:end], flags=re.S)
 open(os.path.join(damaged, LIBERTY), 'w').write(liberty[:setup] + arc + liberty[end:])
 
+# later clock-to-output arc in shift mode, in the late group, the one without an sdf_cond
+shift_view = open(os.path.join(views, SHIFTED)).read()
+pin = shift_view.index('pin("%s")' % LATER)
+following = shift_view.find('pin(', pin + 1)
+groups = [group for group in re.finditer(r'      timing\(\) \{\n.*?\n      \}\n', shift_view[pin:following if following > 0 else None], re.S)
+          if 'timing_type : rising_edge;' in group.group(0) and 'sdf_cond' not in group.group(0)]
+if len(groups) != 1:
+    sys.exit('%d late clock-to-output groups at pin %s' % (len(groups), LATER))
+start, end = pin + groups[0].start(), pin + groups[0].end()
+arc = re.sub(r'(cell_(?:rise|fall)\(\w+\) \{\s*)values\((.*?)\);', added(0.05), shift_view[start:end], flags=re.S)
+open(os.path.join(damaged, SHIFTED), 'w').write(shift_view[:start] + arc + shift_view[end:])
+
 # slow arcs under the fast view's name and conditions
-for name in (TOP + '.v', TOP + '.lef', TOP + '.gds', LIBERTY, TYPICAL):
+for name in [TOP + '.v', TOP + '.lef', TOP + '.gds', LIBERTY, TYPICAL] + SHIFT:
     os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(swapped, name))
 fast = open(os.path.join(views, FAST)).read()
 header = fast[:fast.index('  lu_table_template(')]
 open(os.path.join(swapped, FAST), 'w').write(header + liberty[liberty.index('  lu_table_template('):])
-print('wrote %s (pin %s renamed, label %s moved, setup of %s 0.5 ns longer), %s (no slow Liberty) and %s (slow arcs in the fast view)'
-      % (damaged, RENAMED, MOVED, LONGER, missing, swapped))
+print('wrote %s (pin %s renamed, label %s moved, setup of %s 0.5 ns longer, late shift-mode arc of %s 50 ps longer), '
+      '%s (no slow Liberty) and %s (slow arcs in the fast view)' % (damaged, RENAMED, MOVED, LONGER, LATER, missing, swapped))
