@@ -1,0 +1,93 @@
+Gated clock tree of release 1.3
+===============================
+
+Release 1.2 (513a41b) put 275 register banks on clock gates and left their tree to the tree builder's stock settings. Its sign-off read 0.234 ns of clock skew, 1,615 hold buffers and 37 ps of hold at the fast corner, against 0.143 ns, 840 buffers and 64 ps in release 1.1. Release 1.3 builds the tree from the banks, repairs hold on routed wires and keeps the RTL frozen at 0f2cbe7, the outline, the pins, the macro places and the power grid.
+
+Diagnosis of release 1.2
+------------------------
+
+The figures below come from ``flow/gated_tree_report.tcl`` on release 1.2's routed database, one session for each corner, with the hand-off parasitics of the corner (``rc_max`` at slow, ``rc_min`` at fast). Release 1.1's database, rebuilt from aa0db6a, was read the same way for the hold buffers. Arrivals include the 5% late derate.
+
+Bank gates and their branches at the slow corner:
+
+.. code-block:: text
+
+   bank gates: 275
+   farthest register from its gate: mean 101.7 um, max 640.8 um, 35 of 275 over 200 um
+   longest branch net (half perimeter): mean 127.3 um, max 685.8 um, 45 of 275 over 200 um
+   bank width: mean 118.5 um, max 908.2 um, 46 of 275 over 200 um
+   gate distance from its bank's centre: mean 12.5 um, max 183.1 um
+
+   bank gate, widest 6                                  flops   box w x h um  farthest  net hpwl    routed
+   u_register_file.u_read_data_gate.u_cell                 34    908 x    45     640.8     620.0     628.2
+   g_lane[4].u_lane.u_quantizer.u_capture_gate.u_cell      60    732 x     8     383.7     318.7     330.4
+   u_mask_reader.u_write_data_gate.u_cell                  72    681 x    19     359.2     301.9     325.4
+   g_pair[1].u_coverage_port.u_capture_gate.u_cell         40    588 x     8     301.1     498.7     508.0
+   g_lane[3].u_lane.u_configuration_gate.u_cell            79    585 x   280     390.8     375.5     380.3
+   g_lane[0].u_lane.u_configuration_gate.u_cell            79    460 x   503     450.3     559.8     562.9
+
+The widest banks lie along a macro's pin edge: the six error-line capture banks (60 flip-flops over about 725 um each), the three coverage captures and the mask reader's capture and write data. The gates were near the middle of their banks in the routed layout (12.5 um on average), but the branches behind them reached across the banks with single nets. Below the unit gates the nets were longer still: the lane gates' first nets spanned up to 2,479 um of their lanes.
+
+Four banks have registers in two regions, split by a gap of over 150 um. The units named are those on the far side of each part's data pins, with the number of path ends:
+
+.. code-block:: text
+
+   g_lane[2].u_lane.u_configuration_gate: gap 299 um along y; 9 flops at (1359, 836) joined to
+     g_lane[2].u_lane.u_mask_buffer 55, u_register_file.g_ink[2] 8; 70 flops at (1484, 1279) joined to
+     g_lane[2].u_lane.u_quantizer 1102, g_lane[2].u_lane.u_mask_buffer 340, g_lane[2].u_lane.u_coverage_tracker 88
+   u_plane_packer.u_beat_gate: gap 171 um along x; 3 flops at (2388, 836), 68 flops at (2614, 746)
+   u_register_file.u_read_data_gate: gap 450 um along x; 1 flop at (149, 626), 33 flops at (982, 642) joined to
+     u_register_file 815, u_mask_reader 99
+   u_stream_unpacker.u_work_gate: gap 191 um along x; 96 flops at (142, 810), 1 flop at (394, 660)
+
+Clock arrival by kind of register at the slow corner, and by gates in series:
+
+.. code-block:: text
+
+   ungated          778 registers, 2.209 to 2.360 ns, mean 2.297
+   bank_in_unit    2316 registers, 2.170 to 2.331 ns, mean 2.265
+   unit            3369 registers, 2.210 to 2.415 ns, mean 2.271
+   bank            3731 registers, 2.229 to 2.413 ns, mean 2.294
+   all registers: spread 0.246 ns
+
+The means of the four kinds lie within 32 ps of each other, so the builder had balanced the gated branches on average. The spread came from within each kind, about 0.15 to 0.2 ns, and from the routed wires: the tree builder's own estimate was 127 ps, the end of the clock-tree stage read 0.299 ns on placement estimates and the routed tree 0.246 ns.
+
+The worst hold paths at the fast corner launch behind two gates and capture on the ungated lane tree:
+
+.. code-block:: text
+
+   slack  launch                                          clock -> capture                                        clock  skew
+   0.038  g_lane[3].u_lane.u_code_grouper.group_count[0]  0.925 -> g_lane[3].u_hop_group.g_stages.stage[0][16]   1.049  +0.125
+   0.040  g_lane[3].u_lane.u_code_grouper.group_codes[14] 0.923 -> g_lane[3].u_hop_group.g_stages.stage[0][14]   1.049  +0.126
+   0.049  g_lane[4].u_lane.u_code_grouper.group_codes[7]  0.949 -> g_lane[4].u_hop_group.g_stages.stage[0][9]    1.051  +0.102
+
+   of the 400 worst hold ends    paths  worst slack  mean skew
+   bank_in_unit -> ungated         134        0.038     +0.062
+   unit -> ungated                  40        0.054     +0.074
+   bank -> bank                    329        0.076     +0.004
+
+Hold buffers by the kind of launch and capture register of the worst hold path through each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch and capture
+     - Release 1.1
+     - Release 1.2
+   * - register into a memory input
+     - 633
+     - 763
+   * - ``clk_axi`` bank into a lane's page configuration (``bank -> bank_in_unit``)
+     - 0
+     - 510
+   * - other register to register
+     - 114
+     - 331
+   * - memory output into a register
+     - 93
+     - 11
+   * - total
+     - 840
+     - 1,615
+
+The 775 extra buffers sit mostly on paths from the register file's banks into the lanes' page configuration registers. These run between ``clk_axi`` and ``clk_core``, whose hold uncertainty is 0.15 ns, and release 1.1 had a hold multiplexer on each, which release 1.2 removed. The rest are paths into memory inputs, which ask up to 0.39 ns of hold at the fast corner against a clock lead that shrinks there to about 0.25 ns, and direct transfers between gated banks. A second cause lies in the flow: hold was repaired before routing with 0.1 ns in hand on estimates that read the tree's spread up to 0.1 ns worse than the routed tree.
