@@ -222,3 +222,118 @@ The power plan of release 1.2 changes the clocking, so it was reviewed on the sa
      - low
      - The outline of the RTL freeze is held, since the chip's floorplan, pins and memories are built around it, and the die area stays at the freeze's goal. The floorplan check holds the outline and reports the utilization.
      - floorplan check (53.8% synthesized, 54.6% placed, 56.2% routed)
+
+Clock tree review
+-----------------
+
+The gated clock tree of release 1.3 changes the clocking, so it was reviewed on the same terms. R6-1 to R6-5 and CT-1 to CT-3 come from the diagnosis of release 1.2's tree (run record Gated clock tree), and CR-1 to CR-12 from a reviewer who had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R6-1
+     - A bank gate is not at its bank. Lane 3's coverage-tracker bank spans the lane band and the store side, so one gated level runs 570 um and three tree-buffer inputs reach 191 ps at typical.
+     - medium
+     - Each bank gate is placed at the mean place of its bank's registers before the tree is built, and the buffers of its branch reach the bank.
+     - clock check (slew at every tree pin, length of every net below a gate)
+   * - R6-2
+     - Gated branches are not balanced against ungated sinks. Lane 3's code-group output launches 0.21 ns early behind two gates, the skew rose to 0.234 ns, the hold buffers doubled and fast-corner hold fell to 37 ps.
+     - medium
+     - The tree builder balances each branch with its gate stages, and the routed tree is balanced again on extracted wires. Hold is repaired on extracted wires only.
+     - sign-off's skew and hold at the fast corner in both modes, hold-buffer count in the run record
+   * - R6-3
+     - The clock check was narrowed to register, memory and gate clock pins instead of the tree being fixed.
+     - minor
+     - The check judges every tree pin again, and its failing case shows a tree-buffer input over 150 ps failing.
+     - ``make clock-check``, ``make clock-check-case``
+   * - R6-4
+     - The views check compares only the ports that sign-off lists at their registers, which leaves out ``s_axi_wvalid`` at slow and typical, and not the ``shift`` mode.
+     - minor
+     - Each port's Liberty arc is compared with the timer's own port path on the final layout, in both modes and at every corner, and ``shift`` views are delivered.
+     - ``make handoff-check``, ``make handoff-check-case``
+   * - R6-5
+     - The scan capture cycle exercises 2 of the 275 bank gates.
+     - minor
+     - The scan simulation captures 73 states of the workload taken from the RTL run and compares every predictable flip-flop with the RTL's next state.
+     - ``make scan-shift``, ``make scan-capture-case``
+   * - CT-1
+     - ``sg13g2_slgcp_1`` has the drive of a size-1 cell. Its slew reaches 150 ps at about 35 fF at typical and 21 fF at slow, so eight clock pins and 100 um of wire give about 162 ps at typical and 253 ps at slow.
+     - high
+     - A gate drives only the first buffers of its branch or a few clock pins on a short net, and the slew at its output is judged with every tree pin.
+     - clock check (slew at every gate output and buffer input at every corner, gate fanout)
+   * - CT-2
+     - A gate copied in the layout is a latch that the frozen RTL does not have, which equivalence, the clock-gating check and the scan simulation never see. An SRAM capture bank spans 763 um of macro edge, so a copy per cluster would add about 63 latches.
+     - medium
+     - The tree builder copies no gate, and the final netlist holds exactly the RTL's gates.
+     - equivalence of the final netlist, gate count of the clock check
+   * - CT-3
+     - A bank gate behind a lane gate adds a gate stage and its buffer at the slow corner, so release 1.1's 1.6 ns of insertion cannot hold, and a gate slows about 2.1 times from fast to slow against 1.9 for a buffer, so a branch balanced at slow arrives early at fast.
+     - medium
+     - Insertion is set from a trial tree, every gate stage is counted in balancing, skew is reported at fast as well, and ``clk_axi``'s root delay is matched again.
+     - latency of the trial tree by unit and by gates in series at slow and fast (run record), hold at the fast corner in both modes
+   * - CR-1
+     - The slew target is stated at the typical corner, while the requirements measure a clock-path slew limit of the constraints at every corner and ask the tree to meet it at the slow one. A leaf at 0.160 ns at slow passes the routed balance's upsizing rule.
+     - high
+     - Not adopted as stated. The constraints set no clock-path transition limit, so that requirement does not bind; the 150 ps is sign-off's clock-pin target, judged at the typical corner. The clock check judges every tree pin against it at typical and reports the slow and fast figures beside it, and the routed balance upsizes any tree buffer whose loads see over 0.165 ns at slow.
+     - clock check at every corner and mode
+   * - CR-2
+     - The plan does not say that both clock ports run the same 25 MHz clock in ``shift``. With ``clk_axi`` divided, chain 7's ``clk_axi`` part would shift every other cycle and lose every other bit. The lockup latch's clock is not given.
+     - high
+     - The plan now states both clock ports at 25 MHz from one source in ``shift``, as the integration notes and the ``shift`` constraints have it, and the lockup latch on ``clk_core``.
+     - scan shift simulation (flush of chain 7), ``shift`` timing in sign-off
+   * - CR-3
+     - The plan gave three gate delays (0.19 ns with its buffer, 0.25 ns alone plus 0.2 ns a buffer level, and about 0.40 ns implied by the fast-corner rule), and with the larger ones the stages sum to 2.40 ns against the 2.01 ns insertion limit.
+     - medium
+     - One set of figures, read from release 1.2's routed tree at slow and fast, replaces them, and the insertion budget is restated from the trial tree.
+     - gated tree report (gate and first-buffer delays, arrival by gates in series), sign-off's clock latency
+   * - CR-4
+     - Slowing leaves after routing can break slew where a leaf's buffer is made smaller, moves the ``clk_core`` mean against ``clk_axi``, and moves the macro leads and the gate enables' timing.
+     - medium
+     - Smaller leaf buffers were tried and dropped, so a leaf is slowed only by a delay cell ahead of it, and its own load is unchanged. Each clock is balanced against its own latest register. The macro leads, slews, the trees' mean arrivals and the enable slacks are read on the final layout.
+     - clock check (memory lead, slew, trees apart), gated tree report (enable slack), sign-off
+   * - CR-5
+     - The routed balance aims at 0.11 ns on nominal extraction, and sign-off's slow corner has 12% more wire capacitance, which uses up the headroom on long branches.
+     - medium
+     - The balance reads its slow arrivals on the extraction scaled by 12% in capacitance, as sign-off's slow corner, and the skew is sign-off's figure.
+     - sign-off's clock skew
+   * - CR-6
+     - Port budgets hold only if the outside registers are clocked at the block's mean arrival; no minimum delays or insertion figures are given to the chip team.
+     - medium
+     - No change. Sign-off and the flow count the port budgets from the tree's mean arrival, port registers are held within 300 ps of it, and the integration notes give the insertion delay at every corner.
+     - sign-off's port budgets and port skew, integration notes
+   * - CR-7
+     - A one-cycle acknowledge from ``clk_core`` into the register file's ``clk_axi`` read-data gate is lost when it falls between two ``clk_axi`` edges.
+     - medium
+     - Not a fault: the mask reader holds its acknowledge until the ``clk_axi`` request drops, a full handshake, and the read-data gate's enable is that held acknowledge.
+     - testbench mask reads, crossing check
+   * - CR-8
+     - The ``m_axis_tready`` enable budget used the lead of an eight-register bank, while the output beat has 67 registers, which leaves about 2.83 ns, not 3.2 ns.
+     - minor
+     - The enable budget is restated from the setup slack of every gate's enable on the final layout.
+     - gated tree report (enable setup slack at slow), sign-off's gating checks
+   * - CR-9
+     - The paths from ``clk_axi`` registers into the lanes' page configuration need 0.25 to 0.30 ns of data delay for hold, and their hold multiplexers were removed.
+     - minor
+     - Counted: they are the largest class of hold buffers in the run record.
+     - hold buffers by kind (run record)
+   * - CR-10
+     - A bank gate behind a closed lane gate sees no edge during reset, so its reset value never loads in a two-state simulation.
+     - minor
+     - No change to the frozen RTL. Those registers are loaded in the page-start cycle, when every lane gate is open, before they are used, and sign-off's two-state bench passes.
+     - sign-off's bench
+   * - CR-11
+     - ``test_mode`` opens the unit gates in capture, so a stuck unit-gate enable passes scan test.
+     - minor
+     - No change, as PR-10: the frozen RTL keeps ``test_mode`` on the unit gates.
+     - none
+   * - CR-12
+     - The sink counts do not reconcile with the chain lengths.
+     - minor
+     - The counts are taken from the netlist: 9,642 ``clk_core`` register and latch clock pins and 10 macro clock pins, 552 ``clk_axi`` registers.
+     - clock check (sinks reached)

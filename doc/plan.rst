@@ -95,7 +95,7 @@ Power enters on TopMetal1 straps, which are the block's supply pins (3.28 um wid
 Clocks, resets and scan
 -----------------------
 
-``clk_core`` enters from the south and drives one tree for the lanes, the unpacker, the packer, the mask reader and all ten macros. ``clk_axi`` enters from the south and drives the register file alone. The two clocks are timed together, and every path between them has one core period. Each lane has its own clock gate, open while the lane is enabled and has work, and the unpacker and packer are gated by page activity. A coverage store's clock is not gated. The trees are balanced to each other, the registers on each port interface are held within 300 ps of the mean arrival, and each macro's clock pin is reached about 0.5 ns before the registers around it, which serves both the read path and the macros' input hold of up to 1 ns. The ten macro clock pins are taken off the tree while it is built and then hung on it, each from a branch of its own with repeaters every 200 um, tapped from the tree net that brings the pin nearest 0.5 ns ahead of its neighbouring registers. ``clk_axi`` drives 552 sinks against 9,642, so its root is delayed by buffers until the two mean arrivals agree within 50 ps.
+``clk_core`` enters from the south and drives one tree for the lanes, the unpacker, the packer, the mask reader and all ten macros. ``clk_axi`` enters from the south and drives the register file alone. The two clocks are timed together, and every path between them has one core period. Each lane has its own clock gate, open while the lane is enabled and has work, and the unpacker and packer are gated by page activity. A coverage store's clock is not gated. The trees are balanced to each other, the registers on each port interface are held within 300 ps of the mean arrival, and each macro's clock pin is reached about 0.9 ns before the registers around it at the slow corner. The section Clock tree gives the tree's construction and budget.
 
 A gate passes a rising edge of ``clk_core`` when its enable is 1 in the low phase before that edge. ``test_mode`` opens the lane, unpacker and packer gates, and ``scan_en`` opens the bank gates of the power section below. In functional mode the enables of the lane, unpacker and packer gates are the following. Registers that must see every delivery run on the ungated clock or on a bank gate whose enable is the delivery itself, among them the unpacker's input register and handshake, the write side of each pixel FIFO, the mask word buffer, the SRAM capture registers and the credit counters.
 
@@ -127,6 +127,47 @@ A lane's idle flag is a register that is set when the lane has no pixel arriving
 Each reset passes through a two-flop synchronizer of its own clock on assertion and on release, so it acts at a clock edge and never cuts a handshake, an SRAM access or a path between the clocks. Its minimum length of eight core cycles covers the synchronizer of the slower clock with a cycle to spare.
 
 Scan is full, in eight chains: seven on ``clk_core`` and one on ``clk_axi``, balanced by length. Flip-flops are swapped for ``sg13g2_sdfrbp_1`` after the floorplan and stitched by location after global placement. Chains 0 to 6 hold 1,274 ``clk_core`` flip-flops each. Chain 7 holds the remaining 722 ``clk_core`` flip-flops, one lockup latch (``sg13g2_dllrq_1``) and then all 552 ``clk_axi`` flip-flops, so it is one cell longer than the others and changes clock once. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case analysis, ``test_mode`` opens the lane, unpacker and packer gates and hands each synchronized reset to its port, ``scan_en`` opens every bank gate, and no chain ends on a synchronizer's first stage. In capture ``scan_en`` is 0, so each bank gate follows its functional enable and a stuck enable can be observed.
+
+Clock tree
+----------
+
+Both trees are built on the placed design and balanced again on the routed wires. ``clk_core`` reaches 9,641 flip-flops, the lockup latch and the ten macros through 8 unit gates (the lane, unpacker and packer gates) and 250 bank gates, and ``clk_axi`` reaches 552 flip-flops through 25 bank gates. A bank behind a lane gate sits two gates below the root. In ``shift`` mode both clock ports take the same 25 MHz clock from one source.
+
+Each bank gate is placed at the mean place of its bank's registers before the tree is built, so that its branch starts inside its bank. The placer pulls a gate toward the logic of its enable, 99 um from its bank on average in the placement of this release, and a gate's clock output carries far more load than its enable. The unit gates stay where the placer puts them, among the bank gates and registers that they drive.
+
+The kit's only scan clock gate, ``sg13g2_slgcp_1``, has the drive of a size-1 cell. Its output edge reaches 150 ps at about 35 fF at the typical corner and 21 fF at the slow one, so a gate drives only the first buffers of its branch or a few clock pins on a short net, and its output edge is judged with every other pin of the tree. The tree builder clusters at most eight sinks within 100 um on one buffer, the libraries' fanout limit, and copies no gate, because a copy is a latch that the RTL does not have and that equivalence, the clock-gating check and the scan simulation cannot see. A bank whose registers lie in two regions, such as lane 2's page configuration with 9 flip-flops at the mask buffer and 70 in the quantizer, or along a macro edge, such as an error-line capture bank that spans about 730 um of the macro's pin edge, is reached by the buffers of its own branch, one cluster for each region or stretch of edge. A net below a gate is meant to span at most 200 um, the repeater spacing of the macro branches.
+
+The tree builder balances every gated branch against the ungated sinks, counting the gate and the buffers behind it, and a bank gate behind a unit gate as a second stage. In release 1.2's routed tree a gate took 0.21 to 0.24 ns on average at the slow corner and 0.09 to 0.10 ns at the fast one, and a gate with its first buffer 0.39 to 0.43 ns and 0.16 to 0.17 ns. Gates and buffers both slowed about 2.3 to 2.4 times from the fast corner to the slow one there, but a branch with more gates in series still arrived earlier at the fast corner (0.978 ns behind two gates against 1.011 ns with none), so the skew is reported at the fast corner as well as judged at the slow one.
+
+The ten macro clock pins are taken off the tree while it is built and then hung on it, each from a branch of its own with repeaters every 200 um, tapped from the ungated tree net that brings the pin nearest 0.9 ns ahead of its neighbouring registers at the slow corner. The macros ask up to 0.39 ns of input hold at the fast corner, where the lead shrinks to about half, and their inputs have over 1.2 ns of setup slack at the slow corner, so the lead is set by hold, and the read path gains the same time. Lane 0's error line lies far from the upper tree nets, and its branch reaches about 0.45 ns of lead. ``clk_axi`` drives 552 sinks against 9,642, so its root is delayed by buffers until the two mean arrivals agree within 50 ps at the slow corner.
+
+From the clock tree on, the flow gives every cut the technology LEF's resistance, which sign-off's extraction uses and which the platform's wire settings set ten times lower. Placement keeps the platform's values, so that it stays release 1.2's placement.
+
+After routing, the tree is balanced once more on extracted wires at the slow corner, with the wire capacitance raised by 12% as sign-off reads that corner. A tree buffer whose loads see an edge over 0.165 ns (about 0.145 ns at typical) takes the next size. ``clk_axi``'s root delay is matched again to ``clk_core``'s mean arrival, since the placement estimates read the ``clk_core`` tree later than its routes. Every leaf whose earliest register is more than 0.12 ns ahead of its clock's latest register then gets one delay cell at its input, aimed at 0.08 ns ahead of the latest, unless its registers launch a path that would keep less than 0.85 ns of setup slack. Two passes are made, the second counting each cell by what the first gained. Hold is repaired after that, on extracted wires in both modes with 0.09 ns in hand, and not before routing, because the placement and global-route estimates read the tree's spread as 0.30 to 0.34 ns where the routed tree has 0.21 ns, and asked for hold buffers that the routed design does not need. The repairs after routing keep data transitions under 0.85 ns, 15% inside the 1.0 ns limit, for the capacitance that sign-off adds at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree budget
+     - Figure
+   * - mean insertion delay at the slow corner
+     - about 2.0 ns, no more than 2.01 ns: about 0.9 ns from the port through the trunk to a unit gate, about 0.4 ns for a gate with its first buffer, and 0.6 to 0.8 ns of branch levels to the registers
+   * - skew between registers of a clock
+     - at most 0.150 ns at the slow corner over all registers of the clock, so over every pair joined by a path; the routed balance aims at 0.12 ns on the extraction scaled as sign-off's slow corner
+   * - ``clk_axi`` against ``clk_core``
+     - mean arrivals within 50 ps at the slow corner, by buffers at the ``clk_axi`` root, set on placement estimates and matched again on the routed wires
+   * - macro clock lead
+     - 0.9 ns at the slow corner where the tree reaches it, judged between 0.35 and 1.05 ns
+   * - slew
+     - at most 150 ps at every pin of both trees at the typical corner, reported at the slow and fast corners
+   * - nets below a gate
+     - at most 200 um of span
+   * - hold
+     - at least 0.064 ns at the fast corner in both modes; the repair on routed wires aims at 0.09 ns on the nominal extraction, which sign-off's fast corner reads about 25 ps lower
+   * - hold buffers
+     - at most 1,000
+   * - setup
+     - at least 0.80 ns at the slow corner
 
 Power
 -----
@@ -205,9 +246,9 @@ A delivery from outside a lane is the enable of its own bank, and that bank's ga
 
 The memories' clock pins are hung only on nets of the ungated tree, above every gate, so that a memory sees every edge whatever its neighbouring banks do.
 
-The tree builder treats each gate's output as a clock of its own. It clusters at most eight sinks on a buffer, since the kit allows a fanout of eight on clocks too, and a gate that would drive registers straight gets one buffer of its own, so no gate drives more than one load of the tree and every gate is placed at its bank. The gated branches are balanced against the ungated sinks around them, because hold at the fast corner had 64 ps in release 1.1.
+Each gate is placed at its bank and its branch is balanced against the ungated sinks, as the section Clock tree gives.
 
-A gate's clock pin is reached earlier than its bank by the gate (about 0.25 ns at the slow corner) and by one buffer level (about 0.2 ns) for every factor of eight in the bank's size, and the gate's latch needs its enable about 0.2 ns before its edge. The lead is about 0.45 ns for a bank of up to eight flip-flops and about 0.85 ns for the 79 of a page configuration.
+A gate's clock pin is reached earlier than its bank by the gate (about 0.22 ns at the slow corner) and by one buffer level (about 0.17 ns) for every factor of eight in the bank's size, and the gate's latch needs its enable about 0.2 ns before its edge. The lead is about 0.45 ns for a bank of up to eight flip-flops and about 0.85 ns for the 79 of a page configuration.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +260,8 @@ A gate's clock pin is reached earlier than its bank by the gate (about 0.25 ns a
      - a lane's word in use, the deepest, through the hand-shakes of quantizer stages A, B and C
      - 8.333 - 0.25 - 0.85 - 0.2 = 7.0 ns, about 6.7 ns after 5% OCV
    * - an input port
-     - the packer's output beat, whose enable holds ``m_axis_tready``
-     - 8.333 - 4.2 - 0.25 - 0.45 - 0.2 = 3.2 ns inside the block
+     - the packer's output beat of 67 flip-flops, whose enable holds ``m_axis_tready``
+     - 8.333 - 4.2 - 0.25 - 0.85 - 0.2 = 2.83 ns inside the block
    * - a ``clk_core`` register, into a ``clk_axi`` gate
      - the register file's read data, loaded when the mask reader's acknowledge ends an access
      - one core period, 8.333 ns, less the same margins and the 100 ps between the clock ports
