@@ -63,8 +63,10 @@ scan-capture-case:
 define clock_runs
 rm -rf $(2) && mkdir -p $(2); \
 status=0; for mode in $(if $(3),func,$(clock_modes)); do for corner in $(clock_corners); do \
-  log=$(2)/$${mode}_$${corner}.log; \
-  CLOCK_DB=$(1) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_WORK=$(2) CLOCK_REPORT=$(2)/figures.tsv $(if $(3),CLOCK_SDC=$(3)) $(if $(4),CLOCK_SPEF=$(4)) \
+  log=$(2)/$${mode}_$${corner}.log; spef=$(4); \
+  case "$$spef:$$corner" in handoff:slow*) spef=$(handoff)/halftone_engine_rc_max.spef;; handoff:typ*) spef=$(handoff)/halftone_engine_rc_typ.spef;; \
+    handoff:fast*) spef=$(handoff)/halftone_engine_rc_min.spef;; esac; \
+  CLOCK_DB=$(1) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_WORK=$(2) CLOCK_REPORT=$(2)/figures.tsv $(if $(3),CLOCK_SDC=$(3)) $(if $(4),CLOCK_SPEF=$$spef) \
     $(check_layout) tests/check_clocks.tcl > $$log 2>&1; \
   grep -E '^(FAIL|database)' $$log | grep -v ' um long, over ' | head -24; \
   grep -m 5 ' um long, over ' $$log; grep -E '^(clk_[a-z]*_gated_nets_over|clock check)' $$log; \
@@ -85,9 +87,13 @@ clock_news = $(call clock_findings,$(2)) > $(1).known; $(call clock_findings,$(1
 
 # the latest database with a clock tree unless CLOCK_DB names one
 CLOCK_DB ?= $(lastword $(sort $(wildcard build/flow/4_*cts*.odb build/flow/5_*.odb build/flow/6_*.odb)))
+# the final layout is judged on the hand-off parasitics of each corner, which
+# scale the wire capacitance as sign-off does (1.12 at slow, 0.88 at fast)
+CLOCK_PARASITICS ?= $(if $(filter build/flow/6_final.odb,$(CLOCK_DB)),handoff)
 clock-check:
 	@test -n "$(CLOCK_DB)" || { echo "FAIL no database with a clock tree in build/flow; CLOCK_DB names one"; exit 1; }
-	$(call clock_runs,$(CLOCK_DB),$(checks)/clocks)
+	$(if $(CLOCK_PARASITICS),@for rc in max typ min; do test -s $(handoff)/halftone_engine_rc_$$rc.spef || { echo "FAIL no hand-off parasitics $(handoff)/halftone_engine_rc_$$rc.spef"; exit 1; }; done)
+	$(call clock_runs,$(CLOCK_DB),$(checks)/clocks,,$(CLOCK_PARASITICS))
 
 # a stand-in tree on the placed database, the base of the bad cases; the
 # placed database is no prerequisite, so that no flow stage is remade here
