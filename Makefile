@@ -6,7 +6,7 @@ handoff := build/handoff
 # sources from the design description; RTL=... overrides
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: power-census worst-slew synth floorplan global-place place cts global-route route final gds views layout picture signoff signoff-timing density-report \
+.PHONY: power-census worst-slew synth floorplan global-place place cts global-route route clock-balance hold-repair final gds views layout picture signoff signoff-timing density-report \
   flow-ci flow-checks equivalence early floorplan-check place-check final-check check-cases clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -17,6 +17,8 @@ place: $(build)/3_3_place.odb
 cts: $(build)/4_1_cts.odb
 global-route: $(build)/5_1_global_route.odb
 route: $(build)/5_2_route.odb
+clock-balance: $(build)/5_3_clock_balance.odb
+hold-repair: $(build)/5_4_hold_repair.odb
 final: $(build)/6_final.odb
 gds: $(build)/6_final.gds
 views: $(build)/halftone_engine_slow_1p08V_125C.lib
@@ -72,7 +74,7 @@ $(build)/3_3_place.odb: $(build)/3_3_place.sha | $(build)/3_2_scan_stitch.odb
 	$(call lay_out,flow/place.tcl,$(build)/3_3_place.log)
 	grep -E '^(worst slack|tns)' $(build)/3_3_place.log
 
-$(build)/4_1_cts.sha: $(build)/3_3_place.sha flow/cts.tcl FORCE
+$(build)/4_1_cts.sha: $(build)/3_3_place.sha flow/cts.tcl flow/gate_placement.tcl flow/cut_resistance.tcl FORCE
 	$(content)
 $(build)/4_1_cts.odb: $(build)/4_1_cts.sha | $(build)/3_3_place.odb
 	$(call lay_out,flow/cts.tcl,$(build)/4_1_cts.log)
@@ -92,9 +94,21 @@ $(build)/5_2_route.odb: $(build)/5_2_route.sha | $(build)/5_1_global_route.odb
 	$(call lay_out,flow/route.tcl,$(build)/5_2_route.log)
 	grep -E 'DRT-0199' $(build)/5_2_route.log | tail -1
 
-$(build)/6_final.sha: $(build)/5_2_route.sha flow/final.tcl FORCE
+# the routed tree balanced on extracted wires, then hold repaired on them
+$(build)/5_3_clock_balance.sha: $(build)/5_2_route.sha flow/clock_balance.tcl FORCE
 	$(content)
-$(build)/6_final.odb: $(build)/6_final.sha | $(build)/5_2_route.odb
+$(build)/5_3_clock_balance.odb: $(build)/5_3_clock_balance.sha | $(build)/5_2_route.odb
+	$(call lay_out,flow/clock_balance.tcl,$(build)/5_3_clock_balance.log)
+	grep -E '^(leaves|clock balance|after balance)' $(build)/5_3_clock_balance.log
+
+$(build)/5_4_hold_repair.sha: $(build)/5_3_clock_balance.sha flow/hold_repair.tcl FORCE
+	$(content)
+$(build)/5_4_hold_repair.odb: $(build)/5_4_hold_repair.sha | $(build)/5_3_clock_balance.odb
+	$(call lay_out,flow/hold_repair.tcl,$(build)/5_4_hold_repair.log)
+
+$(build)/6_final.sha: $(build)/5_4_hold_repair.sha flow/final.tcl FORCE
+	$(content)
+$(build)/6_final.odb: $(build)/6_final.sha | $(build)/5_4_hold_repair.odb
 	$(call lay_out,flow/final.tcl,$(build)/6_final.log)
 	$(call report_stage,6_final)
 

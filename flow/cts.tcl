@@ -3,6 +3,7 @@ source flow/setup.tcl
 read_db build/flow/3_3_place.odb
 read_sdc constraints/func.sdc
 source flow/settings.tcl
+source flow/cut_resistance.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -18,9 +19,12 @@ foreach inst [$block getInsts] {
   lappend memory_instances $inst
 }
 
-# the libraries allow a fanout of 8, on clocks too
-clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+source flow/gate_placement.tcl
+
+# the libraries allow a fanout of 8, on clocks too. A leaf cluster spans at
+# most 100 um, and no gate is copied, since a copy is a latch that the RTL lacks.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 100 -no_gate_clones \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 estimate_parasitics -placement
 
 # arrival of a clock edge at a pin, midway between early and late
@@ -80,11 +84,14 @@ proc neighbour_mean {inst} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-# each memory's clock pin about 0.5 ns ahead of its registers, from a branch
-# of its own on the ungated tree: this eases the macro's input hold and gives
-# the read path the same time. Each tree net above the neighbours is tried,
-# timed with the branch in place, and the one nearest the aim is kept.
-set memory_lead 0.5
+# each memory's clock pin about 0.9 ns ahead of its registers, from a branch
+# of its own on the ungated tree. The macros ask up to 0.39 ns of input hold
+# at the fast corner, where the lead shrinks to about half, and their inputs
+# have over 1.2 ns of setup to spare at the slow one, so the lead is set for
+# hold and gives the read path the same time. Each tree net above the
+# neighbours is tried, timed with the branch in place, and the one nearest the
+# aim is kept.
+set memory_lead 0.9
 set branch_cell [$db findMaster sg13g2_buf_8]
 set repeater_reach 200.0
 
@@ -214,21 +221,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -corner $slow > build/flow/4_1_cts.latency.rpt
 
+# hold is repaired after routing, on extracted wires
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
 detailed_placement
-
-# scan shift paths are only timed with the shift constraints
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.1
 report_worst_slack -min -digits 3
-detailed_placement
-
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 global_connect
 check_placement
 

@@ -1,8 +1,9 @@
 source flow/setup.tcl
-read_db build/flow/5_2_route.odb
+read_db build/flow/5_4_hold_repair.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/settings.tcl
+source flow/cut_resistance.tcl
 set_propagated_clock [all_clocks]
 
 # database and DEF first: extraction drops the router's patches

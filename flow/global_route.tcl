@@ -4,6 +4,7 @@ read_db build/flow/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/settings.tcl
+source flow/cut_resistance.tcl
 set_propagated_clock [all_clocks]
 
 # Metal2 and Metal3 carry most pins and crowd first, so they keep the most room
@@ -28,7 +29,6 @@ global_route -start_incremental
 repair_design -cap_margin 35 -slew_margin 15
 
 repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 

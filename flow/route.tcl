@@ -4,6 +4,7 @@ read_db build/flow/5_1_global_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/settings.tcl
+source flow/cut_resistance.tcl
 set_propagated_clock [all_clocks]
 
 read_guides build/flow/5_1_global_route.guide

@@ -1,0 +1,280 @@
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+source flow/setup.tcl
+read_db build/flow/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source flow/settings.tcl
+source flow/cut_resistance.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slow slow_1p08V_125C
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# arrival of the clock edge at a pin at the slow corner, midway between early and late
+proc clock_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene $::slow -digits 4 $pin }
+  if {![regexp {\(clk_\w+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+proc sta_pin {iterm} {
+  get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+proc sta_inst {inst} { get_cells [string map {\\ {}} [$inst getName]] }
+
+# The timer takes extracted wires only through a SPEF. Sign-off reads the
+# slow corner with 12% more wire capacitance than the nominal rules give, so
+# the balance reads its arrivals on a copy of the SPEF scaled likewise.
+set slow_capacitance 1.12
+proc extract {name} {
+  set path build/flow/5_3_clock_balance.$name.spef
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $path.nominal
+  set in [open $path.nominal]
+  set out [open $path w]
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set line "[lrange $line 0 end-1] [expr {[lindex $line end] * $::slow_capacitance}]"
+    } elseif {[string match {\**} $line]} {
+      set section [lindex $line 0]
+    } elseif {$section eq "*CAP" && [llength $line] >= 3} {
+      set line "[lrange $line 0 end-1] [expr {[lindex $line end] * $::slow_capacitance}]"
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  file delete $path.nominal
+  read_spef $path
+}
+
+# leaves of both trees: tree buffers that drive register clock pins (the
+# lockup latch's GATE_N among them), with their clock, the earliest and latest
+# of their registers and the least setup slack that these launch
+proc is_sink {iterm} {
+  if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK GATE_N}} { return 0 }
+  expr {![string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]}
+}
+proc leaves {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $::sizes [[$inst getMaster] getName]] < 0} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set arrivals {}
+    set clock ""
+    foreach iterm [$net getITerms] {
+      if {![is_sink $iterm]} continue
+      lappend arrivals [clock_arrival [sta_pin $iterm]]
+      set clock [get_name [lindex [get_property [sta_pin $iterm] clocks] 0]]
+    }
+    if {[llength $arrivals]} {
+      dict set found [$inst getName] [list $inst [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [launch_slack $net] $clock]
+    }
+  }
+  return $found
+}
+proc latest_of {leaves} {
+  set latest {}
+  dict for {name entry} $leaves {
+    lassign $entry inst low high launch clock
+    if {![dict exists $latest $clock] || $high > [dict get $latest $clock]} { dict set latest $clock $high }
+  }
+  return $latest
+}
+proc spread_text {leaves} {
+  set text {}
+  dict for {clock latest} [latest_of $leaves] {
+    set lows {}
+    dict for {name entry} $leaves { if {[lindex $entry 4] eq $clock} { lappend lows [lindex $entry 1] } }
+    lappend text [format "%s %.3f to %.3f ns" $clock [tcl::mathfunc::min {*}$lows] $latest]
+  }
+  join $text ", "
+}
+# the least setup slack of the paths that the leaf's registers launch
+proc launch_slack {net} {
+  set least 1e9
+  foreach iterm [$net getITerms] {
+    if {![is_sink $iterm]} continue
+    set inst [$iterm getInst]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set slack [get_property [sta_pin $output] slack_max]
+      if {$slack ne "" && $slack ne "INF"} { set least [expr {min($least, $slack)}] }
+    }
+  }
+  return $least
+}
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}] }
+  }
+  return $worst
+}
+
+# edits of a pass: the cells that may move and the nets routed again
+proc touched {inst} {
+  dict set ::moving [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::changed [$net getName] 1 }
+  }
+}
+proc route_edits {} {
+  # only new and resized cells may move, so that other routes stay whole
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  # a net named here may have been merged away since
+  foreach name [dict keys $::changed] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  global_connect
+}
+
+extract pass0
+remove_fillers
+
+# slow edges first: a tree buffer whose loads see over 0.165 ns at the slow
+# corner (about 0.145 ns at typical) takes the next larger size
+set slew_limit 0.165
+set moving {}
+set changed {}
+global_route -start_incremental
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $sizes $master]
+  if {$index < 0 || $index == [llength $sizes] - 1} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  if {[worst_load_slew $inst] > $slew_limit} {
+    replace_cell [sta_inst $inst] [lindex $sizes [expr {$index + 1}]]
+    touched $inst
+    incr upsized
+  }
+}
+puts "clock slew: $upsized tree buffers upsized"
+route_edits
+extract slew
+
+# clk_axi's root delay matched again: its buffers were counted on placement
+# estimates, which read the clk_core tree later than its routes. Each root
+# buffer's own delay is read on the extracted wires, and as many are taken out,
+# or added, as bring the mean arrivals nearest. The edits are routed and
+# extracted before the leaves are judged.
+proc mean_arrival {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+    if {[get_name [lindex [get_property $pin clocks] 0]] eq $clock} { lappend arrivals [clock_arrival $pin] }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set apart [expr {[mean_arrival clk_axi] - [mean_arrival clk_core]}]
+  set root_buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match clk_axi_delay* [$inst getName]]} continue
+    lappend root_buffers [list [$inst getName] [expr {[clock_arrival [get_pins [$inst getName]/X]] - [clock_arrival [get_pins [$inst getName]/A]]}]]
+  }
+  set stage [expr {[llength $root_buffers] ? [tcl::mathop::+ {*}[lmap entry $root_buffers { lindex $entry 1 }]] / [llength $root_buffers] : 0.1}]
+  set root_change 0
+  if {abs($apart) > 0.04} {
+    set root_change [expr {($apart > 0 ? -1 : 1) * max(1, round(abs($apart) / $stage))}]
+  }
+  puts [format "clk_axi mean arrival %+.3f ns from clk_core's at slow, %d root buffers of %.3f ns: %+d" $apart [llength $root_buffers] $stage $root_change]
+  if {$root_change == 0} break
+  set moving {}
+  set changed {}
+  global_route -start_incremental
+  foreach entry [lrange $root_buffers 0 [expr {-$root_change - 1}]] {
+    set cell [$block findInst [lindex $entry 0]]
+    set nets [list [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName]]
+    remove_buffers [list [lindex $entry 0]]
+    foreach net_name $nets { dict set changed $net_name 1 }
+  }
+  for {set k 0} {$k < $root_change} {incr k} {
+    set buffer [insert_buffer -net clk_axi -buffer_cell sg13g2_buf_4 -buffer_name clk_axi_delay -net_name clk_axi_delay]
+    touched [$block findInst [get_full_name $buffer]]
+  }
+  route_edits
+  extract root$round
+}
+
+# Each early leaf is slowed in two passes on extracted wires. A leaf whose
+# earliest register is more than balance_window ahead of the latest register
+# at the slow corner gets a delay cell at its input, aimed at balance_aim
+# ahead of the latest, unless its registers launch paths that would keep
+# less than setup_keep of setup slack. The first pass counts each cell by the delay below,
+# the second by what the first gained. A smaller size of the leaf's own
+# buffer was tried as a finer step and gained nothing, since its smaller
+# input load hastens the net above it.
+set balance_window 0.12
+set balance_aim 0.08
+set setup_keep 0.85
+set shift {sg13g2_buf_2 0.13 sg13g2_dlygate4sd1_1 0.30}
+foreach pass {1 2} {
+  set before [leaves]
+  set latest_by_clock [latest_of $before]
+  puts "pass $pass: [dict size $before] leaves, registers at slow: [spread_text $before]"
+  set moving {}
+  set changed {}
+  global_route -start_incremental
+  if {$pass > 1} {
+    # what each kind of edit gained in the first pass
+    set gained {}
+    dict for {name edit} $edits {
+      lassign $edit kind low
+      if {[dict exists $before $name]} { dict lappend gained $kind [expr {[lindex [dict get $before $name] 1] - $low}] }
+    }
+    dict for {kind values} $gained {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts [format "pass 1 %s: %d leaves, %.3f ns later on average" $kind [llength $values] $mean]
+      dict set shift $kind $mean
+    }
+  }
+  set edits {}
+  set padded 0
+  dict for {name entry} $before {
+    lassign $entry inst low high launch clock
+    set latest [dict get $latest_by_clock $clock]
+    set short [expr {$latest - $balance_aim - $low}]
+    if {$latest - $low <= $balance_window} continue
+    set cell [expr {$short > ([dict get $shift sg13g2_buf_2] + [dict get $shift sg13g2_dlygate4sd1_1]) / 2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    if {$short < [dict get $shift $cell] / 2} continue
+    # a leaf whose registers launch paths near the setup goal stays early
+    if {$launch - [dict get $shift $cell] < $setup_keep} continue
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -load_pins [list [get_pins [get_full_name [sta_inst $inst]]/A]] -buffer_cell $cell \
+      -buffer_name clock_balance -net_name clock_balance -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set pad [$block findInst [get_full_name $buffer]]
+    [[$pad findITerm X] getNet] setSigType CLOCK
+    touched $pad
+    touched $inst
+    dict set edits $name [list $cell $low]
+    incr padded
+  }
+  puts "pass $pass: $padded delay cells"
+  route_edits
+  extract pass$pass
+}
+
+puts "after balance: registers at slow: [spread_text [leaves]]"
+
+write_db build/flow/5_3_clock_balance.odb
