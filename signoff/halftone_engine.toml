@@ -12,6 +12,15 @@ gds = "build/flow/6_final.gds"
 figure = "power_mw"
 max = 76.0
 
+# release 1.3: release 1.1's hold at the fast corner and its clock skew at the slow one
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.064
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.150
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
