@@ -143,7 +143,7 @@ The ten macro clock pins are taken off the tree while it is built and then hung 
 
 From the clock tree on, the flow gives every cut the technology LEF's resistance, which sign-off's extraction uses and which the platform's wire settings set ten times lower. Placement keeps the platform's values, so that it stays release 1.2's placement.
 
-After routing, the tree is balanced once more on extracted wires at the slow corner, with the wire capacitance raised by 12% as sign-off reads that corner. A tree buffer whose loads see an edge over 0.165 ns (about 0.145 ns at typical) takes the next size. ``clk_axi``'s root delay is matched again to ``clk_core``'s mean arrival, since the placement estimates read the ``clk_core`` tree later than its routes. Every leaf whose earliest register is more than 0.12 ns ahead of its clock's latest register then gets one delay cell at its input, aimed at 0.08 ns ahead of the latest, unless its registers launch a path that would keep less than 0.85 ns of setup slack. Two passes are made, the second counting each cell by what the first gained. Hold is repaired after that, on extracted wires in both modes with 0.09 ns in hand, and not before routing, because the placement and global-route estimates read the tree's spread as 0.30 to 0.34 ns where the routed tree has 0.21 ns, and asked for hold buffers that the routed design does not need. The repairs after routing keep data transitions under 0.85 ns, 15% inside the 1.0 ns limit, for the capacitance that sign-off adds at the slow corner.
+After routing, the tree is balanced once more on extracted wires at the slow corner, with the wire capacitance raised by 12% as sign-off reads that corner. A tree buffer whose loads see an edge over 0.165 ns (about 0.145 ns at typical) takes the next size. ``clk_axi``'s root delay is matched again to ``clk_core``'s mean arrival, since the placement estimates read the ``clk_core`` tree later than its routes. Every leaf whose earliest register is more than 0.12 ns ahead of its clock's latest register then gets one delay cell at its input, aimed at 0.08 ns ahead of the latest, unless its registers launch a path that would keep less than 0.85 ns of setup slack. Two passes are made, the second counting each cell by what the first gained. Last, the ``clk_axi`` tree is moved as a whole by up to two size changes in its root buffers, chosen by timing each, so that the register pairs joined across the two clocks sit as evenly as they can about zero skew. Hold is repaired after that, on extracted wires in both modes with 0.09 ns in hand, and not before routing, because the placement and global-route estimates read the tree's spread as 0.30 to 0.34 ns where the routed tree has 0.21 ns, and asked for hold buffers that the routed design does not need. The repairs after routing keep data transitions under 0.85 ns, 15% inside the 1.0 ns limit, for the capacitance that sign-off adds at the slow corner.
 
 .. list-table::
    :header-rows: 1

@@ -277,4 +277,97 @@ foreach pass {1 2} {
 
 puts "after balance: registers at slow: [spread_text [leaves]]"
 
+# Then the clk_axi tree is moved as a whole, by one size change in its root
+# buffers, so that the register pairs joined across the two clocks sit as
+# evenly as they can about zero skew. A pair from clk_axi to clk_core gains
+# what the clk_axi tree moves earlier, and a pair the other way loses it.
+proc clock_pin_of {pin} {
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $other is_clock]} { return $other }
+  }
+  return ""
+}
+proc cross_ranges {} {
+  set ranges {}
+  foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 30000 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      if {[sta::object_type $start] ne "Pin" || [sta::object_type $end] ne "Pin"} continue
+      set launch [clock_pin_of $start]
+      set capture [clock_pin_of $end]
+      if {$launch eq "" || $capture eq ""} continue
+      set cells [list [get_cells -of_objects $launch] [get_cells -of_objects $capture]]
+      if {[lsearch -glob [lmap cell $cells { get_property $cell ref_name }] *slgcp*] >= 0} continue
+      if {[get_property [lindex $cells 0] is_memory] || [get_property [lindex $cells 1] is_memory]} continue
+      set from [get_name [lindex [get_property $launch clocks] 0]]
+      set to [get_name [lindex [get_property $capture clocks] 0]]
+      if {$from eq $to} continue
+      set skew [expr {[clock_arrival $capture] - [clock_arrival $launch]}]
+      set key $from>$to
+      if {![dict exists $ranges $key]} { dict set ranges $key [list $skew $skew] }
+      lassign [dict get $ranges $key] low high
+      dict set ranges $key [list [expr {min($low, $skew)}] [expr {max($high, $skew)}]]
+    }
+  }
+  return $ranges
+}
+# worst skew over the pairs across the clocks once clk_axi moves earlier by shift
+proc cross_worst {ranges shift} {
+  set worst 0.0
+  dict for {key range} $ranges {
+    set sign [expr {$key eq "clk_axi>clk_core" ? 1 : -1}]
+    foreach skew $range { set worst [expr {max($worst, abs($skew + $sign * $shift))}] }
+  }
+  return $worst
+}
+set ranges [cross_ranges]
+dict for {key range} $ranges { puts [format "pairs %s: skew %.3f to %.3f ns at slow" $key {*}$range] }
+set root_pin [get_pins clkbuf_0_clk_axi/A]
+set base [clock_arrival $root_pin]
+set root_cells [lmap inst [$block getInsts] { if {[string match clk_axi_delay* [$inst getName]]} { set inst } else continue }]
+
+# up to two size changes, each kept only where it brings the worst pair nearer zero
+set chosen {}
+set best_shift 0.0
+set best_worst [cross_worst $ranges 0.0]
+for {set step 1} {$step <= 2} {incr step} {
+  set found ""
+  foreach inst $root_cells {
+    if {[lsearch -exact [lmap entry $chosen { lindex $entry 0 }] $inst] >= 0} continue
+    set master [[$inst getMaster] getName]
+    foreach size $sizes {
+      if {$size eq $master} continue
+      replace_cell [sta_inst $inst] $size
+      set shift [expr {$base - [clock_arrival $root_pin]}]
+      set worst [cross_worst $ranges $shift]
+      if {$worst < $best_worst - 0.005} {
+        set found [list $inst $size $master]
+        set best_shift $shift
+        set best_worst $worst
+      }
+      replace_cell [sta_inst $inst] $master
+    }
+  }
+  if {$found eq ""} break
+  replace_cell [sta_inst [lindex $found 0]] [lindex $found 1]
+  lappend chosen $found
+}
+if {[llength $chosen]} {
+  # the changes are made again once the routes can follow them
+  foreach entry $chosen { replace_cell [sta_inst [lindex $entry 0]] [lindex $entry 2] }
+  set moving {}
+  set changed {}
+  global_route -start_incremental
+  foreach entry $chosen {
+    lassign $entry inst size original
+    replace_cell [sta_inst $inst] $size
+    touched $inst
+  }
+  route_edits
+  extract axi
+}
+puts [format "clk_axi root: %s, %.3f ns earlier, worst pair across the clocks %.3f ns" \
+  [join [lmap entry $chosen { format "%s takes %s" [[lindex $entry 0] getName] [lindex $entry 1] }] ", "] $best_shift $best_worst]
+
 write_db build/flow/5_3_clock_balance.odb
