@@ -144,7 +144,7 @@ Own checks
      - ``make handoff-timing``
      - a setup slack moved by 0.5 ns (``make handoff-timing-case``)
 
-The clock check (``tests/check_clocks.tcl``) runs one session for each mode and corner on a database with a clock tree. It follows each clock from its port through buffers, inverters and clock gates to the register and memory clock pins, and judges the figures below. On a routed database it extracts the wires itself with the kit's via resistances from the technology LEF, because the flow's database keeps the placement estimate's values, a tenth of the kit's. Slew and path skew are not judged on the placement estimate, which puts the tree's slews far above the limit.
+The clock check (``tests/check_clocks.tcl``) runs one session for each mode and corner on a database with a clock tree. It follows each clock from its port through buffers, inverters and clock gates to the register and memory clock pins, and judges the figures below. ``make clock-check`` reads the final layout with the hand-off parasitics of each corner, whose wire capacitance is scaled as sign-off's (1.12 at slow, 0.88 at fast). On another routed database the check extracts the wires itself with the kit's via resistances from the technology LEF, because the flow's database keeps the placement's values, a tenth of the kit's. Slew and path skew are not judged on the placement estimate, which puts the tree's slews far above the limit.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ The clock check (``tests/check_clocks.tcl``) runs one session for each mode and 
      - 300 ps
      - every corner
    * - memory clock ahead of the registers on the memory's pins
-     - 0.35 to 0.65 ns
+     - 0.35 to 1.05 ns
      - the slow corner
 
 The length of a net is the half-perimeter of the box round its pins' centres, and the routed length is reported beside it. The limit is the repeater spacing of the memory branches, and it holds from the gate's output net down to the registers. The skew between registers joined by a path is the capture register's clock arrival less the launch register's, over the worst setup path and the worst hold path of every register endpoint. Paths from ports and memories, and paths to ports, memories and gates, are left out. Arrivals are read without on-chip variation. The spread of the arrivals over each clock's registers, memories left out, is reported as well. It is the clock skew of sign-off, and the two agree when the check reads sign-off's parasitics. Every session also reports the worst slew of each kind of pin, the longest gated and ungated nets, the mean, least and greatest insertion delay of the gated and the ungated registers of each clock, and the gate and buffer counts. ``make clock-check`` lists the worst slews at the typical corner beside those at the slow and fast corners.

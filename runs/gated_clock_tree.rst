@@ -91,3 +91,126 @@ Hold buffers by the kind of launch and capture register of the worst hold path t
      - 1,615
 
 The 775 extra buffers sit mostly on paths from the register file's banks into the lanes' page configuration registers. These run between ``clk_axi`` and ``clk_core``, whose hold uncertainty is 0.15 ns, and release 1.1 had a hold multiplexer on each, which release 1.2 removed. The rest are paths into memory inputs, which ask up to 0.39 ns of hold at the fast corner against a clock lead that shrinks there to about 0.25 ns, and direct transfers between gated banks. A second cause lies in the flow: hold was repaired before routing with 0.1 ns in hand on estimates that read the tree's spread up to 0.1 ns worse than the routed tree.
+
+Trial trees
+-----------
+
+Each trial built the tree on the placed database (release 1.2's placement for t0 to t4) and read it on placement estimates. Latency and skew are the tree builder's own figures for ``clk_core`` (``CTS-0901``); the spread is over all ``clk_core`` registers after the builder; nets are those below a gate with a half perimeter over 200 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Latency (ns)
+     - Skew, spread (ns)
+     - Gated nets over 200 um, longest
+     - Result
+   * - t0: release 1.2's settings
+     - 2.009 to 2.173
+     - 0.164, 0.172
+     -
+     - reference
+   * - t3: ``-max_skew 0.1``
+     - 2.166 to 2.294
+     - 0.128, 0.135
+     -
+     - 0.13 ns later for 37 ps of spread
+   * - t4: bank gates at their banks
+     - 1.889 to 2.045
+     - 0.157, 0.165
+     - 152, 1,811 um
+     - 0.12 ns earlier, kept
+   * - t4 with clusters of at most 100 um
+     - 2.081 to 2.203
+     - 0.122, 0.128
+     - 141, 1,588 um
+     - kept
+   * - t2: ``-distance_between_buffers 190``
+     - 3.758 to 3.902
+     - 0.144
+     -
+     - repeaters on the whole trunk, dropped
+   * - gated levels built first, with 190 um between buffers, then the roots
+     - 2.774 to 3.078
+     - 0.304
+     - 179, 546 um
+     - dropped
+   * - nets below gates split after the tree (352 buffers)
+     - 1.929 to 3.149
+     - 1.220
+     - 78, 408 um
+     - dropped
+   * - gated levels built and split first (1,789 buffers), then the roots
+     - 1.937 to 3.898
+     - 1.961
+     - 56, 377 um
+     - dropped
+
+Placing each bank gate at the mean place of its registers took 0.12 ns off the latency, and clusters of at most 100 um took the spread from 0.165 to 0.128 ns. None of the three ways of cutting the nets below the gates to 200 um kept the insertion near 2 ns. A lane gate drives about 1,200 registers spread over its band, and the tree builder reaches them with long nets from strong buffers. Repeaters every 200 um add about 0.1 ns at the slow corner each, so the far branches of a lane came out up to 1 ns later than the near ones, and the builder's balance of the gated levels against the root was lost when they were built apart.
+
+Routed layouts
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup, hold (ns)
+     - Clock skew (ns)
+     - Hold buffers
+     - Power (mW)
+     - What followed
+   * - a1: gates at their banks, clusters of 100 um, cut resistance from the LEF everywhere, hold margin 0.1 ns before routing
+     - -, 0.087 (hand-off extraction)
+     - 0.210 (hand-off extraction)
+     - 1,900
+     - 63.99
+     - memory inputs took 726 hold buffers
+   * - a2: macro lead 0.9 ns, hold repaired before routing with no margin
+     - -, 0.074 (hand-off extraction)
+     -
+     - 1,478
+     -
+     - the global-route repair added 939 on estimates
+   * - a3: no hold repair before routing; routed balance (697 delay cells), hold repaired on routed wires with 0.075 ns
+     - 0.544, 0.049
+     - 0.153
+     - 724
+     - 64.49
+     - a delay cell ahead of a lane's coverage tracker took 0.38 ns of setup; sign-off read 26 ps less hold than the repair
+   * - a4: delay cells kept off leaves that launch paths under 0.9 ns of setup, hold margin 0.1 ns
+     - 0.644, 0.078
+     - 0.164
+     - 1,164
+     - 64.88
+     - setup still 0.28 ns below release 1.2 with no delay cell on its path
+   * - a5b: a4 without balance, hold margin 0.09 ns
+     - 0.646, 0.068
+     - 0.158
+     - 1,025
+     - 63.72
+     - compared with a5
+   * - a5: a5b with the platform's cut resistance everywhere, so release 1.2's placement
+     - 1.018, 0.038
+     - 0.190
+     -
+     - 63.36
+     - the placement with the LEF's cut resistance cost the setup; the repairs with the platform's missed hold
+   * - a6: release 1.2's placement, the LEF's cut resistance from the tree on, balance per clock on the slow corner's capacitance (86 delay cells)
+     - 0.924, 0.067
+     - 0.141
+     - 933
+     - 63.85
+     - sign-off's electrical check failed: hold repair made a scan input's port buffer smaller, 1.086 ns of transition at slow
+   * - a7: transitions held to 0.85 ns in the routed repairs, ``clk_axi``'s root matched again on routed wires (167 delay cells)
+     - 0.924, 0.065
+     - 0.142
+     - 926
+     - 63.96
+     - the clock check found two ``clk_axi`` to ``clk_core`` pairs 0.188 ns apart at slow
+
+Setup, hold, skew and power of a3 to a7 are sign-off's, from runs of ``power``, ``slack``, ``clocks`` and ``electrical`` on each layout. In a3 the balance aimed every leaf at the latest register of both trees and padded 697 leaves, which cost 0.81 mW, more than the power held from release 1.2 allows. Balancing each clock against its own latest register, on the extraction scaled as sign-off's slow corner, needed 86 to 167 delay cells.
+
+Moving placement to the LEF's cut resistance changed the placement of the lane recurrence and cost 0.37 ns of setup in sign-off (a5 against a5b). The placement therefore keeps the platform's values and stays release 1.2's, and the later stages take the LEF's. With the platform's values the flow read hold 30 ps better than sign-off (a5).
+
+Hold repaired before routing asked for buffers by the estimates, which read the tree's spread at 0.30 to 0.34 ns where the routed tree has 0.21 ns (a1, a2). Repairing only on the routed wires halved the count. The layout tool's own routed repair added 928 cells on a6's balanced tree, where ``repair_timing -hold`` on a read SPEF with incremental routing, in OpenROAD's commands alone, added 4,118 for the same margin.
