@@ -33,7 +33,23 @@ Clocks
 
 ``clk_core`` runs at 120 MHz. ``clk_axi`` runs at 60 MHz and must be divided from the same source, with its rising edges aligned to every second edge of ``clk_core``, because the block times every path between the two clocks as synchronous, with one core period. The two clock ports must see their edges within 100 ps of each other, on-chip variation included. The block's paths between the clocks are signed off with that much added setup and hold uncertainty, and a larger skew at the ports is not covered.
 
-The clock trees inside the block are balanced to each other. At the slow corner the mean insertion delay from the port to the registers is 2.17 ns for both ``clk_core`` and ``clk_axi`` in release 1.2, against 1.69 and 1.71 ns in release 1.1, because most register banks now sit behind clock gates of their own. The timing views carry these delays, so the chip's tree needs no allowance beyond the views.
+The clock trees inside the block are balanced to each other. The mean insertion delay from the port to the registers in release 1.3 is given below, from sign-off. Release 1.2 had 2.17 ns for both clocks at the slow corner and release 1.1 1.69 and 1.71 ns. The timing views carry these delays, so the chip's tree needs no allowance beyond the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``
+     - ``clk_axi``
+   * - slow_1p08V_125C
+     - 1.93 ns
+     - 1.91 ns
+   * - typ_1p20V_25C
+     - 1.25 ns
+     - 1.21 ns
+   * - fast_1p32V_m40C
+     - 0.85 ns
+     - 0.82 ns
 
 In ``shift`` mode both clocks run at 25 MHz.
 
@@ -131,7 +147,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are the block's TopMetal1 straps, 3.28 um wide, with 35 straps of each net at a pitch of 75.24 um, running north to south over the whole block. The chip connects them from TopMetal2. TopMetal2 carries nothing of the block, so the chip's straps can cross it anywhere. They must keep the kit's TM2.bR rule among themselves: 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for more than 50 um.
 
-On the workload of eight lines of 3,072 pixels at the typical corner, sign-off gives 64.25 mW for release 1.2, against 89.49 mW for release 1.1. Release 1.2 keeps release 1.1's outline, memory places, pins and supply straps, so a chip floorplan built for release 1.1 takes it unchanged.
+On the workload of eight lines of 3,072 pixels at the typical corner, sign-off gives 63.97 mW for release 1.3, against 64.25 mW for release 1.2 and 89.49 mW for release 1.1. Release 1.3 keeps release 1.1's outline, memory places, pins and supply straps, and its abstract LEF has every pin in the same place on the same layer (only the antenna areas of the wires at the pins follow the new routes), so a chip floorplan built for release 1.1 or 1.2 takes it unchanged.
 
 The static IR-drop limit of 3% per rail is shared between the block and the chip. The block takes 1%. Sign-off measured the block's own drop on its workload with the supply held at assumed feed points: the chip's TopMetal2 straps crossing the block in pairs every 200 um (``VDD`` 50 um and ``VSS`` 150 um above each multiple of 200 um), with one feed at each crossing with a TopMetal1 strap of the same net. The chip's grid must keep its own drop up to those points within the remaining 2%. A sparser chip grid raises the block's share and must be checked again.
 

@@ -214,3 +214,69 @@ Setup, hold, skew and power of a3 to a7 are sign-off's, from runs of ``power``, 
 Moving placement to the LEF's cut resistance changed the placement of the lane recurrence and cost 0.37 ns of setup in sign-off (a5 against a5b). The placement therefore keeps the platform's values and stays release 1.2's, and the later stages take the LEF's. With the platform's values the flow read hold 30 ps better than sign-off (a5).
 
 Hold repaired before routing asked for buffers by the estimates, which read the tree's spread at 0.30 to 0.34 ns where the routed tree has 0.21 ns (a1, a2). Repairing only on the routed wires halved the count. The layout tool's own routed repair added 928 cells on a6's balanced tree, where ``repair_timing -hold`` on a read SPEF with incremental routing, in OpenROAD's commands alone, added 4,118 for the same margin.
+
+Release 1.3's tree
+------------------
+
+The flow of commit 5d4c569 builds the tree as a7 did and then moves the whole ``clk_axi`` tree by one size change at its root. Before that move, the register pairs joined across the clocks read -0.195 to +0.056 ns from ``clk_axi`` to ``clk_core`` and +0.037 to +0.119 ns the other way, so a move of 0.04 to 0.085 ns would have brought them all within 0.150 ns. The root buffers' sizes offer no such step. The first buffer at ``buf_8`` moved the tree 0.084 ns in the balance's own timing, and 0.09 ns once routed, which left nine pairs from the register file to lane 2 at up to 0.158 ns. A second size change gained nothing on that. Moving the ``clk_axi`` tree also took the ``clk_core`` tree's mean arrival, which sign-off reports as the clock latency, from 2.00 to 1.93 ns, and raised hold at the fast corner from 0.065 to 0.069 ns.
+
+The figures of release 1.3 are from the working build of that flow, which the clean-checkout sign-off run rebuilt (``runs/release_1_3.rst``): sign-off's ``power``, ``slack``, ``clocks`` and ``electrical`` groups, ``make clock-check`` on the hand-off parasitics and ``flow/gated_tree_report.tcl``. Release 1.2's are from its sign-off and from the same check and report on its final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - clock gates (bank gates), copies
+     - 283 (275), none
+     - 283 (275), none
+   * - clock buffers and delay cells in the trees (``clk_core``, ``clk_axi``)
+     - 1,853 and 142
+     - 2,141 and 204, 167 of them delay cells of the routed balance
+   * - mean insertion at slow, gated and ungated ``clk_core`` registers
+     - 2.170 and 2.190 ns
+     - 1.928 and 1.931 ns
+   * - sign-off clock latency, ``clk_core`` and ``clk_axi`` at slow
+     - 2.171 and 2.172 ns
+     - 1.928 and 1.911 ns
+   * - clock skew at slow, sign-off (``clock_skew_ns``)
+     - 0.234 ns
+     - 0.142 ns (``clk_core`` 0.135, ``clk_axi`` 0.142 in the clock check)
+   * - skew of registers joined by a path at slow, clock check
+     - -0.164 to +0.144 ns, 30 pairs over 0.150 ns
+     - -0.117 to +0.158 ns, 9 pairs over 0.150 ns, all from ``clk_axi`` to ``clk_core``
+   * - skew at fast, clock check
+     - 0.171 ns over ``clk_core``'s registers, pairs -0.138 to +0.139 ns
+     - 0.126 ns, pairs -0.106 to +0.115 ns
+   * - worst tree-pin slew at typical, and at slow
+     - 0.257 ns at a buffer input (0.302 ns)
+     - 0.142 ns at a buffer input (0.189 ns)
+   * - longest net below a gate, nets over 200 um
+     - 2,479 um, 157
+     - 2,087 um, 156
+   * - hold buffers
+     - 1,615
+     - 985: 379 from ``clk_axi`` banks into the lanes' page configuration, 333 into memory inputs, 80 from memory outputs, 193 other
+   * - hold WNS at fast, ``func`` and ``shift``
+     - +0.037 and +0.037 ns
+     - +0.069 and +0.069 ns
+   * - setup WNS and TNS at slow
+     - +0.922 ns, 0
+     - +0.924 ns, 0
+   * - memory clock lead at slow, clock check
+     - 0.44 to 0.68 ns
+     - 0.65 to 0.95 ns
+   * - worst enable setup slack at a gate, slow
+     - 1.700 ns
+     - 0.975 ns (the packer's entry gate of ink 5, entry 0)
+   * - power at typical: total, flip-flops, clock tree, logic, memories
+     - 64.25, 33.93, 13.34, 9.71, 7.27 mW
+     - 63.97, 33.94, 13.11, 9.64, 7.27 mW
+
+The clock check read both releases' final layouts with their hand-off parasitics, whose capacitance is scaled as sign-off's. Release 1.3's gate delays, read the same way, are 0.22 ns for a gate and 0.40 ns for a gate with its first buffer at the slow corner, 0.09 and 0.17 ns at the fast one, on average. Registers behind no gate, one gate and two gates arrive at 2.025, 2.021 and 2.029 ns at the slow corner with the 5% late derate, and at 0.89 ns at the fast one.
+
+Not met, and not checked
+------------------------
+
+The nets below the gates are not held to 200 um (``signoff/pending``): the lane gates' trees keep long nets from strong buffers, since cutting them cost up to 2 ns of insertion in the trials, and 45 of the 275 bank gates still have a branch net over 200 um. Nine register pairs from ``clk_axi`` to ``clk_core`` stay over 0.150 ns of skew at slow, by up to 8 ps. The balance and the hold repair read the layout tool's extraction, scaled by 12% in capacitance; on the final layout the trees' mean arrivals agree with the hand-off extraction within 1 ps, but single pairs moved by up to 18 ps between the balance and the final layout. The delay cells and gate moves were not proved equal by a separate run: equivalence of the final netlist with the RTL stands for them in sign-off. Hold repair in ``shift`` mode added most of the hold buffers on scan hops, and no ATPG was run.

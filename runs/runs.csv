@@ -24,3 +24,12 @@ clock nets repaired at 300 um (withdrawn),GDS,flow extraction,0.401,0.000,0.076,
 make signoff on the working build of 45311f1,sign-off,sign-off extraction,0.922,0.000,0.037,2,0,2622722,56.2,45311f1,2026-12-26,power_recovery.rst
 make signoff --record from a clean checkout on 45311f1,sign-off,sign-off extraction,0.922,0.000,0.037,2,0,2622722,56.2,45311f1,2026-12-26,release_1_2.rst
 release 1.2: make signoff --release from a clean checkout on 513a41b,sign-off (release bars),sign-off extraction,0.922,0.000,0.037,2,0,2622722,56.2,513a41b,2026-12-26,release_1_2.rst
+gated tree a1: gates at their banks and clusters of 100 um,GDS,hand-off extraction,,,0.087,,0,,,3aa1d85+,2026-12-26,gated_clock_tree.rst
+gated tree a2: macro lead 0.9 ns and no hold margin before routing,GDS,hand-off extraction,,,0.074,,0,,,3aa1d85+,2026-12-26,gated_clock_tree.rst
+gated tree a3: routed balance of 697 delay cells and hold repaired on routed wires,sign-off (power slack clocks electrical),sign-off extraction,0.544,0.000,0.049,,0,,,3aa1d85+,2026-12-26,gated_clock_tree.rst
+gated tree a4: delay cells kept off launch paths under 0.9 ns,sign-off (power slack clocks electrical),sign-off extraction,0.644,0.000,0.078,,0,,,3aa1d85+,2026-12-26,gated_clock_tree.rst
+gated tree a5b: no routed balance,sign-off (power slack clocks),sign-off extraction,0.646,0.000,0.068,,0,,,3aa1d85+,2026-12-26,gated_clock_tree.rst
+gated tree a5: platform cut resistance everywhere,sign-off (power slack clocks),sign-off extraction,1.018,0.000,0.038,,0,,,3aa1d85+,2026-12-26,gated_clock_tree.rst
+gated tree a6: release 1.2 placement and per-clock balance on slow capacitance,sign-off (power slack clocks electrical; electrical failed),sign-off extraction,0.924,0.000,0.067,,0,,,3aa1d85+,2026-12-26,gated_clock_tree.rst
+gated tree a7: transitions held in routed repairs and clk_axi root matched on routed wires,sign-off (power slack clocks electrical),sign-off extraction,0.924,0.000,0.065,,0,,,3aa1d85+,2026-12-26,gated_clock_tree.rst
+gated tree a9: clk_axi tree moved by a root size change,sign-off (power slack clocks electrical),sign-off extraction,0.924,0.000,0.069,,0,,,87adda3+,2026-12-26,gated_clock_tree.rst
