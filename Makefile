@@ -99,12 +99,13 @@ $(build)/5_3_clock_balance.sha: $(build)/5_2_route.sha flow/clock_balance.tcl FO
 	$(content)
 $(build)/5_3_clock_balance.odb: $(build)/5_3_clock_balance.sha | $(build)/5_2_route.odb
 	$(call lay_out,flow/clock_balance.tcl,$(build)/5_3_clock_balance.log)
-	grep -E '^(leaves|clock balance|after balance)' $(build)/5_3_clock_balance.log
+	grep -E '^(leaves|clock balance|after balance|clk_axi root|pairs:)' $(build)/5_3_clock_balance.log
 
 $(build)/5_4_hold_repair.sha: $(build)/5_3_clock_balance.sha flow/hold_repair.tcl FORCE
 	$(content)
 $(build)/5_4_hold_repair.odb: $(build)/5_4_hold_repair.sha | $(build)/5_3_clock_balance.odb
 	$(call lay_out,flow/hold_repair.tcl,$(build)/5_4_hold_repair.log)
+	grep -E '^(hold touch|worst slack)' $(build)/5_4_hold_repair.log
 
 $(build)/6_final.sha: $(build)/5_4_hold_repair.sha flow/final.tcl FORCE
 	$(content)

@@ -276,6 +276,8 @@ foreach pass {1 2} {
 }
 
 puts "after balance: registers at slow: [spread_text [leaves]]"
+# the delay of each cell as the second pass measured it, for the pairs below
+set cell_gain $shift
 
 # Then the clk_axi tree is moved as a whole, by one size change in its root
 # buffers, so that the register pairs joined across the two clocks sit as
@@ -369,5 +371,126 @@ if {[llength $chosen]} {
 }
 puts [format "clk_axi root: %s, %.3f ns earlier, worst pair across the clocks %.3f ns" \
   [join [lmap entry $chosen { format "%s takes %s" [[lindex $entry 0] getName] [lindex $entry 1] }] ", "] $best_shift $best_worst]
+
+# Last, the register pairs that a path joins, across the clocks or within one,
+# and that still stand more than pair_aim apart at the slow corner. The root
+# move above shifts a whole tree in steps of 0.09 ns and leaves a few pairs
+# over, such as the register file's early leaves that launch into lane 2's late
+# configuration registers. The early register of such a pair is the launch
+# register where the skew is positive and the capture register where it is
+# negative; its leaf gets the smallest delay cell of the balance that brings the
+# pair within pair_aim, by the gain that the balance's second pass measured,
+# where every other pair of the leaf's registers stays within pair_aim and the
+# leaf's launch paths keep setup_keep of setup slack. The pairs are taken as the
+# clock check takes them: the worst setup and the worst hold path of every
+# register endpoint, memories and gates left out. pair_aim leaves room for the
+# few picoseconds that hold repair and the sign-off extraction still move them.
+set pair_aim 0.135
+proc tree_leaf {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return "" }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[lsearch -exact $::sizes [get_property $cell ref_name]] >= 0} { return [get_full_name $cell] }
+  }
+  return ""
+}
+proc path_pairs {} {
+  set pairs {}
+  foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      if {[sta::object_type $start] ne "Pin" || [sta::object_type $end] ne "Pin"} continue
+      set launch [clock_pin_of $start]
+      set capture [clock_pin_of $end]
+      if {$launch eq "" || $capture eq ""} continue
+      set cells [list [get_cells -of_objects $launch] [get_cells -of_objects $capture]]
+      if {[lsearch -glob [lmap cell $cells { get_property $cell ref_name }] *slgcp*] >= 0} continue
+      if {[get_property [lindex $cells 0] is_memory] || [get_property [lindex $cells 1] is_memory]} continue
+      dict set pairs [list [get_full_name $launch] [get_full_name $capture]] 1
+    }
+  }
+  return [dict keys $pairs]
+}
+proc pair_skews {pairs} {
+  set arrival {}
+  set skews {}
+  foreach pair $pairs {
+    foreach pin $pair { if {![dict exists $arrival $pin]} { dict set arrival $pin [clock_arrival [get_pins $pin]] } }
+    lappend skews [expr {[dict get $arrival [lindex $pair 1]] - [dict get $arrival [lindex $pair 0]]}]
+  }
+  return $skews
+}
+proc worst_pair_text {pairs skews} {
+  set worst 0
+  for {set k 1} {$k < [llength $skews]} {incr k} {
+    if {abs([lindex $skews $k]) > abs([lindex $skews $worst])} { set worst $k }
+  }
+  format "%+.3f ns from %s to %s" [lindex $skews $worst] {*}[lindex $pairs $worst]
+}
+set pairs [path_pairs]
+set skews [pair_skews $pairs]
+puts "pairs: [llength $pairs] register pairs joined by a path, the worst [worst_pair_text $pairs $skews]"
+# A delay cell lightens the net above its leaf and so hastens the leaf's
+# neighbours a little; the pairs are read again after each round.
+for {set round 1} {$round <= 3} {incr round} {
+  # the pairs of each leaf's registers, and the leaves of early registers of pairs over the aim
+  set leaf_pairs {}
+  set early {}
+  foreach pair $pairs skew $skews {
+    lassign $pair launch capture
+    set leaves [list [tree_leaf [get_pins $launch]] [tree_leaf [get_pins $capture]]]
+    if {[lindex $leaves 0] eq [lindex $leaves 1]} continue
+    foreach leaf $leaves side {launch capture} {
+      if {$leaf ne ""} { dict lappend leaf_pairs $leaf [list $side $skew] }
+    }
+    if {abs($skew) > $pair_aim} {
+      set leaf [lindex $leaves [expr {$skew > 0 ? 0 : 1}]]
+      if {$leaf ne ""} { dict set early $leaf [expr {max([expr {[dict exists $early $leaf] ? [dict get $early $leaf] : 0}], abs($skew))}] }
+    }
+  }
+  set chosen_cells {}
+  dict for {leaf worst} $early {
+    set inst [$block findInst $leaf]
+    set launch [launch_slack [[$inst findITerm X] getNet]]
+    set chosen ""
+    foreach cell {sg13g2_buf_2 sg13g2_dlygate4sd1_1} {
+      set step [dict get $cell_gain $cell]
+      if {$worst - $step > $pair_aim || $launch - $step < $setup_keep} continue
+      # a delay at the leaf lowers the skew of the pairs its registers launch and raises those they capture
+      set after 0.0
+      foreach entry [dict get $leaf_pairs $leaf] {
+        lassign $entry side skew
+        set after [expr {max($after, abs($side eq "launch" ? $skew - $step : $skew + $step))}]
+      }
+      if {$after <= $pair_aim} { set chosen $cell; break }
+    }
+    if {$chosen eq ""} {
+      puts [format "pairs: leaf %s, %.3f ns apart, has no delay cell that keeps its pairs within %.3f" $leaf $worst $pair_aim]
+      continue
+    }
+    dict set chosen_cells $leaf $chosen
+    puts [format "pairs: leaf %s, %.3f ns apart, takes %s" $leaf $worst $chosen]
+  }
+  if {![dict size $chosen_cells]} break
+  set moving {}
+  set changed {}
+  global_route -start_incremental
+  dict for {leaf cell} $chosen_cells {
+    set inst [$block findInst $leaf]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -load_pins [list [get_pins $leaf/A]] -buffer_cell $cell \
+      -buffer_name pair_balance -net_name pair_balance -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set pad [$block findInst [get_full_name $buffer]]
+    [[$pad findITerm X] getNet] setSigType CLOCK
+    touched $pad
+    touched $inst
+  }
+  route_edits
+  extract pairs$round
+  set skews [pair_skews $pairs]
+  puts "pairs: round $round, [dict size $chosen_cells] delay cells, the worst pair now [worst_pair_text $pairs $skews]"
+}
 
 write_db build/flow/5_3_clock_balance.odb

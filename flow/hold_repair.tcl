@@ -75,7 +75,98 @@ foreach mode {shift func} {
     hold_round
   }
 }
-extract
+
+# Last, the endpoints that the repair left nearest the goal are read with
+# sign-off's extraction corners: the nominal extraction with 12% more wire
+# capacitance at the slow corner and 12% less at the fast one. The nominal
+# reading above was 29 ps kinder to a path into a memory's data input than
+# sign-off's fast corner, and this reading 4 ps kinder. Each
+# endpoint under touch_margin, the fast-corner hold goal of 0.064 ns with
+# 11 ps in hand, gets one cell at its input: a buffer where it lacks a few
+# picoseconds and a delay cell where it lacks more, if its setup slack at the
+# slow corner keeps touch_setup. A round of OpenROAD's repair on these
+# parasitics added 2,658 cells for five endpoints under its margin.
+set touch_margin 0.075
+set touch_setup 1.0
+# a copy of a SPEF with every capacitance, to ground and coupling, scaled
+proc scaled_spef {from to factor} {
+  set in [open $from]
+  set out [open $to w]
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set line "[lrange $line 0 end-1] [expr {[lindex $line end] * $factor}]"
+    } elseif {[string match {\**} $line]} {
+      set section [lindex $line 0]
+    } elseif {$section eq "*CAP" && [llength $line] >= 3} {
+      set line "[lrange $line 0 end-1] [expr {[lindex $line end] * $factor}]"
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+}
+proc signoff_extract {} {
+  extract
+  scaled_spef build/flow/5_4_hold_repair.spef build/flow/5_4_hold_repair.max.spef 1.12
+  scaled_spef build/flow/5_4_hold_repair.spef build/flow/5_4_hold_repair.min.spef 0.88
+  read_spef -corner slow_1p08V_125C build/flow/5_4_hold_repair.max.spef
+  read_spef -corner fast_1p32V_m40C build/flow/5_4_hold_repair.min.spef
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach mode {shift func} {
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  signoff_extract
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $touch_margin] {
+    set pin [get_property $path endpoint]
+    if {[sta::object_type $pin] ne "Pin"} continue
+    dict set ends [get_full_name $pin] [get_property $path slack]
+  }
+  set touched {}
+  dict for {name slack} $ends {
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup < $touch_setup} {
+      puts [format "hold touch %s: %s at %.3f ns keeps it, setup %.3f ns" $mode $name $slack $setup]
+      continue
+    }
+    set cell [expr {$touch_margin - $slack < 0.02 ? "sg13g2_buf_1" : "sg13g2_dlygate4sd1_1"}]
+    if {![llength $touched]} { global_route -start_incremental }
+    # beside the pin itself, since a memory's origin lies far from its pins
+    set inst [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects [get_pins $name]]]]]
+    set box [[$inst findITerm [get_property [get_pins $name] lib_pin_name]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set buffer [insert_buffer -load_pins [list [get_pins $name]] -buffer_cell $cell -buffer_name hold_touch \
+      -net_name hold_touch -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    lappend touched [$block findInst [get_full_name $buffer]]
+    puts [format "hold touch %s: %s at %.3f ns takes %s" $mode $name $slack $cell]
+  }
+  if {![llength $touched]} continue
+  # only the new cells move, and only their nets are routed again
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $touched $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+}
+signoff_extract
+puts "hold and setup as sign-off extracts them, in func mode:"
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
