@@ -143,7 +143,7 @@ The ten macro clock pins are taken off the tree while it is built and then hung 
 
 From the clock tree on, the flow gives every cut the technology LEF's resistance, which sign-off's extraction uses and which the platform's wire settings set ten times lower. Placement keeps the platform's values, so that it stays release 1.2's placement.
 
-After routing, the tree is balanced once more on extracted wires at the slow corner, with the wire capacitance raised by 12% as sign-off reads that corner. A tree buffer whose loads see an edge over 0.165 ns (about 0.145 ns at typical) takes the next size. ``clk_axi``'s root delay is matched again to ``clk_core``'s mean arrival, since the placement estimates read the ``clk_core`` tree later than its routes. Every leaf whose earliest register is more than 0.12 ns ahead of its clock's latest register then gets one delay cell at its input, aimed at 0.08 ns ahead of the latest, unless its registers launch a path that would keep less than 0.85 ns of setup slack. Two passes are made, the second counting each cell by what the first gained. Last, the ``clk_axi`` tree is moved as a whole by up to two size changes in its root buffers, chosen by timing each, so that the register pairs joined across the two clocks sit as evenly as they can about zero skew. Hold is repaired after that, on extracted wires in both modes with 0.09 ns in hand, and not before routing, because the placement and global-route estimates read the tree's spread as 0.30 to 0.34 ns where the routed tree has 0.21 ns, and asked for hold buffers that the routed design does not need. The repairs after routing keep data transitions under 0.85 ns, 15% inside the 1.0 ns limit, for the capacitance that sign-off adds at the slow corner.
+After routing, the tree is balanced once more on extracted wires at the slow corner, with the wire capacitance raised by 12% as sign-off reads that corner. A tree buffer whose loads see an edge over 0.165 ns (about 0.145 ns at typical) takes the next size. ``clk_axi``'s root delay is matched again to ``clk_core``'s mean arrival, since the placement estimates read the ``clk_core`` tree later than its routes. Every leaf whose earliest register is more than 0.12 ns ahead of its clock's latest register then gets one delay cell at its input, aimed at 0.08 ns ahead of the latest, unless its registers launch a path that would keep less than 0.85 ns of setup slack. Two passes are made, the second counting each cell by what the first gained. Last, the ``clk_axi`` tree is moved as a whole by up to two size changes in its root buffers, chosen by timing each, so that the register pairs joined across the two clocks sit as evenly as they can about zero skew. A size change moves the tree by about 0.09 ns, which can leave a few pairs over, so every register pair joined by a path that is still more than 0.135 ns apart then gets a delay cell at the leaf of its early register (the launch register where the capture register is later, the capture register otherwise), provided that every other pair of that leaf's registers stays within 0.135 ns and its launch paths keep 0.85 ns of setup slack. A delay cell lightens the net above its leaf and so hastens the neighbouring leaves, so the pairs are read again after each round, for up to three rounds. The pairs are those of the clock check, the worst setup and the worst hold path of every register endpoint. Hold is repaired after that, on extracted wires in both modes with 0.09 ns in hand, and not before routing, because the placement and global-route estimates read the tree's spread as 0.30 to 0.34 ns where the routed tree has 0.21 ns, and asked for hold buffers that the routed design does not need. The nominal extraction reads some paths into memory data inputs up to 30 ps kinder than sign-off's fast corner, so the endpoints are then read again with sign-off's extraction corners, the nominal capacitance raised by 12% at the slow corner and lowered by 12% at the fast one, and each endpoint under 0.075 ns of hold in either mode gets one buffer or delay cell beside its pin, provided that its setup slack at the slow corner keeps 1.0 ns. The repairs after routing keep data transitions under 0.85 ns, 15% inside the 1.0 ns limit, for the capacitance that sign-off adds at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +154,8 @@ After routing, the tree is balanced once more on extracted wires at the slow cor
      - about 2.0 ns, no more than 2.01 ns: about 0.9 ns from the port through the trunk to a unit gate, about 0.4 ns for a gate with its first buffer, and 0.6 to 0.8 ns of branch levels to the registers
    * - skew between registers of a clock
      - at most 0.150 ns at the slow corner over all registers of the clock, so over every pair joined by a path; the routed balance aims at 0.12 ns on the extraction scaled as sign-off's slow corner
+   * - skew between registers joined by a path, across the clocks too
+     - at most 0.150 ns at the slow corner; pairs over 0.135 ns after the ``clk_axi`` root move get a delay cell at the early register's leaf
    * - ``clk_axi`` against ``clk_core``
      - mean arrivals within 50 ps at the slow corner, by buffers at the ``clk_axi`` root, set on placement estimates and matched again on the routed wires
    * - macro clock lead
@@ -163,7 +165,7 @@ After routing, the tree is balanced once more on extracted wires at the slow cor
    * - nets below a gate
      - at most 200 um of span
    * - hold
-     - at least 0.064 ns at the fast corner in both modes; the repair on routed wires aims at 0.09 ns on the nominal extraction, which sign-off's fast corner reads about 25 ps lower
+     - at least 0.064 ns at the fast corner in both modes; the repair on routed wires aims at 0.09 ns on the nominal extraction, which sign-off's fast corner reads up to 30 ps lower, and endpoints under 0.075 ns on sign-off's extraction corners get one cell each
    * - hold buffers
      - at most 1,000
    * - setup
