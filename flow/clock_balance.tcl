@@ -329,7 +329,10 @@ set root_pin [get_pins clkbuf_0_clk_axi/A]
 set base [clock_arrival $root_pin]
 set root_cells [lmap inst [$block getInsts] { if {[string match clk_axi_delay* [$inst getName]]} { set inst } else continue }]
 
-# up to two size changes, each kept only where it brings the worst pair nearer zero
+# up to two size changes, each kept only where it brings the worst pair nearer
+# zero and keeps the mean arrivals of the two clocks within 50 ps; the move
+# shifts every clk_axi sink alike, so the means part by what it moves
+set means_apart [expr {[mean_arrival clk_axi] - [mean_arrival clk_core]}]
 set chosen {}
 set best_shift 0.0
 set best_worst [cross_worst $ranges 0.0]
@@ -343,7 +346,7 @@ for {set step 1} {$step <= 2} {incr step} {
       replace_cell [sta_inst $inst] $size
       set shift [expr {$base - [clock_arrival $root_pin]}]
       set worst [cross_worst $ranges $shift]
-      if {$worst < $best_worst - 0.005} {
+      if {$worst < $best_worst - 0.005 && abs($means_apart - $shift) <= 0.05} {
         set found [list $inst $size $master]
         set best_shift $shift
         set best_worst $worst
@@ -369,8 +372,8 @@ if {[llength $chosen]} {
   route_edits
   extract axi
 }
-puts [format "clk_axi root: %s, %.3f ns earlier, worst pair across the clocks %.3f ns" \
-  [join [lmap entry $chosen { format "%s takes %s" [[lindex $entry 0] getName] [lindex $entry 1] }] ", "] $best_shift $best_worst]
+puts [format "clk_axi root: %s, %.3f ns earlier, worst pair across the clocks %.3f ns, mean arrivals %+.3f ns apart" \
+  [join [lmap entry $chosen { format "%s takes %s" [[lindex $entry 0] getName] [lindex $entry 1] }] ", "] $best_shift $best_worst [expr {$means_apart - $best_shift}]]
 
 # Last, the register pairs that a path joins, across the clocks or within one,
 # and that still stand more than pair_aim apart at the slow corner. The root
