@@ -226,7 +226,7 @@ The power plan of release 1.2 changes the clocking, so it was reviewed on the sa
 Clock tree review
 -----------------
 
-The gated clock tree of release 1.3 changes the clocking, so it was reviewed on the same terms. R6-1 to R6-5 and CT-1 to CT-3 come from the diagnosis of release 1.2's tree (run record Gated clock tree), and CR-1 to CR-12 from a reviewer who had only the requirements and the plan.
+The gated clock tree of release 1.3 changes the clocking, so it was reviewed on the same terms. R6-1 to R6-5 and CT-1 to CT-3 come from the diagnosis of release 1.2's tree (run record Gated clock tree), and CR-1 to CR-12 from a reviewer who had only the requirements and the plan. The pair trim and the hold touch that closed the last register pairs and fast-corner hold were added to the plan later and reviewed again on the same terms, which gave CR-13 to CR-17.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +337,28 @@ The gated clock tree of release 1.3 changes the clocking, so it was reviewed on 
      - minor
      - The counts are taken from the netlist: 9,642 ``clk_core`` register and latch clock pins and 10 macro clock pins, 552 ``clk_axi`` registers.
      - clock check (sinks reached)
+   * - CR-13
+     - The leaf step and the pair trim pick a pair's early end for a delay cell. A memory is clocked 0.9 ns ahead of its capture registers by design, and a gate ahead of its bank, so a delay cell there would take the lead away and the memories' input hold would need about 730 hold buffers.
+     - high
+     - Neither step takes a memory or a clock gate. The leaves are those that drive register clock pins, and the pairs leave out paths from and to memories and gates; the plan now says so. Their lead is judged by the macro-lead row and the enable budget.
+     - clock check (memory lead 0.649 to 0.952 ns at slow, judged from 0.35 to 1.05 ns), enable setup slack in the run record, hold-buffer count
+   * - CR-14
+     - A tree buffer whose loads see 0.160 ns at slow stays under the 0.165 ns resize trigger, ``sg13g2_slgcp_1`` reaches 150 ps at 21 fF at slow, and the root move and the delay cells come after the resize pass with no slew read after them.
+     - medium
+     - The 150 ps limit is the specification's at the typical corner, with the slow figure reported, so a pin at 0.160 ns at slow is within it. The slew after the last step is judged by the clock check on the final layout at every tree pin.
+     - clock check on the final layout (worst tree pin 0.142 ns at typical, 0.189 ns at slow reported), sign-off's clock slew
+   * - CR-15
+     - The drop-output budget of 3.9 ns inside the block leaves out the 2.0 ns of insertion, so a 2.5 ns path from the last register would fit the plan and miss sign-off by about 1 ns.
+     - medium
+     - No change to the constraints, which set every external delay at the clock's mean arrival at the port registers, so the insertion is not part of the budget. The plan's budgets now say so.
+     - sign-off's port budgets, port-register skew (0.054 ns at slow)
+   * - CR-16
+     - The ``clk_axi`` root move chooses its size change by the pairs alone, so it could take the mean arrivals 0.11 ns apart against the 50 ps row, or the ``clk_axi`` mean over the 2.01 ns cap.
+     - minor
+     - The root move keeps only a size change that leaves the two mean arrivals within 50 ps. In release 1.3 it leaves them 0.007 ns apart in the balance's own timing.
+     - balance log, clock check (trees 0.014 ns apart at slow, mean insertion 1.928 and 1.915 ns)
+   * - CR-17
+     - The plan put 722 ``clk_core`` flip-flops on chain 7, so one of the 9,641 would be on no chain.
+     - minor
+     - The count was wrong in the plan. Chain 7 holds 723 ``clk_core`` flip-flops, and every one of the 10,193 scan flip-flops is on a chain.
+     - final check (10,193 of 10,193 scan cells in chains), ``make scan-shift``

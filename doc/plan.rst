@@ -126,7 +126,7 @@ A lane's idle flag is a register that is set when the lane has no pixel arriving
 
 Each reset passes through a two-flop synchronizer of its own clock on assertion and on release, so it acts at a clock edge and never cuts a handshake, an SRAM access or a path between the clocks. Its minimum length of eight core cycles covers the synchronizer of the slower clock with a cycle to spare.
 
-Scan is full, in eight chains: seven on ``clk_core`` and one on ``clk_axi``, balanced by length. Flip-flops are swapped for ``sg13g2_sdfrbp_1`` after the floorplan and stitched by location after global placement. Chains 0 to 6 hold 1,274 ``clk_core`` flip-flops each. Chain 7 holds the remaining 722 ``clk_core`` flip-flops, one lockup latch (``sg13g2_dllrq_1``) and then all 552 ``clk_axi`` flip-flops, so it is one cell longer than the others and changes clock once. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case analysis, ``test_mode`` opens the lane, unpacker and packer gates and hands each synchronized reset to its port, ``scan_en`` opens every bank gate, and no chain ends on a synchronizer's first stage. In capture ``scan_en`` is 0, so each bank gate follows its functional enable and a stuck enable can be observed.
+Scan is full, in eight chains: seven on ``clk_core`` and one on ``clk_axi``, balanced by length. Flip-flops are swapped for ``sg13g2_sdfrbp_1`` after the floorplan and stitched by location after global placement. Chains 0 to 6 hold 1,274 ``clk_core`` flip-flops each. Chain 7 holds the remaining 723 ``clk_core`` flip-flops, one lockup latch (``sg13g2_dllrq_1``) and then all 552 ``clk_axi`` flip-flops, so it is one flip-flop longer than the others, besides the latch, and changes clock once. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case analysis, ``test_mode`` opens the lane, unpacker and packer gates and hands each synchronized reset to its port, ``scan_en`` opens every bank gate, and no chain ends on a synchronizer's first stage. In capture ``scan_en`` is 0, so each bank gate follows its functional enable and a stuck enable can be observed.
 
 Clock tree
 ----------
@@ -143,7 +143,7 @@ The ten macro clock pins are taken off the tree while it is built and then hung 
 
 From the clock tree on, the flow gives every cut the technology LEF's resistance, which sign-off's extraction uses and which the platform's wire settings set ten times lower. Placement keeps the platform's values, so that it stays release 1.2's placement.
 
-After routing, the tree is balanced once more on extracted wires at the slow corner, with the wire capacitance raised by 12% as sign-off reads that corner. A tree buffer whose loads see an edge over 0.165 ns (about 0.145 ns at typical) takes the next size. ``clk_axi``'s root delay is matched again to ``clk_core``'s mean arrival, since the placement estimates read the ``clk_core`` tree later than its routes. Every leaf whose earliest register is more than 0.12 ns ahead of its clock's latest register then gets one delay cell at its input, aimed at 0.08 ns ahead of the latest, unless its registers launch a path that would keep less than 0.85 ns of setup slack. Two passes are made, the second counting each cell by what the first gained. Last, the ``clk_axi`` tree is moved as a whole by up to two size changes in its root buffers, chosen by timing each, so that the register pairs joined across the two clocks sit as evenly as they can about zero skew. A size change moves the tree by about 0.09 ns, which can leave a few pairs over, so every register pair joined by a path that is still more than 0.135 ns apart then gets a delay cell at the leaf of its early register (the launch register where the capture register is later, the capture register otherwise), provided that every other pair of that leaf's registers stays within 0.135 ns and its launch paths keep 0.85 ns of setup slack. A delay cell lightens the net above its leaf and so hastens the neighbouring leaves, so the pairs are read again after each round, for up to three rounds. The pairs are those of the clock check, the worst setup and the worst hold path of every register endpoint. Hold is repaired after that, on extracted wires in both modes with 0.09 ns in hand, and not before routing, because the placement and global-route estimates read the tree's spread as 0.30 to 0.34 ns where the routed tree has 0.21 ns, and asked for hold buffers that the routed design does not need. The nominal extraction reads some paths into memory data inputs up to 30 ps kinder than sign-off's fast corner, so the endpoints are then read again with sign-off's extraction corners, the nominal capacitance raised by 12% at the slow corner and lowered by 12% at the fast one, and each endpoint under 0.075 ns of hold in either mode gets one buffer or delay cell beside its pin, provided that its setup slack at the slow corner keeps 1.0 ns. The repairs after routing keep data transitions under 0.85 ns, 15% inside the 1.0 ns limit, for the capacitance that sign-off adds at the slow corner.
+After routing, the tree is balanced once more on extracted wires at the slow corner, with the wire capacitance raised by 12% as sign-off reads that corner. A tree buffer whose loads see an edge over 0.165 ns (about 0.145 ns at typical) takes the next size. ``clk_axi``'s root delay is matched again to ``clk_core``'s mean arrival, since the placement estimates read the ``clk_core`` tree later than its routes. Every leaf whose earliest register is more than 0.12 ns ahead of its clock's latest register then gets one delay cell at its input (the leaves of memories and clock gates are left out, since their lead is set on purpose and judged by the macro-lead row and the enable budget), aimed at 0.08 ns ahead of the latest, unless its registers launch a path that would keep less than 0.85 ns of setup slack. Two passes are made, the second counting each cell by what the first gained. Last, the ``clk_axi`` tree is moved as a whole by up to two size changes in its root buffers, chosen by timing each, so that the register pairs joined across the two clocks sit as evenly as they can about zero skew, and only where the two mean arrivals stay within 50 ps. A size change moves the tree by about 0.09 ns, which can leave a few pairs over, so every register pair joined by a path that is still more than 0.135 ns apart then gets a delay cell at the leaf of its early register (the launch register where the capture register is later, the capture register otherwise), provided that every other pair of that leaf's registers stays within 0.135 ns and its launch paths keep 0.85 ns of setup slack. A delay cell lightens the net above its leaf and so hastens the neighbouring leaves, so the pairs are read again after each round, for up to three rounds. The pairs are those of the clock check, the worst setup and the worst hold path of every register endpoint, with the paths from and to memories and clock gates left out for the same reason as above. Hold is repaired after that, on extracted wires in both modes with 0.09 ns in hand, and not before routing, because the placement and global-route estimates read the tree's spread as 0.30 to 0.34 ns where the routed tree has 0.21 ns, and asked for hold buffers that the routed design does not need. The nominal extraction reads some paths into memory data inputs up to 30 ps kinder than sign-off's fast corner, so the endpoints are then read again with sign-off's extraction corners, the nominal capacitance raised by 12% at the slow corner and lowered by 12% at the fast one, and each endpoint under 0.075 ns of hold in either mode gets one buffer or delay cell beside its pin, provided that its setup slack at the slow corner keeps 1.0 ns. The repairs after routing keep data transitions under 0.85 ns, 15% inside the 1.0 ns limit, for the capacitance that sign-off adds at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -151,13 +151,13 @@ After routing, the tree is balanced once more on extracted wires at the slow cor
    * - Clock-tree budget
      - Figure
    * - mean insertion delay at the slow corner
-     - about 2.0 ns, no more than 2.01 ns: about 0.9 ns from the port through the trunk to a unit gate, about 0.4 ns for a gate with its first buffer, and 0.6 to 0.8 ns of branch levels to the registers
+     - about 2.0 ns, no more than 2.01 ns: about 0.9 ns from the port through the trunk to a unit gate, about 0.4 ns for a gate with its first buffer, and 0.6 to 0.8 ns of branch levels to the registers; the delay cells of the routed balance sit at early leaves and count in the mean
    * - skew between registers of a clock
      - at most 0.150 ns at the slow corner over all registers of the clock, so over every pair joined by a path; the routed balance aims at 0.12 ns on the extraction scaled as sign-off's slow corner
    * - skew between registers joined by a path, across the clocks too
      - at most 0.150 ns at the slow corner; pairs over 0.135 ns after the ``clk_axi`` root move get a delay cell at the early register's leaf
    * - ``clk_axi`` against ``clk_core``
-     - mean arrivals within 50 ps at the slow corner, by buffers at the ``clk_axi`` root, set on placement estimates and matched again on the routed wires
+     - mean arrivals within 50 ps at the slow corner, by buffers at the ``clk_axi`` root, set on placement estimates and matched again on the routed wires, and held there by the root move
    * - macro clock lead
      - 0.9 ns at the slow corner where the tree reaches it, judged between 0.35 and 1.05 ns
    * - slew
@@ -275,6 +275,8 @@ Hold at a gate's enable is eased by the same lead. Removing a hold multiplexer s
 
 Budgets
 -------
+
+Every port budget counts from the clock's mean arrival at the port registers, where the constraints set the external delays, so the tree's insertion delay is not part of the figures inside the block.
 
 .. list-table::
    :header-rows: 1
