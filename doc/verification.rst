@@ -227,6 +227,6 @@ On the routed netlist of release 1.2 (``build/flow/6_final.v``) the check choose
 
 ``make scan-capture-case`` ties the enable of lane 0's pixel FIFO entry 0 high, then low, in copies of the placed netlist. Tied high, the entry takes the pixel bus in 41 of the 73 captures, where the workload holds it. Tied low, it keeps its value in the two captures where the workload loads it, and the gate is reported held closed. No other gate or flip-flop fails in either copy, and the flush passes in both.
 
-The views check (``tests/check_views.py``) holds each Liberty view to the timer's own paths on the final layout. For each mode and corner, ``tests/port_paths.tcl`` times ``6_final.odb`` with that corner's SPEF and the mode's hand-off SDC without its driving cells, as the views are written. For every port it gives the worst setup and hold constraint against the clock at the clock port, and the worst late and early clock-to-output delay, each for both edges of the port. The check reads the views' tables at zero input and clock transitions, and at an output at the SDC's 10 fF plus the pin's own capacitance, which a chip's timer adds to the net. The delay arcs carry no derate, so they are scaled by the mode's late or early derate before they are compared. Setup and hold arcs must agree with the timer within 0.1 ps, since the tables hold them to 0.01 ps. Clock-to-output arcs must agree within 5 ps, because they are interpolated linearly in load and their late and early values stand a little apart from the timer's. On the release 1.2 layout every one of the 1,152 arcs of each of the six views agrees, the constraints within 0.01 ps and the delays within 2.1 ps.
+The views check (``tests/check_views.py``) holds each Liberty view to the timer's own paths on the final layout. For each mode and corner, ``tests/port_paths.tcl`` times ``6_final.odb`` with that corner's SPEF and the mode's hand-off SDC without its driving cells, as the views are written. For every port it gives the worst setup and hold constraint against the clock at the clock port, and the worst late and early clock-to-output delay, each for both edges of the port. The check reads the views' tables at zero input and clock transitions, and at an output at the SDC's 10 fF plus the pin's own capacitance, which a chip's timer adds to the net. The delay arcs carry no derate, so they are scaled by the mode's late or early derate before they are compared. Setup and hold arcs must agree with the timer within 0.1 ps, since the tables hold them to 0.01 ps. Clock-to-output arcs must agree within 5 ps, because they are interpolated linearly in load and their late and early values stand a little apart from the timer's. On the release 1.2 layout every one of the 1,152 arcs of each of the six views agrees, the constraints within 0.01 ps and the delays within 2.1 ps. On the release 1.3 layout one arc fails in the two ``shift`` views at typical and fast: the setup arc of ``s_axi_rready`` falling is 0.36 ps and 0.23 ps from the timer's path. A timer session on the final layout gives the ``sg13g2_nand3b_1`` on that path the 0.071 ns output edge of its ``B`` input, where the path's own input gives 0.055 ns, so the timer's path is a little slower than the arc. The failure is listed in ``signoff/pending``.
 
 Every arc of a view needs a timer path and every timer path an arc. The 22 sampled ports, from each interface and the scan chains, must have both in every mode and corner, and ``scan_en`` and ``test_mode``, which case analysis holds in both modes, must have neither. The resets are bounded by ``set_max_delay`` alone and are not compared. The views of the two modes differ only in their transition ranges and in a setup arc on ``rst_axi_n``, so the check tells them apart by their library names, which must also give the corner's voltage and temperature.

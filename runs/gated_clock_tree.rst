@@ -208,8 +208,26 @@ Routed layouts
      - 926
      - 63.96
      - the clock check found two ``clk_axi`` to ``clk_core`` pairs 0.188 ns apart at slow
+   * - a9: the ``clk_axi`` tree moved by a size change at its root
+     - 0.924, 0.069
+     - 0.142
+     - 985
+     - 63.97
+     - nine pairs from the register file into lane 2 still 0.151 to 0.158 ns apart at slow
+   * - a10: pairs over 0.135 ns trimmed by a delay cell at the early register's leaf (6 cells)
+     - 0.924, 0.062
+     - 0.136
+     - 967
+     - 63.96
+     - the worst pair fell to 0.119 ns, but hold at the fast corner fell below the goal on a memory data input
+   * - a11: the last hold endpoints mended on sign-off's extraction corners (5 cells)
+     - 0.924, 0.070
+     - 0.136
+     - 972
+     - 63.96
+     - final layout of release 1.3
 
-Setup, hold, skew and power of a3 to a7 are sign-off's, from runs of ``power``, ``slack``, ``clocks`` and ``electrical`` on each layout. In a3 the balance aimed every leaf at the latest register of both trees and padded 697 leaves, which cost 0.81 mW, more than the power held from release 1.2 allows. Balancing each clock against its own latest register, on the extraction scaled as sign-off's slow corner, needed 86 to 167 delay cells.
+Setup, hold, skew and power of a3 to a11 are sign-off's, from runs of ``power``, ``slack``, ``clocks`` and ``electrical`` on each layout. In a3 the balance aimed every leaf at the latest register of both trees and padded 697 leaves, which cost 0.81 mW, more than the power held from release 1.2 allows. Balancing each clock against its own latest register, on the extraction scaled as sign-off's slow corner, needed 86 to 167 delay cells.
 
 Moving placement to the LEF's cut resistance changed the placement of the lane recurrence and cost 0.37 ns of setup in sign-off (a5 against a5b). The placement therefore keeps the platform's values and stays release 1.2's, and the later stages take the LEF's. With the platform's values the flow read hold 30 ps better than sign-off (a5).
 
@@ -218,9 +236,24 @@ Hold repaired before routing asked for buffers by the estimates, which read the 
 Release 1.3's tree
 ------------------
 
-The flow of commit 5d4c569 builds the tree as a7 did and then moves the whole ``clk_axi`` tree by one size change at its root. Before that move, the register pairs joined across the clocks read -0.195 to +0.056 ns from ``clk_axi`` to ``clk_core`` and +0.037 to +0.119 ns the other way, so a move of 0.04 to 0.085 ns would have brought them all within 0.150 ns. The root buffers' sizes offer no such step. The first buffer at ``buf_8`` moved the tree 0.084 ns in the balance's own timing, and 0.09 ns once routed, which left nine pairs from the register file to lane 2 at up to 0.158 ns. A second size change gained nothing on that. Moving the ``clk_axi`` tree also took the ``clk_core`` tree's mean arrival, which sign-off reports as the clock latency, from 2.00 to 1.93 ns, and raised hold at the fast corner from 0.065 to 0.069 ns.
+The flow of commit 5d4c569 built the tree as a7 did and then moved the whole ``clk_axi`` tree by one size change at its root (a9). Before that move, the register pairs joined across the clocks read -0.195 to +0.056 ns from ``clk_axi`` to ``clk_core`` and +0.037 to +0.119 ns the other way, so a move of 0.04 to 0.085 ns would have brought them all within 0.150 ns. The root buffers' sizes offer no such step. The first buffer at ``buf_8`` moved the tree 0.084 ns in the balance's own timing, and once routed the pairs from the register file's early leaves into lane 2's page configuration, the latest registers of ``clk_core`` at 2.00 ns, read 0.155 ns. The clock check on the hand-off parasitics found nine of them over 0.150 ns, up to 0.158 ns from ``ink_enable[2]`` to lane 2's ``active``:
 
-The figures of release 1.3 are from the working build of that flow, which the clean-checkout sign-off run rebuilt (``runs/release_1_3.rst``): sign-off's ``power``, ``slack``, ``clocks`` and ``electrical`` groups, ``make clock-check`` on the hand-off parasitics and ``flow/gated_tree_report.tcl``. Release 1.2's are from its sign-off and from the same check and report on its final database.
+.. code-block:: text
+
+   FAIL path skew 0.158 ns from u_register_file.ink_enable[2]$_DFF_PP1_/CLK to g_lane[2].u_lane.active$_DFF_PP0_/CLK (hold), over 0.150
+   FAIL path skew 0.155 ns from u_register_file.g_ink[2].ink_thresholds_value[6]$_DFF_PP1_/CLK to g_lane[2].u_lane.page_thresholds[6]$_DFF_P_/CLK (hold), over 0.150
+
+Those launch registers sat at 1.84 ns, at the early end of ``clk_axi``'s 1.84 to 1.99 ns. The pair trim (a10) reads the pairs as the clock check takes them, 30,224 of them, and gives the leaf of each pair's early register a delay cell where every other pair of that leaf stays within 0.135 ns. Five leaves of the register file took a ``sg13g2_buf_2`` in the first round. The lighter load made the neighbouring ``cfg_width`` leaf 0.02 ns earlier, so its pair into lane 2 rose from 0.133 to 0.154 ns, and a second round trimmed that leaf too:
+
+.. code-block:: text
+
+   pairs: round 1, 5 delay cells, the worst pair now +0.154 ns from u_register_file.cfg_width[2]$_DFF_PP0_/CLK to g_lane[2].u_lane.last_column[9]$_DFF_PP0_/CLK
+   pairs: leaf clkbuf_leaf_0__000845_, 0.154 ns apart, takes sg13g2_buf_2
+   pairs: round 2, 1 delay cells, the worst pair now +0.123 ns from g_lane[1].u_lane.u_quantizer.carry[4]$_DFFE_PP0P_/CLK to g_lane[2].u_lane.page_thresholds[20]$_DFF_P_/CLK
+
+The clock check then read the worst pair at 0.119 ns at slow, with none over 0.150 ns. Hold at the fast corner in a10 fell to 0.062 ns, under the goal, on a path from lane 3's write slot into its error-line memory. The routed repair had aimed at 0.09 ns on the nominal extraction and read that path at 0.091 ns, where sign-off's fast corner, with 12% less wire capacitance, read 29 ps less. A round of ``repair_timing -hold`` at a margin of 0.075 ns on the extraction scaled to sign-off's corners found five endpoints under it in ``shift`` mode and still added 2,084 cells there and 574 in ``func`` mode, and was dropped. The hold touch (a11) gives each endpoint under 0.075 ns on those scaled parasitics one cell beside its pin. The first try put the cells at the memory's origin, far from its pins, and sign-off's electrical check failed at 1.10 ns of transition on ``A_DIN[56]``; placed beside the pin, five ``sg13g2_buf_1`` cells on error-line data inputs of lanes 3 and 4, all found in ``shift`` mode, brought hold to 0.070 ns in both modes, and ``func`` mode then had no endpoint under 0.075 ns.
+
+The figures of release 1.3 are from the layout of a11 (commit 1f3e707), which the clean-checkout sign-off run rebuilt with the same DEF (``runs/release_1_3.rst``): sign-off's ``power``, ``slack``, ``clocks`` and ``electrical`` groups, ``make clock-check`` on the hand-off parasitics and ``flow/gated_tree_report.tcl``. Release 1.2's are from its sign-off and from the same check and report on its final database.
 
 .. list-table::
    :header-rows: 1
@@ -233,22 +266,22 @@ The figures of release 1.3 are from the working build of that flow, which the cl
      - 283 (275), none
    * - clock buffers and delay cells in the trees (``clk_core``, ``clk_axi``)
      - 1,853 and 142
-     - 2,141 and 204, 167 of them delay cells of the routed balance
+     - 2,141 and 210, 173 of them delay cells of the routed balance (167 by leaf, 6 by pair)
    * - mean insertion at slow, gated and ungated ``clk_core`` registers
      - 2.170 and 2.190 ns
      - 1.928 and 1.931 ns
    * - sign-off clock latency, ``clk_core`` and ``clk_axi`` at slow
      - 2.171 and 2.172 ns
-     - 1.928 and 1.911 ns
+     - 1.928 and 1.914 ns
    * - clock skew at slow, sign-off (``clock_skew_ns``)
      - 0.234 ns
-     - 0.142 ns (``clk_core`` 0.135, ``clk_axi`` 0.142 in the clock check)
+     - 0.136 ns (``clk_core`` 0.136, ``clk_axi`` 0.130 in the clock check)
    * - skew of registers joined by a path at slow, clock check
      - -0.164 to +0.144 ns, 30 pairs over 0.150 ns
-     - -0.117 to +0.158 ns, 9 pairs over 0.150 ns, all from ``clk_axi`` to ``clk_core``
+     - -0.117 to +0.119 ns, none over 0.150 ns
    * - skew at fast, clock check
      - 0.171 ns over ``clk_core``'s registers, pairs -0.138 to +0.139 ns
-     - 0.126 ns, pairs -0.106 to +0.115 ns
+     - 0.126 ns, pairs -0.106 to +0.100 ns
    * - worst tree-pin slew at typical, and at slow
      - 0.257 ns at a buffer input (0.302 ns)
      - 0.142 ns at a buffer input (0.189 ns)
@@ -257,10 +290,10 @@ The figures of release 1.3 are from the working build of that flow, which the cl
      - 2,087 um, 156
    * - hold buffers
      - 1,615
-     - 985: 379 from ``clk_axi`` banks into the lanes' page configuration, 333 into memory inputs, 80 from memory outputs, 193 other
+     - 972 by the worst hold path through each: 376 from bank to bank behind a unit gate, 338 into memory inputs, 69 from memory outputs, 189 other
    * - hold WNS at fast, ``func`` and ``shift``
      - +0.037 and +0.037 ns
-     - +0.069 and +0.069 ns
+     - +0.070 and +0.070 ns
    * - setup WNS and TNS at slow
      - +0.922 ns, 0
      - +0.924 ns, 0
@@ -269,14 +302,18 @@ The figures of release 1.3 are from the working build of that flow, which the cl
      - 0.65 to 0.95 ns
    * - worst enable setup slack at a gate, slow
      - 1.700 ns
-     - 0.975 ns (the packer's entry gate of ink 5, entry 0)
+     - 0.970 ns (the packer's entry gate of ink 5, entry 0)
    * - power at typical: total, flip-flops, clock tree, logic, memories
      - 64.25, 33.93, 13.34, 9.71, 7.27 mW
-     - 63.97, 33.94, 13.11, 9.64, 7.27 mW
+     - 63.96, 33.94, 13.11, 9.64, 7.27 mW
 
 The clock check read both releases' final layouts with their hand-off parasitics, whose capacitance is scaled as sign-off's. Release 1.3's gate delays, read the same way, are 0.22 ns for a gate and 0.40 ns for a gate with its first buffer at the slow corner, 0.09 and 0.17 ns at the fast one, on average. Registers behind no gate, one gate and two gates arrive at 2.025, 2.021 and 2.029 ns at the slow corner with the 5% late derate, and at 0.89 ns at the fast one.
 
 Not met, and not checked
 ------------------------
 
-The nets below the gates are not held to 200 um (``signoff/pending``): the lane gates' trees keep long nets from strong buffers, since cutting them cost up to 2 ns of insertion in the trials, and 45 of the 275 bank gates still have a branch net over 200 um. Nine register pairs from ``clk_axi`` to ``clk_core`` stay over 0.150 ns of skew at slow, by up to 8 ps. The balance and the hold repair read the layout tool's extraction, scaled by 12% in capacitance; on the final layout the trees' mean arrivals agree with the hand-off extraction within 1 ps, but single pairs moved by up to 18 ps between the balance and the final layout. The delay cells and gate moves were not proved equal by a separate run: equivalence of the final netlist with the RTL stands for them in sign-off. Hold repair in ``shift`` mode added most of the hold buffers on scan hops, and no ATPG was run.
+The nets below the gates are not held to 200 um (``signoff/pending``). The lane gates' trees keep long nets from strong buffers, since cutting them cost up to 2 ns of insertion in the trials, and 45 of the 275 bank gates still have a branch net over 200 um. The clock check therefore fails on 150 ``clk_core`` and 6 ``clk_axi`` nets, the longest 2,087 um below lane 0's gate, and ``make signoff`` fails with it.
+
+The views check fails on one arc in both ``shift`` views of the new layout, and failed the same way on a9's layout: the Liberty setup arc of ``s_axi_rready`` falling is 0.36 ps (typical) and 0.23 ps (fast) from the timer's port path, against its 0.1 ps for setup and hold arcs. On that path the timer gives the output of a ``sg13g2_nand3b_1`` the 0.071 ns edge of its ``B`` input, where the path's own input ``A_N`` gives 0.055 ns, and the next gate's delay follows that edge. The timing model's arc most likely carries the port's own edges, which would explain the difference; this was not proved by a separate run. Both values lie far inside the 2% of the period to which the hand-off views are held against sign-off, and the item is listed in ``signoff/pending``.
+
+The balance and the hold repair read the layout tool's extraction, scaled by 12% in capacitance. On the final layout the trees' mean arrivals agree with the hand-off extraction within 1 ps, but single pairs moved by up to 4 ps between the pair trim and the final layout, which the 0.135 ns aim of the trim allows for. The hold touch read the fast corner 4 ps kinder than sign-off on its worst endpoint. The delay cells and gate moves were not proved equal by a separate run: equivalence of the final netlist with the RTL stands for them in sign-off. No ATPG was run.

@@ -33,3 +33,5 @@ gated tree a5: platform cut resistance everywhere,sign-off (power slack clocks),
 gated tree a6: release 1.2 placement and per-clock balance on slow capacitance,sign-off (power slack clocks electrical; electrical failed),sign-off extraction,0.924,0.000,0.067,,0,,,3aa1d85+,2026-12-26,gated_clock_tree.rst
 gated tree a7: transitions held in routed repairs and clk_axi root matched on routed wires,sign-off (power slack clocks electrical),sign-off extraction,0.924,0.000,0.065,,0,,,3aa1d85+,2026-12-26,gated_clock_tree.rst
 gated tree a9: clk_axi tree moved by a root size change,sign-off (power slack clocks electrical),sign-off extraction,0.924,0.000,0.069,,0,,,87adda3+,2026-12-26,gated_clock_tree.rst
+gated tree a10: pairs over 0.135 ns trimmed at the early register's leaf,sign-off (power slack clocks electrical),sign-off extraction,0.924,0.000,0.062,,0,,,a009dad+,2026-12-26,gated_clock_tree.rst
+gated tree a11: hold touch beside the memory's pin on sign-off's extraction corners,sign-off (power slack clocks electrical),sign-off extraction,0.924,0.000,0.070,,0,,,11f9713,2026-12-26,gated_clock_tree.rst
