@@ -147,7 +147,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are the block's TopMetal1 straps, 3.28 um wide, with 35 straps of each net at a pitch of 75.24 um, running north to south over the whole block. The chip connects them from TopMetal2. TopMetal2 carries nothing of the block, so the chip's straps can cross it anywhere. They must keep the kit's TM2.bR rule among themselves: 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for more than 50 um.
 
-On the workload of eight lines of 3,072 pixels at the typical corner, sign-off gives 63.97 mW for release 1.3, against 64.25 mW for release 1.2 and 89.49 mW for release 1.1. Release 1.3 keeps release 1.1's outline, memory places, pins and supply straps, and its abstract LEF has every pin in the same place on the same layer (only the antenna areas of the wires at the pins follow the new routes), so a chip floorplan built for release 1.1 or 1.2 takes it unchanged.
+On the workload of eight lines of 3,072 pixels at the typical corner, sign-off gives 63.96 mW for release 1.3, against 64.25 mW for release 1.2 and 89.49 mW for release 1.1. Release 1.3 keeps release 1.1's outline, memory places, pins and supply straps, and its abstract LEF has every pin in the same place on the same layer (only the antenna areas of the wires at the pins follow the new routes), so a chip floorplan built for release 1.1 or 1.2 takes it unchanged.
 
 The static IR-drop limit of 3% per rail is shared between the block and the chip. The block takes 1%. Sign-off measured the block's own drop on its workload with the supply held at assumed feed points: the chip's TopMetal2 straps crossing the block in pairs every 200 um (``VDD`` 50 um and ``VSS`` 150 um above each multiple of 200 um), with one feed at each crossing with a TopMetal1 strap of the same net. The chip's grid must keep its own drop up to those points within the remaining 2%. A sparser chip grid raises the block's share and must be checked again.
 
