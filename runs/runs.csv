@@ -35,3 +35,5 @@ gated tree a7: transitions held in routed repairs and clk_axi root matched on ro
 gated tree a9: clk_axi tree moved by a root size change,sign-off (power slack clocks electrical),sign-off extraction,0.924,0.000,0.069,,0,,,87adda3+,2026-12-26,gated_clock_tree.rst
 gated tree a10: pairs over 0.135 ns trimmed at the early register's leaf,sign-off (power slack clocks electrical),sign-off extraction,0.924,0.000,0.062,,0,,,a009dad+,2026-12-26,gated_clock_tree.rst
 gated tree a11: hold touch beside the memory's pin on sign-off's extraction corners,sign-off (power slack clocks electrical),sign-off extraction,0.924,0.000,0.070,,0,,,11f9713,2026-12-26,gated_clock_tree.rst
+make signoff --record from a clean checkout on 1f3e707,sign-off,sign-off extraction,0.924,0.000,0.070,1,0,2614780,56.0,1f3e707,2026-12-26,release_1_3.rst
+release 1.3: make signoff --release from a clean checkout on f455e10,sign-off (release bars),sign-off extraction,0.924,0.000,0.070,1,0,2614780,56.0,f455e10,2026-12-26,release_1_3.rst
