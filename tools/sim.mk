@@ -1,9 +1,11 @@
 SIMULATOR := poppy
 SIM_THREADS ?= 3
-sim_build := build/tb
+DESIGN ?= design.json
+SIM_FOLDER ?= build/tb
+sim_build := $(SIM_FOLDER)
 
 # sources and runs from the design description
-design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))' 2>/dev/null)
+design_list = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join($(1)))' 2>/dev/null)
 SIM_RTL ?= $(call design_list,d["files"])
 BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 BENCH_FILES := $(call design_list,d["bench"]["files"])
@@ -19,11 +21,11 @@ sim_defines := -DFUNCTIONAL -DUNIT_DELAY=
 poppy_run := $(SIMULATOR) sim --timescale 1ns/1ps --threads $(SIM_THREADS)
 
 # one run a line, as the bench's plusargs
-$(sim_build)/runs.txt: design.json
+$(sim_build)/runs.txt: $(DESIGN)
 	@mkdir -p $(@D)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $@
 
-$(sim_build)/poppy/bench.f: design.json $(MAKEFILE_LIST)
+$(sim_build)/poppy/bench.f: $(DESIGN) $(MAKEFILE_LIST)
 	@mkdir -p $(@D)
 	printf '%s\n' $(sim_defines) $(addprefix +incdir+,$(BENCH_INC)) $(kit_models) $(SIM_RTL) $(BENCH_FILES) > $@
 
@@ -64,7 +66,7 @@ bench-random-start: $(sim_build)/poppy/bench.f $(sim_build)/runs.txt
 verilator_flags := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY $(sim_defines) --x-initial unique --x-assign unique -j $(SIM_THREADS) -CFLAGS -O1
 
-$(sim_build)/verilator/obj/bench: $(SIM_RTL) $(BENCH_FILES) $(BENCH_HEADERS) design.json
+$(sim_build)/verilator/obj/bench: $(SIM_RTL) $(BENCH_FILES) $(BENCH_HEADERS) $(DESIGN)
 	@mkdir -p $(sim_build)/verilator
 	verilator $(verilator_flags) $(addprefix -I,$(BENCH_INC)) --top-module $(BENCH_TOP) --Mdir $(sim_build)/verilator/obj -o bench \
 	  $(kit_models) $(SIM_RTL) $(BENCH_FILES) > $(sim_build)/verilator/build.log 2>&1 || { grep -m5 '%Error' $(sim_build)/verilator/build.log; exit 1; }
