@@ -330,6 +330,27 @@ early: $(build)/3_2_scan_stitch.odb
 clean-flow:
 	rm -rf $(build) build/signoff_early build/signoff_early.log
 
+# release 1.4: the RTL, model and testbench patches of eco/ applied to a copy of
+# release 1.3's sources, with a design description that names the copy
+ECO_FOLDER ?= build/eco
+eco := $(ECO_FOLDER)
+eco_patches := $(sort $(wildcard eco/*.patch))
+eco_sources := $(sort $(wildcard rtl/*.v rtl/ihp/*.v tb/*))
+
+.PHONY: eco-sources
+eco-sources: $(eco)/design.json
+
+$(eco)/sources.sha: design.json $(eco_sources) $(eco_patches) FORCE
+	$(content)
+$(eco)/design.json: $(eco)/sources.sha
+	rm -rf $(eco)/rtl $(eco)/tb && mkdir -p $(eco)
+	cp -r rtl tb $(eco)/
+	for file in $(eco_patches); do patch -s -p1 -d $(eco) -i $(abspath $$file) || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); at = lambda p: "$(eco)/" + p; \
+	  d["files"] = [at(p) for p in d["files"]]; d["bench"]["files"] = [at(p) for p in d["bench"]["files"]]; \
+	  d["bench"]["inc"] = [at(p) for p in d["bench"]["inc"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@.new
+	mv $@.new $@
+
 # sky130 reference netlist, its proof and the netlist testbench runs
 include tools/reference.mk
 include tools/checks.mk

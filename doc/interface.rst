@@ -160,8 +160,8 @@ Each reset is active low and is synchronized to its own clock by two flip-flops 
      - abandoned; the next beat that starts a page must carry ``s_axis_tuser``
      - continues with the configuration that it sampled
    * - registers
-     - unchanged; ``STATUS.CORE_RESET`` reads 1
-     - return to their reset values
+     - unchanged, except ``PAGE_COUNT``, ``STATUS.PAGE_DONE`` and ``STATUS.FRAME_ERR``, which read 0; ``STATUS.CORE_RESET`` reads 1
+     - return to their reset values, except ``PAGE_COUNT``, which is unchanged
    * - AXI4-Lite channels
      - operate; mask-window accesses complete at once with SLVERR (see `Mask window`_)
      - no handshake completes while in reset (``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0); a response not yet accepted is lost
@@ -300,8 +300,8 @@ The register file is an AXI4-Lite slave on ``clk_axi`` with a 12-bit byte addres
      - ``ID``
      - 31:0
      - RO
-     - 0x48540106
-     - block identity; bits 7:0 give the lane count; a write completes with SLVERR
+     - 0x48540206
+     - block identity; bits 15:8 give the revision (0x02 from release 1.4, 0x01 before) and bits 7:0 the lane count; a write completes with SLVERR
    * - 0x004
      - ``STATUS``
      - 0
@@ -316,10 +316,16 @@ The register file is an AXI4-Lite slave on ``clk_axi`` with a 12-bit byte addres
      - ``CORE_RESET``, 1 while the core is in reset
    * -
      -
+     - 2
+     - W1C
+     - 0
+     - ``PAGE_DONE``, set when a page ends (release 1.4); see `Status bits`_
+   * -
+     -
      - 8
      - W1C
      - 0
-     - ``FRAME_ERR``, set by a framing fault of the contone input; either reset clears it
+     - ``FRAME_ERR``, set by a framing fault of the contone input; see `Status bits`_
    * - 0x008
      - ``WIDTH``
      - 11:0
@@ -362,6 +368,12 @@ The register file is an AXI4-Lite slave on ``clk_axi`` with a 12-bit byte addres
      - RW
      - 0
      - first ink of a sweep when the block has fewer than six lanes; with six lanes it reads 0 and writes are ignored
+   * - 0x020
+     - ``PAGE_COUNT``
+     - 15:0
+     - RO
+     - 0
+     - pages ended since the last core reset, wrapping from 65,535 to 0 (release 1.4); a write completes with SLVERR
    * - 0x100 + 0x10i
      - ``THRESH_i``
      - 7:0, 15:8, 23:16
@@ -387,7 +399,48 @@ The register file is an AXI4-Lite slave on ``clk_axi`` with a 12-bit byte addres
      - kept
      - the mask tile, see `Mask window`_
 
-The registers keep their values through a core reset and can be read and written while the core is in reset. Values are not checked against each other, so thresholds and levels need not rise with ``k``.
+The registers keep their values through a core reset and can be read and written while the core is in reset, except ``PAGE_COUNT``, ``STATUS.PAGE_DONE`` and ``STATUS.FRAME_ERR``, which the core holds. Values are not checked against each other, so thresholds and levels need not rise with ``k``.
+
+Status bits
+~~~~~~~~~~~
+
+``STATUS.PAGE_DONE``, ``STATUS.FRAME_ERR`` and ``PAGE_COUNT`` are core registers. A read of ``STATUS`` or ``PAGE_COUNT`` returns their values just before the ``clk_axi`` edge at which ``s_axi_rvalid`` rises. The core edges below are ``clk_core`` rising edges.
+
+A page ends at the core edge at which it has left the block: its last pixel has passed to the lanes, and every lane and the plane packer have then been idle for the settle count of 15 cycles (see `Latency`_). ``PAGE_ACTIVE`` falls at that edge, unless the first beat of the next page has already been accepted, in which case ``PAGE_ACTIVE`` stays 1 and the next page starts at the same edge or, behind a landing mask write, later. With every ink disabled, a page ends at the fourth core edge after the edge that accepts its last beat. At the edge at which a page ends, ``PAGE_DONE`` is set and ``PAGE_COUNT`` rises by one. A page that a core reset cuts short does not end, sets nothing and is not counted.
+
+A framing fault (see `Page framing`_) sets ``FRAME_ERR`` at the core edge at which the unpacker takes the beat from its input register. For a beat accepted while no page is open and the unpacker holds no beat, that is the first core edge after the edge that accepts it.
+
+A write of 1 to bit 2 or bit 8 of ``STATUS`` clears that bit at exactly one core edge, the first after the ``clk_axi`` edge at which ``s_axi_bvalid`` rises for the write. That core edge lies in the middle of the next ``clk_axi`` cycle. A set at the same core edge wins, and the bit stays 1. A set at the following core edge, which is the next ``clk_axi`` edge, is kept as well. A write of 0 to either bit changes nothing.
+
+.. note::
+
+   In release 1.3 a clear of ``FRAME_ERR`` acted at both core edges of that ``clk_axi`` cycle, so a framing fault at the first of them was lost, and a framing fault while the register file was in reset set the bit. Release 1.4 fixes the first and holds the bit clear in the second case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``PAGE_DONE``
+     - ``FRAME_ERR``
+     - ``PAGE_COUNT``
+   * - core reset (``rst_core_n``)
+     - 0
+     - 0
+     - 0
+   * - register-file reset (``rst_axi_n``)
+     - held at 0 while the register file is in reset, and a page that ends then does not set it
+     - held at 0 while the register file is in reset, and a fault then does not set it
+     - unchanged, and pages that end then are counted
+   * - set and clear at the same core edge
+     - stays 1
+     - stays 1
+     - 
+   * - page end and count at 65,535
+     - set
+     - 
+     - 0
+
+The register file is in reset from the ``clk_axi`` edge at which its synchronized reset asserts to the edge at which it releases (see `Resets`_). The core is in reset likewise on ``clk_core``.
 
 Write and read channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,8 +473,10 @@ Concurrent requests
      - decided in the core at one clock edge; the write lands before the page's first pixel, or the write gets SLVERR
    * - configuration write during a page
      - takes effect at the next page (see `Page framing`_)
-   * - ``STATUS.FRAME_ERR`` set and cleared in the same cycle
-     - it stays set
+   * - ``STATUS.FRAME_ERR`` or ``STATUS.PAGE_DONE`` set at the core edge at which a write of 1 clears it
+     - it stays set (see `Status bits`_)
+   * - ``STATUS.FRAME_ERR`` or ``STATUS.PAGE_DONE`` set while the register file is in reset
+     - it stays clear
 
 Throughput
 ----------
