@@ -351,6 +351,54 @@ $(eco)/design.json: $(eco)/sources.sha
 	  d["bench"]["inc"] = [at(p) for p in d["bench"]["inc"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@.new
 	mv $@.new $@
 
+# the patched copy synthesized by release 1.3's script, for the patch's cells and for equivalence
+eco_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(eco)/design.json"))["files"]))' 2>/dev/null)
+
+$(eco)/synth.sha: $(eco)/design.json $(eco_rtl) tools/synth.tcl constraints/func.sdc FORCE
+	$(content)
+$(eco)/synth/halftone_engine.v: $(eco)/synth.sha
+	$(call synthesize,$(eco)/synth,$$(python3 -c 'import json; print(" ".join(json.load(open("$(eco)/design.json"))["files"]))'))
+
+# The ECO on release 1.3's routed database. The patch netlist is taken from the patched
+# synthesis; insertion, placement, the clock, reset and scan joins and the incremental
+# route run in one session, then the repair of the changed paths and the final views.
+eco_flow := $(eco)/flow
+eco_scripts := flow/eco.tcl flow/eco_common.tcl flow/eco_insert.tcl flow/eco_place.tcl flow/eco_clock_scan.tcl
+
+.PHONY: eco eco-layout eco-equivalence eco-handoff eco-checks
+
+$(eco_flow)/7_0_patch.sha: $(eco)/synth.sha $(build)/synth.sha flow/eco_cones.tcl FORCE
+	$(content)
+$(eco_flow)/7_0_patch.tcl: $(eco_flow)/7_0_patch.sha | $(eco)/synth/halftone_engine.v $(build)/synth/halftone_engine.v
+	$(call lay_out,flow/eco_cones.tcl,$(eco_flow)/7_0_patch.log)
+	grep -E '^eco cones' $(eco_flow)/7_0_patch.log
+
+$(eco_flow)/7_4_eco_route.sha: $(eco_flow)/7_0_patch.sha $(build)/6_final.sha $(eco_scripts) FORCE
+	$(content)
+$(eco_flow)/7_4_eco_route.odb: $(eco_flow)/7_4_eco_route.sha | $(eco_flow)/7_0_patch.tcl $(build)/6_final.odb $(build)/3_2_scan_stitch.odb
+	$(call lay_out,flow/eco.tcl,$(eco_flow)/7_4_eco_route.log)
+	grep -E '^eco (insert|place|scan|route)|DRT-0199' $(eco_flow)/7_4_eco_route.log | tail -8
+
+$(eco_flow)/7_5_eco_repair.sha: $(eco_flow)/7_4_eco_route.sha flow/eco_repair.tcl FORCE
+	$(content)
+$(eco_flow)/7_5_eco_repair.odb: $(eco_flow)/7_5_eco_repair.sha | $(eco_flow)/7_4_eco_route.odb
+	$(call lay_out,flow/eco_repair.tcl,$(eco_flow)/7_5_eco_repair.log)
+	grep -E '^eco repair|^worst slack' $(eco_flow)/7_5_eco_repair.log
+
+# the final layout under release 1.3's names in the ECO's folder
+$(eco_flow)/6_final.sha: $(eco_flow)/7_5_eco_repair.sha flow/eco_final.tcl FORCE
+	$(content)
+$(eco_flow)/6_final.odb: $(eco_flow)/6_final.sha | $(eco_flow)/7_5_eco_repair.odb
+	$(call lay_out,flow/eco_final.tcl,$(eco_flow)/6_final.log)
+
+eco-layout: $(eco_flow)/6_final.odb
+
+# The selectors leave a changed register's D pin unlike the patched RTL's where its clock
+# gate is closed, and release 1.3's write merge keeps the old revision in ID's bits for
+# registers whose gates a write to ID never opens, so the proof reads the gates as enables.
+eco-equivalence: $(eco_flow)/6_final.odb
+	$(call prove,$(eco)/equivalence,$(eco_flow)/6_final.v,$$(python3 -c 'import json; print(" ".join(json.load(open("$(eco)/design.json"))["files"]))'),$(eco)/synth/stages,tools/eqcheck_eco.yaml)
+
 # sky130 reference netlist, its proof and the netlist testbench runs
 include tools/reference.mk
 include tools/checks.mk

@@ -309,3 +309,69 @@ Every port budget counts from the clock's mean arrival at the port registers, wh
      - about 7.0 ns from the launching clock edge to the gate at the slow corner
    * - power
      - at most 76.0 mW on the workload at the typical corner, 15% below release 1.1
+
+Functional ECO of release 1.4
+-----------------------------
+
+Release 1.4 adds ``STATUS.PAGE_DONE`` and ``PAGE_COUNT``, raises the revision in ``ID`` and fixes the clear of ``STATUS.FRAME_ERR`` (see the interface specification, Status bits). It is made as an ECO on release 1.3's routed database, and release 1.3's RTL, outline, pins, macro places, power grid, clock tree and flow scripts stay as they are, so that make still rebuilds release 1.3 exactly. The RTL, model and testbench changes are patches in ``eco/`` that make applies to a copy under ``build/eco``.
+
+The change in the RTL is small. The register file gains a second clear register for ``PAGE_DONE`` and hands its reset to the unpacker apart from the clears. The unpacker gains one flip-flop on the ungated core clock for each clear, which holds the clear's value of the previous core cycle, so that a clear acts in the first core cycle of its ``clk_axi`` cycle only. While the register file is in reset both status bits are held at 0. The unpacker also gains ``page_started``, set when a page starts and cleared when it ends, which marks the end of a page also where the next page is already waiting, the ``PAGE_DONE`` flip-flop and the 16-bit page count.
+
+Patch netlist
+~~~~~~~~~~~~~
+
+The patched copy is synthesized by release 1.3's synthesis script. Its register record, set beside release 1.3's, gives the new registers by name: 21 of them, 20 on ``clk_core`` and ``done_clear_pulse`` on ``clk_axi``. Each new register's next-state cone is copied from that netlist back to the registers and ports of release 1.3, which it reaches by name. A copied cell whose function and inputs equal those of a cell of release 1.3 is not added, and that cell's output is used.
+
+A changed register keeps release 1.3's next-state cone, and a selector ahead of its D pin gives the new cases their values. The selectors are written by hand in the ECO script from existing signals. A register-file read of word ``w`` is recognized from the read-address register, as a read waiting with no write waiting and bit 11 of the address clear, which is exactly the case in which the read-data register loads a register's value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Selector
+   * - ``s_axi_rdata[15:0]``
+     - ``PAGE_COUNT`` on a read of word 8; on a read of word 1, ``PAGE_DONE`` in bit 2; on a read of word 0, bit 8 cleared and bit 9 set
+   * - ``s_axi_rresp[1]``
+     - cleared on a read of word 8, which was unmapped
+   * - ``u_stream_unpacker.frame_error``
+     - release 1.3's value, or the bit held where the clear was already present in the previous core cycle, all held at 0 while the register file is in reset
+
+The patch netlist of the first run held 21 registers, 66 copied cells and 33 selector cells, 120 cells in all. A write-data and strobe cone of about 500 cells, which a first version of ``done_clear_pulse`` copied because it took the written bit through the register file's merge, was avoided by taking the bit from the write-data register, which is the same for a write to ``STATUS``.
+
+Steps
+~~~~~
+
+Each step is a script on the database of the step before, saved after it, and runs with the flow's pinned thread count.
+
+1. Insert: the new registers as ``sg13g2_sdfrbp_1`` and the copied cells, connected by name, and the selectors ahead of the changed registers' D pins.
+2. Place: each new cell in free sites beside the mean place of the pins it connects, with every cell of release 1.3 locked. Fill cells in the way are removed.
+3. Clock, reset and scan: each new flip-flop on the nearest leaf of its own clock that drives fewer than eight sinks, so that no gate or tree level is added, its reset and scan enable from the nearest flip-flop of the same reset, and the new ``clk_core`` flip-flops stitched into the nearest ``clk_core`` chain, in an order by place, after the nearest flip-flop of that chain. ``done_clear_pulse`` joins the ``clk_axi`` part of chain 7 the same way, since a ``clk_axi`` flip-flop in a ``clk_core`` chain would need a lockup latch.
+4. Route: only the nets whose pins changed lose their wires, and the router routes them again incrementally.
+5. Repair: setup and hold of the changed paths on extracted wires, read at sign-off's extraction corners as release 1.3's hold touch reads them, with a buffer or delay cell beside the pin that lacks hold, and the new cells' nets routed again.
+6. Finish: fill, the final database, DEF, netlist and parasitics, GDS and the hand-off views.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO level has its own sign-off configuration with the same limits. Its ``[frozen]`` table keeps release 1.3's ports, pin shapes and order, outline, placement and clock tree, with each new flip-flop and each removed fill cell listed as an exception. Its bounds are derived from the patch netlist before the ECO runs, with ``N`` its cell count and ``F`` its flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - every cell of release 1.3 is locked
+   * - ``cells_added``
+     - ``N`` + ``2N`` fill + 40 repair
+     - the patch, the fill cells that close the gaps beside each new cell (at most two a cell), and one repair cell for each new or changed endpoint
+   * - ``cells_removed``
+     - ``4N``
+     - the fill cells under each new cell, a width of at most four fill cells; no logic cell is removed
+   * - ``nets_rerouted``
+     - ``N`` + ``F`` + 60
+     - every net of the patch, the clock leaf, reset and scan nets of each new flip-flop, and the nets split by the selectors and the repair
+
+It also holds release 1.3's goals (hold at least 0.064 ns at the fast corner, clock skew at most 0.150 ns, power at most 64.25 mW) and release 1.3's own figures: setup at the slow corner at least +0.80 ns, hold at the fast corner at least +0.064 ns in both modes, path skew at most 0.150 ns and every clock-tree pin at most 150 ps at the typical corner.

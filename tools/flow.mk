@@ -38,7 +38,7 @@ grep -E '^(PASS|FAIL|NOTE)' $(2) || { tail -20 $(2); exit 1; }
 grep -q '^floorplan check passes' $(2)
 endef
 
-# $(call prove,folder,netlist,sources,stages): the netlist against the RTL,
+# $(call prove,folder,netlist,sources,stages[,job]): the netlist against the RTL,
 # scan held off and the scan outputs taken from both. The checker refuses
 # paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below.
@@ -50,7 +50,7 @@ python3 tools/drop_ports.py $(2) $(1)/in/net.v scan_out
 cp -r $(4) $(1)/in/stages
 sed -e 's|@STDCELL@|$(stdcell_lib)|' -e "s|@MEMORIES@|$(subst $(space),'$(comma) ',$(strip $(memory_libs)))|" \
   -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/findings.txt && echo dont_care || echo free)|" \
-  -e 's|@THREADS@|$(FLOW_THREADS)|' tools/eqcheck.yaml > $(1)/job.yaml
+  -e 's|@THREADS@|$(FLOW_THREADS)|' $(or $(5),tools/eqcheck.yaml) > $(1)/job.yaml
 grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/findings.txt || true
 cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
   grep -E 'Verdict|differ' run.log | tail -5; exit $$status
