@@ -132,13 +132,15 @@
      wire        write_register = write_waiting & ~write_to_mask;
      wire        write_allowed = write_register & ~refused;
  
-@@ -328,15 +338,21 @@
+@@ -328,15 +338,23 @@
  
      assign cfg_first_ink = first_ink;
  
 -    // frame error clear, also held while this side is in reset
 +    // status clears, one clk_axi cycle each; the unpacker takes them once and holds
 +    // both bits clear while this side is in reset
++    wire status_write = write_register & (write_address[11:2] == 10'd1);
++
      always @(posedge clk or negedge rst_n) begin
 -        if (!rst_n)
 +        if (!rst_n) begin
@@ -147,7 +149,7 @@
 +            done_clear_pulse <= 1'b0;
 +        end else begin
              clear_pulse <= write_allowed & status & merged[8];
-+            done_clear_pulse <= write_allowed & status & merged[2];
++            done_clear_pulse <= status_write & write_strobes[0] & write_data[2];
 +        end
      end
  
@@ -158,7 +160,7 @@
  
      // configuration of each lane's ink
      reg [2:0] lane_ink;
-@@ -459,7 +475,7 @@
+@@ -459,7 +477,7 @@
              s_axi_rdata <= 32'd0;
          end else if (answer_here) begin
              s_axi_rresp <= (read_to_mask | ~mapped) ? SLVERR : OKAY;

@@ -15,22 +15,35 @@ foreach entry $registers {
 }
 dict for {leaf count} $touched_leaves { puts "eco clock: $leaf drives $count sinks" }
 
-# reset and scan enable from the nearest flip-flop of the same reset
+# Reset and scan enable from the nearest net of the same tree that drives fewer than
+# eight loads, so that no tree net takes more loads than the tree builder gave any
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm SCE] getNet] ne "NULL"} { lappend scan_flops $inst }
 }
+set roots {}
+proc cached_root {net} {
+  if {![dict exists $::roots $net]} { dict set ::roots $net [root_of $net] }
+  return [dict get $::roots $net]
+}
+proc nearest_tree_net {flop pin root} {
+  set ::here $flop
+  foreach inst [lsort -command {apply {{a b} { expr {[distance $a $::here] - [distance $b $::here]} }}} $::scan_flops] {
+    if {$inst eq $flop} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [cached_root $net] ne $root} continue
+    if {[sink_count $net] < 8} { return $net }
+  }
+  error "no $pin net of [$root getName] has room for [$flop getName]"
+}
 foreach entry $flops {
   lassign $entry flop source
   set partner [find_inst [dict get $frozen_registers [dict get $source reset]]]
-  set reset_root [root_of [[$partner findITerm RESET_B] getNet]]
-  set nearest ""
-  foreach inst [lsort -command {apply {{a b} { expr {[distance $a $::flop] - [distance $b $::flop]} }}} $scan_flops] {
-    if {$inst eq $flop} continue
-    if {[root_of [[$inst findITerm RESET_B] getNet]] eq $reset_root} { set nearest $inst; break }
+  foreach pin {RESET_B SCE} {
+    set net [nearest_tree_net $flop $pin [cached_root [[$partner findITerm $pin] getNet]]]
+    [$flop findITerm $pin] connect $net
+    puts [format "eco %s: %s on %s, %d loads" [string tolower $pin] [$flop getName] [$net getName] [sink_count $net]]
   }
-  [$flop findITerm RESET_B] connect [[$nearest findITerm RESET_B] getNet]
-  [$flop findITerm SCE] connect [[$nearest findITerm SCE] getNet]
 }
 
 # release 1.3's chain lengths, and the chain of a flip-flop found at its scan output port

@@ -66,9 +66,9 @@ proc is_register {iterm} {
   expr {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]}
 }
 
-# leaves of a clock: nets that drive register clock pins and no other cell, found below
-# the root through the tree's buffers but not through clock gates; a memory's branch,
-# which the tree clocks early, is no leaf
+# leaves of a clock: nets that drive register clock pins and nothing else, found below
+# the root through the tree's buffers but not through clock gates; a net that also
+# drives a gate or a memory, which the tree clocks early, is no leaf
 proc leaves_below {net} {
   set leaves {}
   set pending [list $net]
@@ -77,19 +77,19 @@ proc leaves_below {net} {
     set pending [lrange $pending 1 end]
     set sinks 0
     set branch 0
-    set memory 0
+    set other 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       if {[is_register $iterm]} {
         incr sinks
-      } elseif {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-        set memory 1
       } elseif {[[$iterm getMTerm] getName] eq "A"} {
         lappend pending [[[$iterm getInst] findITerm X] getNet]
         set branch 1
+      } else {
+        set other 1
       }
     }
-    if {$sinks && !$branch && !$memory} { lappend leaves $net }
+    if {$sinks && !$branch && !$other} { lappend leaves $net }
   }
   return $leaves
 }
