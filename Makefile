@@ -399,6 +399,36 @@ eco-layout: $(eco_flow)/6_final.odb
 eco-equivalence: $(eco_flow)/6_final.odb
 	$(call prove,$(eco)/equivalence,$(eco_flow)/6_final.v,$$(python3 -c 'import json; print(" ".join(json.load(open("$(eco)/design.json"))["files"]))'),$(eco)/synth/stages,tools/eqcheck_eco.yaml)
 
+# The ECO's hand-off views and project checks come from release 1.3's own rules and
+# scripts, which name build/flow and the project's root: they run in a folder whose
+# build/flow is the ECO's layout and whose design description and RTL are the patched copy.
+eco_root := build/eco_root
+eco_shared := Makefile tools flow constraints tests signoff doc runs
+ECO_SIGNOFF_OUT ?= build/signoff_eco
+eco_make = $(MAKE) --no-print-directory -C $(eco_root) -o build/flow/6_final.sha -o build/flow/6_final.odb
+
+$(eco_root)/ready: $(eco)/design.json
+	mkdir -p $(eco_root)/build
+	for item in $(eco_shared); do ln -sfn $(CURDIR)/$$item $(eco_root)/$$item; done
+	ln -sfn $(CURDIR)/$(eco)/design.json $(eco_root)/design.json
+	for item in rtl tb; do ln -sfn $(CURDIR)/$(eco)/$$item $(eco_root)/$$item; done
+	ln -sfn $(CURDIR)/$(eco_flow) $(eco_root)/build/flow
+	ln -sfn $(CURDIR)/$(eco) $(eco_root)/build/eco
+	touch $@
+
+eco-handoff: $(eco_flow)/6_final.odb $(eco_root)/ready
+	$(eco_make) handoff views
+
+# release 1.3's project checks on the ECO's layout, with the ECO's chain lengths and
+# sign-off run; every check runs, and any failure fails
+eco-checks: eco-handoff
+	status=0; \
+	tests/check_kit_cells.sh $(CURDIR)/$(eco)/rtl || status=1; \
+	for check in final-check scan-shift clock-check topmetal2-check xcheck clock-gating handoff-check handoff-timing; do \
+	  STITCH_LOG=build/flow/7_3_eco_scan_chains.log $(eco_make) $$check SIGNOFF_OUT=$(CURDIR)/$(ECO_SIGNOFF_OUT) || status=1; done; \
+	$(eco_make) compare-streams IHP_NETLIST=build/flow/6_final.v || status=1; \
+	exit $$status
+
 # sky130 reference netlist, its proof and the netlist testbench runs
 include tools/reference.mk
 include tools/checks.mk

@@ -315,7 +315,7 @@ Functional ECO of release 1.4
 
 Release 1.4 adds ``STATUS.PAGE_DONE`` and ``PAGE_COUNT``, raises the revision in ``ID`` and fixes the clear of ``STATUS.FRAME_ERR`` (see the interface specification, Status bits). It is made as an ECO on release 1.3's routed database, and release 1.3's RTL, outline, pins, macro places, power grid, clock tree and flow scripts stay as they are, so that make still rebuilds release 1.3 exactly. The RTL, model and testbench changes are patches in ``eco/`` that make applies to a copy under ``build/eco``.
 
-The change in the RTL is small. The register file gains a second clear register for ``PAGE_DONE`` and hands its reset to the unpacker apart from the clears. The unpacker gains one flip-flop on the ungated core clock for each clear, which holds the clear's value of the previous core cycle, so that a clear acts in the first core cycle of its ``clk_axi`` cycle only. While the register file is in reset both status bits are held at 0. The unpacker also gains ``page_started``, set when a page starts and cleared when it ends, which marks the end of a page also where the next page is already waiting, the ``PAGE_DONE`` flip-flop and the 16-bit page count.
+The change in the RTL is small. The register file gains a second clear register for ``PAGE_DONE``, which takes bit 2 of the write-data register under strobe 0 on a write to ``STATUS``, and hands its reset to the unpacker apart from the clears. The unpacker gains one flip-flop on the ungated core clock for each clear, which holds the clear's value of the previous core cycle, so that a clear acts in the first core cycle of its ``clk_axi`` cycle only. While the register file is in reset both status bits are held at 0. ``PAGE_DONE`` and ``FRAME_ERR`` stay on the ungated core clock, so that a clear acts while no page is active. The unpacker also gains ``page_started``, set when a page starts and cleared when it ends, which marks the end of a page also where the next page is already waiting, and the 16-bit page count. Both run on the unpacker's gated clock, which passes every edge while a page is active, and change only then.
 
 Patch netlist
 ~~~~~~~~~~~~~
@@ -334,26 +334,28 @@ A changed register keeps release 1.3's next-state cone, and a selector ahead of 
    * - ``s_axi_rresp[1]``
      - cleared on a read of word 8, which was unmapped
    * - ``u_stream_unpacker.frame_error``
-     - release 1.3's value, or the bit held where the clear was already present in the previous core cycle, all held at 0 while the register file is in reset
+     - ``running & (release_1_3_next | (frame_error & clear_seen))``, where ``running`` is the register file's reset released and ``clear_seen`` the clear's previous value
 
-The patch netlist of the first run held 21 registers, 66 copied cells and 33 selector cells, 120 cells in all. A write-data and strobe cone of about 500 cells, which a first version of ``done_clear_pulse`` copied because it took the written bit through the register file's merge, was avoided by taking the bit from the write-data register, which is the same for a write to ``STATUS``.
+The selectors leave a D pin unlike the patched RTL's only where the register's clock gate is closed, and release 1.3's write merge keeps the old revision in the bits of ``ID`` for registers whose gates a write to ``ID`` never opens. The ECO's proof therefore reads the clock gates as enables, and takes a clear that ends at a clock edge as settled, since every reset is released by a synchronizer on its own clock.
+
+The patch netlist of the first run held 21 registers, 61 copied cells and 33 selector cells, 115 cells in all: the copy of 66 cone cells found 5 among release 1.3's cells. A write-data cone of about 500 cells, which a first version of ``done_clear_pulse`` copied because it took the written bit through the register file's merge, was avoided by taking the bit and its strobe from the write-data registers, which is the same for a write to ``STATUS``.
 
 Steps
 ~~~~~
 
-Each step is a script on the database of the step before, saved after it, and runs with the flow's pinned thread count.
+Each step saves its database and runs with the flow's pinned thread count. The router's incremental mode must see the edits, so steps 1 to 4 run in one session.
 
 1. Insert: the new registers as ``sg13g2_sdfrbp_1`` and the copied cells, connected by name, and the selectors ahead of the changed registers' D pins.
-2. Place: each new cell in free sites beside the mean place of the pins it connects, with every cell of release 1.3 locked. Fill cells in the way are removed.
-3. Clock, reset and scan: each new flip-flop on the nearest leaf of its own clock that drives fewer than eight sinks, so that no gate or tree level is added, its reset and scan enable from the nearest flip-flop of the same reset, and the new ``clk_core`` flip-flops stitched into the nearest ``clk_core`` chain, in an order by place, after the nearest flip-flop of that chain. ``done_clear_pulse`` joins the ``clk_axi`` part of chain 7 the same way, since a ``clk_axi`` flip-flop in a ``clk_core`` chain would need a lockup latch.
+2. Place: each new cell in free sites beside the mean place of the pins it connects, with every cell of release 1.3 locked. A new flip-flop goes three quarters of the way from there to the buffer of the nearest leaf of its clock that has room, since its data paths have time to spare and a long branch delays every sink of the leaf. Fill cells in the way are removed and the gaps filled again.
+3. Clock, reset and scan: each new flip-flop on the nearest leaf of its own clock that drives fewer than eight register clock pins and nothing else, counting those already joined, so that no gate or tree level is added; its reset and scan enable from the nearest net of the same tree that drives fewer than eight loads. The 20 new ``clk_core`` flip-flops are spread in groups by place over the seven ``clk_core`` chains, each group ahead of the nearest flip-flop of its chain, which keeps those chains within one flip-flop of each other. ``done_clear_pulse`` joins the ``clk_axi`` part of chain 7 the same way, since a ``clk_axi`` flip-flop in a ``clk_core`` chain would need a lockup latch.
 4. Route: only the nets whose pins changed lose their wires, and the router routes them again incrementally.
-5. Repair: setup and hold of the changed paths on extracted wires, read at sign-off's extraction corners as release 1.3's hold touch reads them, with a buffer or delay cell beside the pin that lacks hold, and the new cells' nets routed again.
-6. Finish: fill, the final database, DEF, netlist and parasitics, GDS and the hand-off views.
+5. Repair: hold and setup of the changed paths, read at sign-off's extraction corners as release 1.3's hold touch reads them, with a buffer or delay cell beside a pin under 0.075 ns of hold, in both modes, and the new cells' nets routed again.
+6. Finish: the final database, DEF, netlist and parasitics under release 1.3's names in the ECO's folder. The GDS, the hand-off views and the project checks then come from release 1.3's own rules, run in a folder whose ``build/flow`` is the ECO's.
 
 ECO targets
 ~~~~~~~~~~~
 
-The ECO level has its own sign-off configuration with the same limits. Its ``[frozen]`` table keeps release 1.3's ports, pin shapes and order, outline, placement and clock tree, with each new flip-flop and each removed fill cell listed as an exception. Its bounds are derived from the patch netlist before the ECO runs, with ``N`` its cell count and ``F`` its flip-flops:
+The ECO level has its own sign-off configuration with the same limits. Its ``[frozen]`` table keeps release 1.3's ports, pin shapes and order, outline, placement and clock tree, with each new flip-flop listed as an exception, since it joins a leaf of the tree. Sign-off's figures leave fill cells out. The bounds are derived from the patch netlist, with ``N`` = 115 its cells, ``R`` = 40 the repair cells allowed (one for each of the 39 new or changed endpoints) and ``T`` = 224 the nets that the patch's cells and joins touch, counted by the insertion before any routing:
 
 .. list-table::
    :header-rows: 1
@@ -365,13 +367,13 @@ The ECO level has its own sign-off configuration with the same limits. Its ``[fr
      - 0
      - every cell of release 1.3 is locked
    * - ``cells_added``
-     - ``N`` + ``2N`` fill + 40 repair
-     - the patch, the fill cells that close the gaps beside each new cell (at most two a cell), and one repair cell for each new or changed endpoint
+     - 155
+     - ``N + R``
    * - ``cells_removed``
-     - ``4N``
-     - the fill cells under each new cell, a width of at most four fill cells; no logic cell is removed
+     - 0
+     - the ECO removes no cell of release 1.3
    * - ``nets_rerouted``
-     - ``N`` + ``F`` + 60
-     - every net of the patch, the clock leaf, reset and scan nets of each new flip-flop, and the nets split by the selectors and the repair
+     - 416
+     - ``1.5 T + 2 R``: the touched nets, half as many again for nets that the router moves around them, and two nets for each repair cell
 
 It also holds release 1.3's goals (hold at least 0.064 ns at the fast corner, clock skew at most 0.150 ns, power at most 64.25 mW) and release 1.3's own figures: setup at the slow corner at least +0.80 ns, hold at the fast corner at least +0.064 ns in both modes, path skew at most 0.150 ns and every clock-tree pin at most 150 ps at the typical corner.

@@ -52,7 +52,7 @@
 +    reg page_started;
 +    wire page_finished = page_started & drained & (work_first | (~work_valid & ~page_open));
 +
-+    always @(posedge gated_clk or negedge rst_n) begin
++    always @(posedge clk or negedge rst_n) begin
 +        if (!rst_n)
 +            page_started <= 1'b0;
 +        else if (page_start)
@@ -61,7 +61,7 @@
 +            page_started <= 1'b0;
 +    end
 +
-+    always @(posedge gated_clk or negedge rst_n) begin
++    always @(posedge clk or negedge rst_n) begin
 +        if (!rst_n)
 +            page_count <= 16'd0;
 +        else if (page_finished)

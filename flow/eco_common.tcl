@@ -99,8 +99,9 @@ proc sink_count {net} {
   return $count
 }
 
-# the nearest leaf of a register's clock that drives fewer than eight sinks, counting
-# those already promised
+# the leaf of a register's clock that drives fewer than eight sinks, counting those
+# already promised: the least loaded within 150 um, else the nearest
+set leaf_reach [expr {150 * $dbu}]
 set leaf_sets {}
 set promised {}
 proc clock_root {source} {
@@ -115,8 +116,11 @@ proc nearest_leaf {root x y} {
     set count [expr {[sink_count $leaf] + ([dict exists $::promised $leaf] ? [dict get $::promised $leaf] : 0)}]
     if {$count >= 8} continue
     lassign [[[driver_of $leaf] getInst] getLocation] leaf_x leaf_y
+    # the least loaded leaf within reach, then the nearest, since each added sink
+    # delays the leaf's own sinks
     set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $here < $best_distance} { set best $leaf; set best_distance $here }
+    set cost [expr {$here > $::leaf_reach ? 1e12 + $here : $count * 1e9 + $here}]
+    if {$best eq "" || $cost < $best_cost} { set best $leaf; set best_cost $cost }
   }
   if {$best eq ""} { error "no leaf below [$root getName] has room" }
   return $best

@@ -80,7 +80,7 @@ while {$changed} {
 set added {}
 dict for {net value} $nets {
   if {$value ne "new"} continue
-  set name [expr {[string match _* $net] ? "eco$net" : [db_name $net]}]
+  set name [expr {[string match _* $net] ? "eco_net$net" : [db_name $net]}]
   dict set nets $net [odb::dbNet_create $block $name]
 }
 foreach cell $patch {
@@ -89,7 +89,7 @@ foreach cell $patch {
   if {[lindex $kind 0] eq "register"} {
     set inst [odb::dbInst_create $block $scan_flop [db_name $name]]
   } else {
-    set inst [odb::dbInst_create $block [$db findMaster $master] eco$name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] eco_cell$name]
   }
   foreach pin_net $pins {
     lassign $pin_net pin net
@@ -116,7 +116,7 @@ proc add_cell {name master connections} {
   set output ""
   foreach {pin net} $connections {
     if {$net eq "out"} {
-      set net [odb::dbNet_create $::block eco_select_$name]
+      set net [odb::dbNet_create $::block eco_select_${name}_net]
       set output $net
     }
     [$inst findITerm $pin] connect [net_of $net]

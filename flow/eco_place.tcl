@@ -34,7 +34,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$count} { dict set targets $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
   }
 }
-# a new flip-flop's clock pin pulls it halfway to the nearest leaf buffer with room
+# A new flip-flop goes most of the way to the nearest leaf buffer with room, since its
+# data paths have time to spare and a long branch on a leaf delays every sink of it.
 foreach entry $registers {
   lassign $entry name source
   set flop [find_inst $name]
@@ -42,7 +43,7 @@ foreach entry $registers {
   set leaf [nearest_leaf [clock_root $source] $x $y]
   dict incr promised $leaf
   lassign [[[driver_of $leaf] getInst] getLocation] leaf_x leaf_y
-  dict set targets $flop [list [expr {($x + $leaf_x) / 2}] [expr {($y + $leaf_y) / 2}]]
+  dict set targets $flop [list [expr {($x + 3 * $leaf_x) / 4}] [expr {($y + 3 * $leaf_y) / 4}]]
 }
 
 foreach inst $added {

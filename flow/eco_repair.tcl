@@ -126,7 +126,7 @@ foreach mode {shift func} {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name eco_hold -net_name eco_hold -location [list $x $y]]
+    set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name eco_hold -net_name eco_hold_net -location [list $x $y]]
     lappend round [$block findInst [get_full_name $buffer]]
     puts [format "eco repair %s: %s hold %.3f ns takes %s" $mode $name $hold $cell]
   }
