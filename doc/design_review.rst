@@ -415,7 +415,7 @@ Release 1.4 changes the function, so its plan was reviewed on the same terms. E-
    * - ER-4
      - The plan did not say which clock ``PAGE_DONE``, ``page_started`` and the count run on. A bit on the unpacker's gated clock would miss a clear that comes while no page is active.
      - medium
-     - ``PAGE_DONE``, ``FRAME_ERR`` and both previous-value flip-flops run on the ungated core clock. ``page_started`` and ``PAGE_COUNT`` run on the unpacker's gated clock, which passes every edge while a page is active, and change only then.
+     - Every new ``clk_core`` flip-flop, and ``FRAME_ERR``, runs on the ungated core clock.
      - bench tests of a clear long after a page ends, and of a register-file reset between pages
    * - ER-5
      - Taking bit 2 of the write-data register for the ``PAGE_DONE`` clear would clear it on a write whose strobe leaves byte 0 unwritten.

@@ -315,7 +315,7 @@ Functional ECO of release 1.4
 
 Release 1.4 adds ``STATUS.PAGE_DONE`` and ``PAGE_COUNT``, raises the revision in ``ID`` and fixes the clear of ``STATUS.FRAME_ERR`` (see the interface specification, Status bits). It is made as an ECO on release 1.3's routed database, and release 1.3's RTL, outline, pins, macro places, power grid, clock tree and flow scripts stay as they are, so that make still rebuilds release 1.3 exactly. The RTL, model and testbench changes are patches in ``eco/`` that make applies to a copy under ``build/eco``.
 
-The change in the RTL is small. The register file gains a second clear register for ``PAGE_DONE``, which takes bit 2 of the write-data register under strobe 0 on a write to ``STATUS``, and hands its reset to the unpacker apart from the clears. The unpacker gains one flip-flop on the ungated core clock for each clear, which holds the clear's value of the previous core cycle, so that a clear acts in the first core cycle of its ``clk_axi`` cycle only. While the register file is in reset both status bits are held at 0. ``PAGE_DONE`` and ``FRAME_ERR`` stay on the ungated core clock, so that a clear acts while no page is active. The unpacker also gains ``page_started``, set when a page starts and cleared when it ends, which marks the end of a page also where the next page is already waiting, and the 16-bit page count. Both run on the unpacker's gated clock, which passes every edge while a page is active, and change only then.
+The change in the RTL is small. The register file gains a second clear register for ``PAGE_DONE``, which takes bit 2 of the write-data register under strobe 0 on a write to ``STATUS``, and hands its reset to the unpacker apart from the clears. The unpacker gains one flip-flop on the ungated core clock for each clear, which holds the clear's value of the previous core cycle, so that a clear acts in the first core cycle of its ``clk_axi`` cycle only. While the register file is in reset both status bits are held at 0. The unpacker also gains ``page_started``, set when a page starts and cleared when it ends, which marks the end of a page also where the next page is already waiting, and the 16-bit page count. Every new ``clk_core`` flip-flop runs on the ungated core clock: ``PAGE_DONE`` and ``FRAME_ERR`` must take a clear while no page is active, and on one tree the new flip-flops find leaves with room and scan neighbours in every ``clk_core`` chain near the unpacker. The unpacker's gated tree reaches only chains 2 to 4, and its leaves there are nearly full, so loading them pushed existing register pairs past the path-skew target. The 17 flip-flops that could run gated cost about 0.07 mW on the ungated clock.
 
 Patch netlist
 ~~~~~~~~~~~~~
