@@ -136,7 +136,7 @@ handoff_views := halftone_engine.gds:all:gds halftone_engine.lef:all:abstract ha
   $(foreach mode,$(handoff_modes),halftone_engine_$(mode).sdc:$(mode):constraints)
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: handoff handoff-timing handoff-check handoff-check-case handoff-timing-case
+.PHONY: handoff handoff-timing handoff-check handoff-check-case handoff-timing-case views-arc-cause
 
 handoff: $(handoff)/manifest.csv
 
@@ -241,6 +241,15 @@ handoff-timing-case: handoff-timing
 	! tclsh tests/handoff_table.tcl $(SIGNOFF_OUT) $(handoff)/cases/timing > $(handoff)/cases/timing/table.txt
 	grep -E -q '^func +slow_1p08V_125C +setup .*FAIL$$' $(handoff)/cases/timing/table.txt
 	@echo "the timing comparison failed on the moved slack"
+
+# one run on the cause named for the views check's s_axi_rready arc in the shift views:
+# the port's setup figure with the nand3b's merged output edge and with its own edge
+views-arc-cause: $(handoff)/ports/func.slow_1p08V_125C.tsv
+	for corner in typ_1p20V_25C fast_1p32V_m40C; do \
+	  ARC_CORNER=$$corner $(LAYOUT) tests/merged_slew.tcl > $(handoff)/ports/merged_slew.$$corner.log 2>&1 || { tail -5 $(handoff)/ports/merged_slew.$$corner.log; exit 1; }; \
+	  grep '^merged slew' $(handoff)/ports/merged_slew.$$corner.log; \
+	  grep -P 's_axi_rready\tinput\tsetup\tfall' $(handoff)/ports/shift.$$corner.tsv; \
+	done
 
 # the picture for the README, drawn from the DEF and cut to 32 colours to stay small
 runs/halftone_engine.png: $(build)/6_final.def flow/picture.tcl
