@@ -268,6 +268,16 @@ signoff: layout signoff/feed.toml
 	for check in final-check scan-shift clock-check topmetal2-check xcheck clock-gating handoff-check handoff-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory compare-streams IHP_NETLIST=$(build)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# the ECO level: its sign-off, its proof against the patched RTL and release 1.3's project checks
+signoff-eco: eco-handoff signoff/feed.toml
+	status=0; \
+	signoff run signoff/halftone_engine_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -40 $(ECO_SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # supply feed points where the chip's TopMetal2 straps are assumed to cross the block
@@ -374,7 +384,7 @@ $(eco)/synth/halftone_engine.v: $(eco)/synth.sha
 eco_flow := $(eco)/flow
 eco_scripts := flow/eco.tcl flow/eco_common.tcl flow/eco_insert.tcl flow/eco_place.tcl flow/eco_clock_scan.tcl
 
-.PHONY: eco eco-layout eco-equivalence eco-handoff eco-checks
+.PHONY: eco eco-layout eco-equivalence eco-handoff eco-checks signoff-eco
 
 $(eco_flow)/7_0_patch.sha: $(eco)/synth.sha $(build)/synth.sha flow/eco_cones.tcl FORCE
 	$(content)

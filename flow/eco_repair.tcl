@@ -73,6 +73,43 @@ set touch_setup 1.0
 set setup_margin 0.80
 set touched {}
 
+# Slew, capacitance and fanout of the patch's nets: the design repair may buffer and
+# size only new cells and their nets, with every cell and net of release 1.3 untouched.
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set before {}
+set frozen {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  if {![dict exists $changed_cells [$inst getName]]} { lappend frozen $inst }
+}
+set patch_nets {}
+dict for {name flag} $changed_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set patch_nets $net 1 }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $patch_nets $net]} { lappend frozen $net }
+}
+foreach object $frozen { $object setDoNotTouch 1 }
+# sign-off's slow corner reads 12% more wire capacitance than these estimates, so data
+# transitions keep 15% in hand, as in the flow's hold repair
+global_route -start_incremental
+set_max_transition 0.85 [current_design]
+repair_design -slew_margin 15 -cap_margin 35
+foreach object $frozen { $object setDoNotTouch 0 }
+set round {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend round $inst
+    dict set changed_cells $name 1
+  }
+}
+puts "eco repair design: [llength $round] cells added or sized"
+
 # the new cells legal among the locked ones, and their nets routed
 proc place_and_route {cells} {
   remove_fillers
@@ -97,6 +134,13 @@ proc place_and_route {cells} {
   global_route -end_incremental
   detailed_route -output_drc build/eco/flow/7_5_eco_repair.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
   global_connect
+}
+
+if {[llength $round]} {
+  place_and_route $round
+  set touched $round
+} else {
+  global_route -end_incremental
 }
 
 foreach mode {shift func} {
