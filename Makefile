@@ -384,7 +384,7 @@ $(eco)/synth/halftone_engine.v: $(eco)/synth.sha
 eco_flow := $(eco)/flow
 eco_scripts := flow/eco.tcl flow/eco_common.tcl flow/eco_insert.tcl flow/eco_place.tcl flow/eco_clock_scan.tcl
 
-.PHONY: eco eco-layout eco-equivalence eco-handoff eco-checks signoff-eco
+.PHONY: eco eco-layout eco-equivalence eco-equivalence-case eco-equivalence-release-1-3 eco-handoff eco-checks signoff-eco
 
 $(eco_flow)/7_0_patch.sha: $(eco)/synth.sha $(build)/synth.sha flow/eco_cones.tcl FORCE
 	$(content)
@@ -412,11 +412,19 @@ $(eco_flow)/6_final.odb: $(eco_flow)/6_final.sha | $(eco_flow)/7_5_eco_repair.od
 
 eco-layout: $(eco_flow)/6_final.odb
 
-# The selectors leave a changed register's D pin unlike the patched RTL's where its clock
-# gate is closed, and release 1.3's write merge keeps the old revision in ID's bits for
-# registers whose gates a write to ID never opens, so the proof reads the gates as enables.
+# Release 1.3's write merge keeps the old revision in ID's bits for registers whose gates a
+# write to ID never opens, but a reset held open by a port in test mode and ending at an
+# edge lets them load it, so the proof takes a clear ending at an edge as settled.
 eco-equivalence: $(eco_flow)/6_final.odb
 	$(call prove,$(eco)/equivalence,$(eco_flow)/6_final.v,$$(python3 -c 'import json; print(" ".join(json.load(open("$(eco)/design.json"))["files"]))'),$(eco)/synth/stages,tools/eqcheck_eco.yaml)
+
+# release 1.3's final netlist against the patched RTL, the same job: the proof must fail
+eco-equivalence-release-1-3: $(build)/6_final.odb $(eco)/synth/halftone_engine.v
+	$(call prove,$(eco)/equivalence_case,$(build)/6_final.v,$$(python3 -c 'import json; print(" ".join(json.load(open("$(eco)/design.json"))["files"]))'),$(eco)/synth/stages,tools/eqcheck_eco.yaml)
+eco-equivalence-case:
+	! $(MAKE) --no-print-directory eco-equivalence-release-1-3 > $(eco)/equivalence_case.log 2>&1
+	grep -E 'Verdict: NOT-EQUIVALENT' $(eco)/equivalence_case.log | cut -c1-200
+	@echo "the ECO's proof failed on release 1.3's netlist"
 
 # The ECO's hand-off views and project checks come from release 1.3's own rules and
 # scripts, which name build/flow and the project's root: they run in a folder whose

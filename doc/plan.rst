@@ -336,7 +336,7 @@ A changed register keeps release 1.3's next-state cone, and a selector ahead of 
    * - ``u_stream_unpacker.frame_error``
      - ``running & (release_1_3_next | (frame_error & clear_seen))``, where ``running`` is the register file's reset released and ``clear_seen`` the clear's previous value
 
-The selectors leave a D pin unlike the patched RTL's only where the register's clock gate is closed, and release 1.3's write merge keeps the old revision in the bits of ``ID`` for registers whose gates a write to ``ID`` never opens. The ECO's proof therefore reads the clock gates as enables, and takes a clear that ends at a clock edge as settled, since every reset is released by a synchronizer on its own clock.
+Release 1.3's write merge keeps the old revision in the bits of ``ID``, which only registers whose gates a write to ``ID`` never opens can load. A reset that test mode hands to a port can end at a clock edge while the gates it holds open pass that edge, so the ECO's proof takes a clear that ends at a clock edge as settled, since in functional mode every reset is released by a synchronizer on its own clock.
 
 The patch netlist of the first run held 21 registers, 61 copied cells and 33 selector cells, 115 cells in all: the copy of 66 cone cells found 5 among release 1.3's cells. A write-data cone of about 500 cells, which a first version of ``done_clear_pulse`` copied because it took the written bit through the register file's merge, was avoided by taking the bit and its strobe from the write-data registers, which is the same for a write to ``STATUS``.
 
