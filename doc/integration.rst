@@ -3,6 +3,32 @@ Integration notes
 
 The block is delivered as one hard macro, ``halftone_engine``, for IHP SG13G2. It is 2,652.48 by 1,772.82 um, holds ten SRAM macros of the kit and is signed off at 8.333 ns for ``clk_core`` at the slow corner (1.08 V, 125 C). Signals use Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
 
+Release 1.4
+-----------
+
+Release 1.4 changes the register map and nothing at the block's boundary. It is made as an ECO on release 1.3's routed layout, so the outline, the memory places, the pins and every pin rectangle of the abstract LEF are release 1.3's, and a chip floorplan built for release 1.1 to 1.3 takes it unchanged. Only the antenna areas of a few LEF pins follow the new routes. Its views are built by ``make eco-handoff`` into ``build/eco_root/build/handoff``, with the same names and manifest as release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.3
+     - Release 1.4
+   * - ``ID`` (0x000)
+     - 0x48540106
+     - 0x48540206: the revision in bits 15:8 is 0x02
+   * - ``STATUS`` bit 2, ``PAGE_DONE``
+     - reads 0
+     - W1C, set at the end of every page, so that the driver sees a page that opens and ends between two polls
+   * - ``STATUS`` bit 8, ``FRAME_ERR``
+     - a write of 1 clears the bit at both core edges of the next ``clk_axi`` cycle, so a framing fault at the first of them is lost
+     - the clear acts at the first of those edges only, and a fault there wins
+   * - ``PAGE_COUNT`` (0x020)
+     - unmapped, SLVERR
+     - read-only count of pages ended since the last core reset; a write completes with SLVERR as before
+
+The interface specification, section Status bits, gives the edges at which the bits change and their behaviour under either reset. A driver that checks ``ID`` for 0x48540106 must accept 0x48540206. The ``FRAME_ERR`` fault of release 1.3 is fixed in release 1.4.
+
 Views
 -----
 

@@ -338,7 +338,7 @@ A changed register keeps release 1.3's next-state cone, and a selector ahead of 
 
 Release 1.3's write merge keeps the old revision in the bits of ``ID``, which only registers whose gates a write to ``ID`` never opens can load. A reset that test mode hands to a port can end at a clock edge while the gates it holds open pass that edge, so the ECO's proof takes a clear that ends at a clock edge as settled, since in functional mode every reset is released by a synchronizer on its own clock.
 
-The patch netlist of the first run held 21 registers, 61 copied cells and 33 selector cells, 115 cells in all: the copy of 66 cone cells found 5 among release 1.3's cells. A write-data cone of about 500 cells, which a first version of ``done_clear_pulse`` copied because it took the written bit through the register file's merge, was avoided by taking the bit and its strobe from the write-data registers, which is the same for a write to ``STATUS``.
+The patch netlist holds 21 registers, 63 copied cells and 33 selector cells, 117 cells in all: of the 68 cells in the new registers' cones, 5 were found among release 1.3's cells. A write-data cone of about 500 cells, which a first version of ``done_clear_pulse`` copied because it took the written bit through the register file's merge, was avoided by taking the bit and its strobe from the write-data registers, which is the same for a write to ``STATUS``.
 
 Steps
 ~~~~~
@@ -355,7 +355,7 @@ Each step saves its database and runs with the flow's pinned thread count. The r
 ECO targets
 ~~~~~~~~~~~
 
-The ECO level has its own sign-off configuration with the same limits. Its ``[frozen]`` table keeps release 1.3's ports, pin shapes and order, outline, placement and clock tree, with each new flip-flop listed as an exception, since it joins a leaf of the tree. Sign-off's figures leave fill cells out. The bounds are derived from the patch netlist, with ``N`` = 115 its cells, ``R`` = 40 the repair cells allowed (one for each of the 39 new or changed endpoints) and ``T`` = 224 the nets that the patch's cells and joins touch, counted by the insertion before any routing:
+The ECO level has its own sign-off configuration with the same limits. Its ``[frozen]`` table keeps release 1.3's ports, pin shapes and order, outline, placement and clock tree, with each new flip-flop listed as an exception, since it joins a leaf of the tree. Sign-off's figures leave fill cells out. The bounds are derived from the patch netlist, with ``N`` = 117 its cells, ``R`` = 40 the repair cells allowed (one for each of the 39 new or changed endpoints) and ``T`` = 226 the nets that the patch's cells and joins touch, counted by the insertion before any routing:
 
 .. list-table::
    :header-rows: 1
@@ -367,13 +367,13 @@ The ECO level has its own sign-off configuration with the same limits. Its ``[fr
      - 0
      - every cell of release 1.3 is locked
    * - ``cells_added``
-     - 155
+     - 157
      - ``N + R``
    * - ``cells_removed``
      - 0
      - the ECO removes no cell of release 1.3
    * - ``nets_rerouted``
-     - 416
+     - 419
      - ``1.5 T + 2 R``: the touched nets, half as many again for nets that the router moves around them, and two nets for each repair cell
 
 It also holds release 1.3's goals (hold at least 0.064 ns at the fast corner, clock skew at most 0.150 ns, power at most 64.25 mW) and release 1.3's own figures: setup at the slow corner at least +0.80 ns, hold at the fast corner at least +0.064 ns in both modes, path skew at most 0.150 ns and every clock-tree pin at most 150 ps at the typical corner.

@@ -21,7 +21,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 155
+max = 157
 
 [[goal]]
 figure = "cells_removed"
@@ -29,7 +29,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 416
+max = 419
 
 # release 1.3's goals, held by the ECO
 [[goal]]
