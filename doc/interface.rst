@@ -192,7 +192,7 @@ A page holds ``HEIGHT`` lines of ``WIDTH`` pixels. It starts with an accepted be
 
 The configuration registers are sampled for a page when its first pixel passes to the lanes. That happens once every lane and the plane packer have delivered the whole previous page and any mask write that the core has taken has landed. Until then the first beat is held and ``s_axis_tready`` stays low. A register write answered before the first beat of a page is accepted applies to that page. A write answered after the page's first pixel passed to the lanes applies to the next page. For a write answered between those two events either outcome is allowed.
 
-A page is active (``STATUS.PAGE_ACTIVE``) from the cycle its first beat is accepted until its last drop code has been accepted on ``m_axis`` and every lane has finished its memory write-back. With every ink disabled, a page ends when its last beat is accepted.
+A page is active (``STATUS.PAGE_ACTIVE``) from the cycle its first beat is accepted until its last drop code has been accepted on ``m_axis`` and every lane has finished its memory write-back. With every ink disabled, a page ends a few cycles after its last beat is accepted, at the edge that `Status bits`_ gives.
 
 Drop output
 -----------
@@ -406,7 +406,7 @@ Status bits
 
 ``STATUS.PAGE_DONE``, ``STATUS.FRAME_ERR`` and ``PAGE_COUNT`` are core registers. A read of ``STATUS`` or ``PAGE_COUNT`` returns their values just before the ``clk_axi`` edge at which ``s_axi_rvalid`` rises. The core edges below are ``clk_core`` rising edges.
 
-A page ends at the core edge at which it has left the block: its last pixel has passed to the lanes, and every lane and the plane packer have then been idle for the settle count of 15 cycles (see `Latency`_). ``PAGE_ACTIVE`` falls at that edge, unless the first beat of the next page has already been accepted, in which case ``PAGE_ACTIVE`` stays 1 and the next page starts at the same edge or, behind a landing mask write, later. With every ink disabled, a page ends at the fourth core edge after the edge that accepts its last beat. At the edge at which a page ends, ``PAGE_DONE`` is set and ``PAGE_COUNT`` rises by one. A page that a core reset cuts short does not end, sets nothing and is not counted.
+A page ends at the core edge at which it has left the block: its last pixel has passed to the lanes, and every lane and the plane packer have then been idle for the settle count of 15 cycles (see `Latency`_). ``PAGE_ACTIVE`` falls at that edge, unless the first beat of the next page has already been accepted, in which case ``PAGE_ACTIVE`` stays 1 and the next page starts at the same edge or, behind a landing mask write, later. With every ink disabled, on a block that is idle and past its first page after a core reset (see `Latency`_), a page of two or more beats ends at the fourth core edge after the edge that accepts its last beat, and a page of one beat at the sixth, since its beat waits two edges for the page to start. At the edge at which a page ends, ``PAGE_DONE`` is set and ``PAGE_COUNT`` rises by one. A page that a core reset cuts short does not end, sets nothing and is not counted.
 
 A framing fault (see `Page framing`_) sets ``FRAME_ERR`` at the core edge at which the unpacker takes the beat from its input register. For a beat accepted while no page is open and the unpacker holds no beat, that is the first core edge after the edge that accepts it.
 
@@ -440,7 +440,7 @@ A write of 1 to bit 2 or bit 8 of ``STATUS`` clears that bit at exactly one core
      - 
      - 0
 
-The register file is in reset from the ``clk_axi`` edge at which its synchronized reset asserts to the edge at which it releases (see `Resets`_). The core is in reset likewise on ``clk_core``.
+The register file's reset holds both bits at 0 at every core edge after the ``clk_axi`` edge at which its synchronized reset asserts, up to and including the edge at which it releases (see `Resets`_). A set at the next core edge is kept. The core reset clears the three at the ``clk_core`` edge at which its synchronized reset asserts.
 
 Write and read channels
 ~~~~~~~~~~~~~~~~~~~~~~~
