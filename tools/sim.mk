@@ -43,10 +43,18 @@ done < $(sim_build)/runs.txt; \
 exit $$failed
 endef
 
-.PHONY: bench bench-random-start bench-verilator xcheck
+.PHONY: bench bench-run bench-random-start bench-verilator xcheck
 
 bench: $(sim_build)/poppy/bench.f $(sim_build)/runs.txt
 	@$(call check_runs,$(sim_build)/poppy,$(poppy_run) -f $(sim_build)/poppy/bench.f --top $(BENCH_TOP) --seed 1)
+
+# one run of the bench by its plusargs (RUN), also one that the design description does not list
+bench-run: $(sim_build)/poppy/bench.f
+	@test -n "$(RUN)" || { echo "bench-run needs RUN, the run's plusargs"; exit 1; }
+	@mkdir -p $(sim_build)/single
+	@start=$$(date +%s); $(poppy_run) -f $(sim_build)/poppy/bench.f --top $(BENCH_TOP) --seed 1 $(RUN) +period_ns=$(BENCH_PERIOD) \
+	  > $(sim_build)/single/run.log 2>&1; status=$$?; tail -6 $(sim_build)/single/run.log; echo "wall $$(( $$(date +%s) - start )) s"; \
+	  [ $$status -eq 0 ] && [ "$$(sed -n '/^\s*$$/d; p' $(sim_build)/single/run.log | tail -1)" = "BENCH PASS" ]
 
 # the reset runs again from a random start of every register and memory of the design
 bench-random-start: $(sim_build)/poppy/bench.f $(sim_build)/runs.txt
