@@ -257,24 +257,35 @@ runs/halftone_engine.png: $(build)/6_final.def flow/picture.tcl
 	  openroad -exit -no_splash -threads 1 flow/picture.tcl > $(build)/picture.log 2>&1 || { tail -5 $(build)/picture.log; exit 1; }
 	convert $(build)/picture.png -colors 32 png8:$@
 
-# sign-off of the final layout, then the project's own checks; every part runs, and any failure fails
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars)
+# sign-off of both levels, then the project's own checks; every part runs, and any failure fails
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars).
+# The two levels' sign-off runs go side by side, but one after the other with --record,
+# since both write runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: layout signoff/feed.toml
+signoff_block = signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1
+signoff_eco = signoff run signoff/halftone_engine_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1
+ifneq ($(findstring --record,$(SIGNOFF_ARGS)),)
+signoff_levels = $(signoff_block) || status=1; $(signoff_eco) || status=1
+else
+signoff_levels = { $(signoff_block); } & block=$$!; { $(signoff_eco); } & eco=$$!; wait $$block || status=1; wait $$eco || status=1
+endif
+signoff: layout eco-handoff signoff/feed.toml
 	status=0; \
-	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 || status=1; \
+	$(signoff_levels); \
 	tail -40 build/signoff.log; \
+	tail -40 $(ECO_SIGNOFF_OUT).log; \
 	tests/check_kit_cells.sh || status=1; \
 	for check in final-check scan-shift clock-check topmetal2-check xcheck clock-gating handoff-check handoff-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory compare-streams IHP_NETLIST=$(build)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-# the ECO level: its sign-off, its proof against the patched RTL and release 1.3's project checks
+# the ECO level alone: its sign-off, its proof against the patched RTL and release 1.3's project checks
 signoff-eco: eco-handoff signoff/feed.toml
 	status=0; \
-	signoff run signoff/halftone_engine_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
+	$(signoff_eco) || status=1; \
 	tail -40 $(ECO_SIGNOFF_OUT).log; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
@@ -384,7 +395,7 @@ $(eco)/synth/halftone_engine.v: $(eco)/synth.sha
 eco_flow := $(eco)/flow
 eco_scripts := flow/eco.tcl flow/eco_common.tcl flow/eco_insert.tcl flow/eco_place.tcl flow/eco_clock_scan.tcl
 
-.PHONY: eco eco-layout eco-equivalence eco-equivalence-case eco-equivalence-release-1-3 eco-handoff eco-checks signoff-eco
+.PHONY: eco eco-count-wrap eco-layout eco-equivalence eco-equivalence-case eco-equivalence-release-1-3 eco-handoff eco-checks signoff-eco
 
 $(eco_flow)/7_0_patch.sha: $(eco)/synth.sha $(build)/synth.sha flow/eco_cones.tcl FORCE
 	$(content)
@@ -411,6 +422,11 @@ $(eco_flow)/6_final.odb: $(eco_flow)/6_final.sha | $(eco_flow)/7_5_eco_repair.od
 	$(call lay_out,flow/eco_final.tcl,$(eco_flow)/6_final.log)
 
 eco-layout: $(eco_flow)/6_final.odb
+
+# the full wrap of PAGE_COUNT from the ports, 65,536 pages, on the patched RTL; it runs
+# outside sign-off and CI, where the deposited wrap stands in
+eco-count-wrap: $(eco)/design.json
+	$(MAKE) --no-print-directory bench-run DESIGN=$(eco)/design.json SIM_FOLDER=$(eco)/tb_runs RUN=+test=count_wrap
 
 # Release 1.3's write merge keeps the old revision in ID's bits for registers whose gates a
 # write to ID never opens, but a reset held open by a port in test mode and ending at an
