@@ -259,16 +259,11 @@ runs/halftone_engine.png: $(build)/6_final.def flow/picture.tcl
 
 # sign-off of both levels, then the project's own checks; every part runs, and any failure fails
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars).
-# The two levels' sign-off runs go side by side, but one after the other with --record,
-# since both write runs/signoff.csv.
+# The two levels' sign-off runs go side by side; each writes its rows of runs/signoff.csv under a file lock.
 SIGNOFF_ARGS ?=
 signoff_block = signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1
 signoff_eco = signoff run signoff/halftone_engine_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1
-ifneq ($(findstring --record,$(SIGNOFF_ARGS)),)
-signoff_levels = $(signoff_block) || status=1; $(signoff_eco) || status=1
-else
 signoff_levels = { $(signoff_block); } & block=$$!; { $(signoff_eco); } & eco=$$!; wait $$block || status=1; wait $$eco || status=1
-endif
 signoff: layout eco-handoff signoff/feed.toml
 	status=0; \
 	$(signoff_levels); \
