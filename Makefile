@@ -373,7 +373,9 @@ $(eco)/design.json: $(eco)/sources.sha
 	for file in $(eco_patches); do patch -s -p1 -d $(eco) -i $(abspath $$file) || exit 1; done
 	python3 -c 'import json, sys; d = json.load(open("design.json")); at = lambda p: "$(eco)/" + p; \
 	  d["files"] = [at(p) for p in d["files"]]; d["bench"]["files"] = [at(p) for p in d["bench"]["files"]]; \
-	  d["bench"]["inc"] = [at(p) for p in d["bench"]["inc"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@.new
+	  d["bench"]["inc"] = [at(p) for p in d["bench"]["inc"]]; json.dump(d, open(sys.argv[1], "w"), indent=2); \
+	  d["bench"]["top"] = "halftone_count_tb"; d["bench"]["files"].append(at("tb/halftone_count_tb.sv")); \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $@.new $(eco)/deposit.json
 	mv $@.new $@
 
 # the patched copy synthesized by release 1.3's script, for the patch's cells and for equivalence
@@ -418,9 +420,11 @@ $(eco_flow)/6_final.odb: $(eco_flow)/6_final.sha | $(eco_flow)/7_5_eco_repair.od
 
 eco-layout: $(eco_flow)/6_final.odb
 
-# the full wrap of PAGE_COUNT from the ports, 65,536 pages, on the patched RTL; it runs
-# outside sign-off and CI, where the deposited wrap stands in
+# The wrap of PAGE_COUNT: from a count of 65,534 written into the register by a bench around
+# the main one, and the full wrap of 65,536 pages from the ports. Neither runs in sign-off,
+# whose bench may not reach inside the design and whose mutant check flattens it.
 eco-count-wrap: $(eco)/design.json
+	$(MAKE) --no-print-directory bench-run DESIGN=$(eco)/deposit.json SIM_FOLDER=$(eco)/deposit_runs RUN="+test=count_wrap +count_deposit"
 	$(MAKE) --no-print-directory bench-run DESIGN=$(eco)/design.json SIM_FOLDER=$(eco)/tb_runs RUN=+test=count_wrap
 
 # Release 1.3's write merge keeps the old revision in ID's bits for registers whose gates a

@@ -52,6 +52,37 @@ The reset runs are repeated from three random start states of the design (``make
 
 Count saturation at 63 and the lower error clamp cannot be reached, because a region takes at most 16 drops a line and its counts halve between lines, so at most about 32 drops stand in one count. ``FIRST_INK`` is not exercised with fewer than six lanes.
 
+Release 1.4
+-----------
+
+Release 1.4's model and testbench are patches in ``eco/`` (``model.patch``, ``bench.patch``) that make applies to a copy of ``tb/`` under ``build/eco``, with the RTL patch. The twelve runs stay, and the new tests sit in them. The checks of release 1.3 whose values release 1.4 changes are held to the new values: ``ID`` reads 0x48540206, ``STATUS`` may carry bit 2, 0x020 has left the list of unmapped addresses for 0x028, and the idle check and the random run's status probe also check ``PAGE_DONE`` and ``PAGE_COUNT`` against the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.4 tests
+   * - ``+test=registers +seed=7``
+     - ``ID``; a page of two pixels, with inks and with none, that opens and ends between two reads of ``STATUS`` (``PAGE_ACTIVE`` 0 in both, ``PAGE_DONE`` 0 then 1, the count one higher); each W1C clear, a write of 0 and writes under strobes 1100, 0010, 0001 and 1110; writes to ``PAGE_COUNT`` under several strobes, answered SLVERR with nothing changed
+   * - ``+test=backtoback +seed=4``
+     - three six-ink pages queued at once, then an ink page followed by a page with no ink, each next first beat accepted before the page before has delivered, with ``PAGE_ACTIVE`` 1 in every poll between them and the count five higher
+   * - ``+test=latency +seed=12``
+     - the set edges measured from swept reads (a dropped beat, and the end of a page with no ink of one beat and of two), then a set meeting a clear at 24 offsets for each bit, alternating the two bits so that both phases of the input are reached, each hitting the clear's edge and the next one
+   * - ``+test=resets +seed=9``
+     - the core reset and the register-file reset alone in mid-page, with reads of ``STATUS`` and ``PAGE_COUNT`` from the first cycle after each; a page with no ink that ends, and a dropped beat, during a register-file reset (both bits clear, the page counted); sets swept across the register-file reset's release
+   * - ``+test=reset_phase +seed=10``
+     - each reset alone swept across a write that clears ``FRAME_ERR`` or ``PAGE_DONE``: the core reset onto the clear's edge and the next, the register-file reset onto the ``clk_axi`` edges on either side of it; then the first-cycle reads, a new set kept and a new clear
+   * - ``halftone_count_tb``, ``+test=count_wrap +count_deposit`` (``make eco-count-wrap``)
+     - a second bench around ``halftone_tb`` that writes 65,534 into the page count after reset, then three pages reading 65,535, 0 and 1 (939 core cycles)
+   * - ``+test=count_wrap`` (``make eco-count-wrap``)
+     - the full wrap from the ports, 65,534 pages of one beat with no ink and three checked ones (263,411 core cycles, 7 s in the simulator)
+
+Neither wrap run is part of sign-off or CI. Sign-off's bench may not reach inside the design, and its mutant check could not build the second bench, whose path into the design does not exist in the flattened design that it mutates; as an extra bench of sign-off it passed the coverage check once.
+
+Each new test was run on release 1.3's RTL, where each fails (``runs/eco_bench_on_release_1_3.txt``): ``ID`` reads 0x48540106, ``PAGE_DONE`` never sets, ``PAGE_COUNT`` answers SLVERR, a framing fault at the clear's edge is lost, and a fault at the register-file reset's releasing edge is kept. A check changed to a wrong edge fails on the patched RTL (a one-beat page expected at the fourth edge, and the releasing edge left out of the held edges).
+
+The bench derives the core reset's acting edge from the specification's rule, since no port shows it, and takes the register-file synchronizer's release depth from its measured assertion depth. The general model leaves ``PAGE_DONE`` undecided while a page is open across a clear or a register-file reset and learns it at the next idle read; the dedicated tests check those cases exactly. Mid-traffic reads of ``PAGE_COUNT`` are checked as a range.
+
 Mutants
 -------
 

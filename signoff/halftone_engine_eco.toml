@@ -44,14 +44,6 @@ min = 0.064
 figure = "clock_skew_ns"
 max = 0.150
 
-# the page count's wrap from a deposited count, since a wrap from the ports takes 65,536
-# pages; the full wrap from the ports runs once outside sign-off (make eco-count-wrap)
-[[extra_bench]]
-top = "halftone_count_tb"
-files = ["build/eco/tb/halftone_model.sv", "build/eco/tb/halftone_tb.sv", "build/eco/tb/halftone_count_tb.sv"]
-inc = ["build/eco/tb"]
-plusargs = ["+test=count_wrap +count_deposit"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
