@@ -447,7 +447,9 @@ eco-equivalence-case:
 eco_root := build/eco_root
 eco_shared := Makefile tools flow constraints tests signoff doc runs
 ECO_SIGNOFF_OUT ?= build/signoff_eco
-eco_make = $(MAKE) --no-print-directory -C $(eco_root) -o build/flow/6_final.sha -o build/flow/6_final.odb
+# the ECO's final stage is its own, so release 1.3's rules take its sum and the stage
+# before it as done, and remake only what follows from its database
+eco_make = $(MAKE) --no-print-directory -C $(eco_root) -o build/flow/6_final.sha -o build/flow/5_4_hold_repair.odb
 
 $(eco_root)/ready: $(eco)/design.json
 	mkdir -p $(eco_root)/build
