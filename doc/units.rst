@@ -143,7 +143,7 @@ The input register and ``s_axis_tready`` run on the free-running core clock. Rea
 
 A beat leaves the input register for the work register when the work register is free. It is framed at that point: a beat outside a page with ``s_axis_tuser`` low is dropped, and a beat with ``s_axis_tuser`` high opens a page. The first beat of a page waits in the work register, with ready low, until the drain counter has seen every lane and the packer idle for 15 cycles after the last pixel and no mask write is pending. The unpacker then sends ``page_start`` for one cycle. In that cycle every lane and the unpacker sample the configuration from the register file at the same clock edge. The first pixel follows in the next cycle.
 
-A pixel is sent when every enabled lane showed ``pix_ready``. Disabled lanes are neither written nor waited on. Framing faults set ``STATUS.FRAME_ERR``, which a set holds against a clear in the same cycle.
+A pixel is sent when every enabled lane showed ``pix_ready``. Disabled lanes are neither written nor waited on. Framing faults set ``STATUS.FRAME_ERR``, which a set holds against a clear in the same cycle. In release 1.4 the unpacker keeps each clear from the register file for one core cycle in a flip-flop on the ungated clock and lets it act only where it was absent in the cycle before, holds ``FRAME_ERR`` and ``PAGE_DONE`` at 0 while the register file is in reset, and marks a page's end with ``page_started``, which a page start sets and the page's end clears, so that ``PAGE_DONE`` and ``PAGE_COUNT`` see every page, also one whose successor already waits.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ Two lanes share one coverage store and are served in alternate cycles. Each lane
 Register file
 -------------
 
-The register file is an AXI4-Lite slave on ``clk_axi``. Address, data and read address are each taken into a register when their ready is high, and each ready falls for a cycle after it was high. A write is performed once both halves are present and takes priority over a waiting read. A register access is answered at the first ``clk_axi`` edge after its last handshake. Responses stay valid until accepted, and no further write or read is taken until then. Mask-window accesses use the port above. ``STATUS.PAGE_ACTIVE``, ``STATUS.CORE_RESET`` and ``STATUS.FRAME_ERR`` are read from core registers over the synchronous crossing. The configuration goes to the unpacker and to the lanes, with lane ``j`` given the registers of ink ``FIRST_INK + j``. A ``clk_axi`` reset also clears ``STATUS.FRAME_ERR``, because its reset value is 0.
+The register file is an AXI4-Lite slave on ``clk_axi``. Address, data and read address are each taken into a register when their ready is high, and each ready falls for a cycle after it was high. A write is performed once both halves are present and takes priority over a waiting read. A register access is answered at the first ``clk_axi`` edge after its last handshake. Responses stay valid until accepted, and no further write or read is taken until then. Mask-window accesses use the port above. ``STATUS.PAGE_ACTIVE``, ``STATUS.CORE_RESET`` and ``STATUS.FRAME_ERR`` are read from core registers over the synchronous crossing. The configuration goes to the unpacker and to the lanes, with lane ``j`` given the registers of ink ``FIRST_INK + j``. A ``clk_axi`` reset also clears ``STATUS.FRAME_ERR``, because its reset value is 0. In release 1.4 the register file also reads ``STATUS.PAGE_DONE`` and ``PAGE_COUNT`` from the core beside ``STATUS``, and hands the unpacker its two clears and its reset apart.
 
 Routes and sizing
 -----------------
