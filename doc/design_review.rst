@@ -381,69 +381,69 @@ Release 1.4 changes the function, so its plan was reviewed on the same terms. E-
      - A W1C clear lasts a ``clk_axi`` cycle, two core cycles, so a set at the first core edge is cleared again at the second. This loses a framing fault in release 1.3 and would lose a page end in ``PAGE_DONE`` if it copied the scheme.
      - high
      - The unpacker turns each clear into a one-core-cycle pulse with a flip-flop on the ungated core clock that holds the clear's value of the previous cycle. The register file's reset holds both bits at 0 for as long as it lasts, apart from the pulses, since a pulse made from the reset too would clear once and let a set through during a long reset.
-     - bench tests of each W1C bit set at each of the two core edges of the write's ``clk_axi`` cycle and during a register-file reset, seen to fail on release 1.3's RTL
+     - runs ``latency``, ``resets`` and ``reset_phase``, passing, and failing on release 1.3's RTL (``runs/eco_bench_on_release_1_3.txt``)
    * - E-2
      - Copying the whole next-state cone of a changed read-data bit places its slice of the read multiplexer again, about 300 cells and 288 nets for a change of about 100 cells, in the crowded west end behind the AXI4-Lite pins.
      - medium
      - A changed register keeps release 1.3's cone, and a selector ahead of its D pin, driven from existing signals, gives the new cases their values. Only new registers' cones are copied.
-     - ``[frozen]`` figures against the bounds, equivalence of the ECO netlist with the patched RTL
+     - ``[frozen]`` figures within the bounds (142 cells added, 330 nets rerouted), ``make eco-equivalence`` and sign-off's equivalence, passing
    * - E-3
      - A wrap of ``PAGE_COUNT`` from the ports takes 65,536 pages, over fifty times the workload run.
      - medium
      - The bench reaches the wrap in a short run, and a full wrap from the ports runs once on the RTL outside CI, with its record.
-     - wrap test in the bench, full wrap run of the record Functional ECO of release 1.4
+     - ``make eco-count-wrap``, passing (939 and 263,411 core cycles)
    * - E-4
      - A scan shift only through the chain that gained flip-flops misses a reconnection onto a scan input elsewhere.
      - minor
      - The scan shift runs through all eight chains of the ECO netlist.
-     - ``make scan-shift`` on the ECO netlist
+     - ``make scan-shift`` on the ECO netlist, passing through all eight chains
    * - ER-1
      - Read as holding the bit alone, the ``FRAME_ERR`` selector would lose a framing fault at the second core edge of the clear's ``clk_axi`` cycle.
      - high
      - No change to the logic: the selector ORs the held bit into release 1.3's next state, which already takes a set, and ANDs the result with the register file's running state. The plan now gives the selector as a formula, and the ECO's proof compares it with the patched RTL.
-     - ECO equivalence, bench tests of a fault at each core edge
+     - ``make eco-equivalence``, run ``latency``, passing
    * - ER-2
      - The nearest leaf with room may be one that the tree clocks early (a memory's or a gate's branch), or one far from the flip-flop, and the added load delays the leaf's other sinks.
      - high
      - A leaf drives register clock pins alone, so memory and gate branches are never taken. Each new flip-flop is placed three quarters of the way from its data pins to its leaf buffer, which keeps the added branch short, and the counts include the flip-flops already promised to a leaf.
-     - clock check on the ECO layout (path skew, tree-pin slew), sign-off's skew and hold
+     - clock check on the ECO layout (pairs -0.117 to +0.118 ns at slow), sign-off's skew 0.136 ns and hold +0.069 ns, passing
    * - ER-3
      - The reset and scan-enable nets of the nearest flip-flop may already carry eight loads, and the 16 count bits placed together would add up to 16 more to one net.
      - medium
      - Each new flip-flop takes the nearest net of the same reset or scan-enable tree that drives fewer than eight loads, counting those already joined.
-     - sign-off's fanout, slew and capacitance, recovery and removal
+     - sign-off's electrical and slack checks, passing; at most 8 loads on every reset and scan-enable net joined
    * - ER-4
      - The plan did not say which clock ``PAGE_DONE``, ``page_started`` and the count run on. A bit on the unpacker's gated clock would miss a clear that comes while no page is active.
      - medium
      - Every new ``clk_core`` flip-flop, and ``FRAME_ERR``, runs on the ungated core clock.
-     - bench tests of a clear long after a page ends, and of a register-file reset between pages
+     - runs ``registers`` and ``resets``, passing
    * - ER-5
      - Taking bit 2 of the write-data register for the ``PAGE_DONE`` clear would clear it on a write whose strobe leaves byte 0 unwritten.
      - medium
      - The clear takes strobe 0 with the bit, as the merge does, and the specification's W1C rule applies the strobes.
-     - bench test of STATUS writes with byte strobes, ECO equivalence
+     - run ``registers`` (strobes 1100, 0010, 0001, 1110), ``make eco-equivalence``, passing
    * - ER-6
      - The plan counted fill cells in ``cells_added`` and ``cells_removed`` at two a cell, where a gap may take up to three on each side.
      - medium
      - Sign-off's ``[frozen]`` figures leave fill cells out, so the bounds count the patch and the repair alone. ``cells_removed`` is 0, since the ECO removes no logic cell.
-     - ``[frozen]`` figures of the ECO run
+     - ``[frozen]`` figures: 142 added, 0 removed, 0 moved
    * - ER-7
      - The ``nets_rerouted`` bound left out the clock, reset, scan-enable and scan nets of each new flip-flop, the nets that the patch reads, and the nets that the router moves around the new ones.
      - medium
      - The bound is derived from the nets that the patch's cells and joins touch, with half as many again for nets that the router moves beside them and two for each repair cell.
-     - ``[frozen]`` figures of the ECO run
+     - ``[frozen]`` figures: 330 nets rerouted against 419
    * - ER-8
      - A new cell placed under an existing Metal1 or Metal2 wire would short to it or lose pin access, and that wire is not ripped up.
      - medium
      - The router's detailed routing checks every wire of the region it reroutes and ends with no violation, and sign-off's DRC and LVS read the whole layout.
-     - router's violation count of each ECO step, sign-off's DRC and LVS
+     - 0 router violations after each ECO step, sign-off's DRC with the kit's extra rules and LVS, passing
    * - ER-9
      - Clock-tree slew was to be judged at the typical corner alone, and the ECO adds load to leaves.
      - medium
      - The clock check reads every tree pin at every corner and mode on the ECO layout. The 150 ps limit is the specification's at the typical corner, with the slow figure reported, as for release 1.3.
-     - clock check on the ECO layout
+     - clock check on the ECO layout: every tree pin within 0.142 ns at typical (0.189 ns at slow), passing but for release 1.3's long gated nets
    * - ER-10
      - Stitching all 20 new ``clk_core`` flip-flops into the nearest chain would leave it 20 longer than the others, against release 1.3's balance within one.
      - minor
      - The new ``clk_core`` flip-flops are spread in groups of three and two over chains 0 to 6, each ahead of the nearest flip-flop of its chain, which keeps those chains within one of each other.
-     - final check (chain balance), ``make scan-shift`` through all eight chains
+     - final check (chains 0 to 6 of 1,276 and 1,277 cells), ``make scan-shift``, passing
