@@ -13,3 +13,17 @@ halftone_engine,setup_slack_ns,0.924108
 halftone_engine,synth_cells,48337
 halftone_engine,timed_endpoints,51786
 halftone_engine,wire_length_um,3.60778e+06
+halftone_engine_eco,bench_page_rate_mpix_s,119.63
+halftone_engine_eco,cell_area_um2,1.17343e+06
+halftone_engine_eco,core_area_um2,4.66537e+06
+halftone_engine_eco,die_area_um2,4.70237e+06
+halftone_engine_eco,excepted_endpoints,8976
+halftone_engine_eco,exceptions,12
+halftone_engine_eco,hold_slack_ns,0.069344
+halftone_engine_eco,max_delays_ns,28.333
+halftone_engine_eco,period_ns,8.333
+halftone_engine_eco,power_mw,64.0907
+halftone_engine_eco,setup_slack_ns,0.896625
+halftone_engine_eco,synth_cells,48493
+halftone_engine_eco,timed_endpoints,51913
+halftone_engine_eco,wire_length_um,3.63093e+06
