@@ -6,7 +6,7 @@ The block is delivered as one hard macro, ``halftone_engine``, for IHP SG13G2. I
 Release 1.4
 -----------
 
-Release 1.4 changes the register map and nothing at the block's boundary. It is made as an ECO on release 1.3's routed layout, so the outline, the memory places, the pins and every pin rectangle of the abstract LEF are release 1.3's, and a chip floorplan built for release 1.1 to 1.3 takes it unchanged. Only the antenna areas of a few LEF pins follow the new routes. Its views are built by ``make eco-handoff`` into ``build/eco_root/build/handoff``, with the same names and manifest as release 1.3's.
+Release 1.4 changes the register map and nothing at the block's boundary. It is made as an ECO on release 1.3's routed layout, so the outline, the memory places, the pins and every pin rectangle of the abstract LEF are release 1.3's, and a chip floorplan built for release 1.1 to 1.3 takes it unchanged. Only the antenna figures of one LEF pin follow the new routes. Its views are built by ``make eco-handoff`` into ``build/eco_root/build/handoff``, with the same names and manifest as release 1.3's.
 
 .. list-table::
    :header-rows: 1

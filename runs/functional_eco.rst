@@ -122,7 +122,7 @@ Each of these was seen in a run of the ECO and mended before the final one.
 Views check
 -----------
 
-Release 1.3 named the timer's merged edge at the ``nand3b`` on the ``s_axi_rready`` setup path as the likely cause of the views check's 0.36 ps. One run (``make views-arc-cause``, on release 1.3's layout) cut the gate's other inputs, so that the timer uses the path's own edge, and the setup figure moved further from the Liberty arc, not onto it. The cause is disproved, and no other cause is known. The ECO's views give the same arc 0.31 ps (typical) and 0.23 ps (fast) from the timer's path, both listed in ``signoff/pending``.
+Release 1.3 named the timer's merged edge at the ``nand3b`` on the ``s_axi_rready`` setup path as the likely cause of the views check's 0.36 ps. One run (``make views-arc-cause``, on release 1.3's layout) cut the gate's other inputs, so that the timer uses the path's own edge, and the setup figure moved further from the Liberty arc, not onto it. The cause is disproved, and no other cause is known. The ECO's views give the same arc 0.31 ps (typical) and 0.22 ps (fast) from the timer's path, both listed in ``signoff/pending``.
 
 .. code-block:: text
 
