@@ -3,12 +3,61 @@ Release 1.4
 
 Release 1.4 is commit fecb01e. It adds ``STATUS.PAGE_DONE`` and ``PAGE_COUNT``, raises the revision in ``ID`` to 0x02 and fixes release 1.3's loss of a framing fault at the first core edge of a ``FRAME_ERR`` clear, as an ECO on release 1.3's routed database (``runs/functional_eco.rst``). It has two sign-off levels: ``halftone_engine``, release 1.3 rebuilt from its unchanged RTL and scripts, and ``halftone_engine_eco``, the ECO's layout with the patched RTL and testbench.
 
-RELEASE_SUMMARY
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of fecb01e ended SIGNOFF PASS on both levels with none open: 31 checks on the ECO level, at 64.09 mW on the workload, setup +0.897 ns at the slow corner, hold +0.069 ns at the fast corner in both modes, clock skew 0.136 ns, no cell of release 1.3 moved or removed, 142 cells added and 330 nets rerouted; and 30 checks on release 1.3's level, with release 1.3's figures. Two project checks failed on each level, on the items listed in ``signoff/pending`` for both levels, so the make target exited 2: the clock check, on release 1.3's 156 nets below clock gates that span over 200 um, and the views check, on the setup arc of ``s_axi_rready`` in the ``shift`` views (0.31 and 0.22 ps on the ECO's views against the check's 0.1 ps). Every other project check passed on both levels.
 
 Release run
 -----------
 
-RELEASE_RUN
+``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of fecb01e, with ``build/`` linked to an empty folder and an empty ``HOME``, on eight threads. It rebuilt release 1.3's layout and the ECO on it from the committed files, ran both levels' sign-off with the release bars side by side and then every project check of both levels. It took 35 minutes and exited 2 on the two project checks of each level below. Its routed DEFs have the sums of the clean-checkout run (``7fe292e5…`` and ``044af86c…``). Both levels' recorded figures of ``runs/signoff.csv`` held (``record``, 16 of 16 each).
+
+.. code-block:: text
+
+   halftone_engine_eco
+   PASS  frozen       7 of 7 items passed, 199 s
+   PASS  equiv        6 of 6 items passed, 229 s
+   PASS  slack        39 of 39 items passed, 475 s
+   PASS  bench        16 of 16 items passed, 910 s
+   PASS  coverage     3 of 3 items passed, 910 s
+   PASS  gatesim      24 of 24 items passed, 957 s
+   PASS  power        4 of 4 items passed, 979 s
+   PASS  drc          3 of 3 items passed, 980 s
+   PASS  rtl          7 of 7 items passed, 1104 s
+   PASS  mutants      2 of 2 items passed, 1106 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_page_rate_mpix_s=119.63 synth_cells=48493 ... power_mw=64.091 period_ns=8.333
+            setup_slack_ns=0.89663 hold_slack_ns=0.069344
+   SIGNOFF PASS halftone_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+   halftone_engine
+   PASS  mutants      2 of 2 items passed, 802 s
+   PASS  drc          3 of 3 items passed, 804 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS halftone_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every line of both verdicts is in ``runs/signoff_verdict.txt``. The release bars leave out the kit's extra DRC rules on a block of this size, which found nothing on either level's layout in the clean-checkout run below.
+
+The project checks of the ECO level, run on its layout by release 1.3's rules:
+
+.. code-block:: text
+
+   check_kit_cells: PASS, 21 files
+   scan shift passes
+   NOTE bank gates: 275 found, 249 seen open, 259 seen closed, 243 seen both ways, 10 with a bank fed by a memory
+   scan shift check passes
+   clock check fails: 156 findings in func mode at slow_1p08V_125C
+   XCHECK PASS
+   broken case fails as it should: XCHECK FAIL: 68 samples with an unknown control output
+   clock gating check passes
+   FAIL shift typ_1p20V_25C: the Liberty setup arc of s_axi_rready (fall, clk_axi) is 0.31 ps from the timer's (...), over 0.1 ps
+   FAIL shift fast_1p32V_m40C: the Liberty setup arc of s_axi_rready (fall, clk_axi) is 0.22 ps from the timer's (...), over 0.1 ps
+   views check fails: 2 findings
+   hand-off timing agrees with sign-off within 0.167 ns
+   stream comparison of build/reference/synth.v and build/flow/6_final.v: 12 passed, 0 failed
+   [eqcheck] Verdict: EQUIVALENT (exit 0): ... race: hold ...
+
+The floorplan check passed on both final layouts, with every chain on its clock and chains 0 to 6 of the ECO within one cell of each other. Release 1.3's level gave release 1.3's results: the same clock-check findings, the views-check arc at 0.36 and 0.23 ps, and the same scan, four-state, clock-gating, hand-off timing and stream results.
 
 Clean-checkout run with the record
 ----------------------------------

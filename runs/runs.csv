@@ -39,3 +39,5 @@ make signoff --record from a clean checkout on 1f3e707,sign-off,sign-off extract
 release 1.3: make signoff --release from a clean checkout on f455e10,sign-off (release bars),sign-off extraction,0.924,0.000,0.070,1,0,2614780,56.0,f455e10,2026-12-26,release_1_3.rst
 ECO first run: nearest leaves and one chain (path skew 0.190 ns; chain 3 at 1294; slew 1.894 ns),routed; clock check and sign-off electrical,sign-off extraction,,,,,,,,10e6e3a+,2026-12-26,functional_eco.rst
 ECO final: ungated new flip-flops; chains spread; patch nets repaired (working build),sign-off (logic timing layout decks project),sign-off extraction,0.897,0.000,0.069,,0,2617535,56.1,4b817d4,2026-12-26,functional_eco.rst
+make signoff --record from a clean checkout on 4b817d4 (both levels; ECO level),sign-off,sign-off extraction,0.897,0.000,0.069,,0,2617535,56.1,4b817d4,2026-12-26,release_1_4.rst
+release 1.4: make signoff --release from a clean checkout on fecb01e (ECO level),sign-off (release bars),sign-off extraction,0.897,0.000,0.069,,0,2617535,56.1,fecb01e,2026-12-26,release_1_4.rst
