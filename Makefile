@@ -257,33 +257,17 @@ runs/halftone_engine.png: $(build)/6_final.def flow/picture.tcl
 	  openroad -exit -no_splash -threads 1 flow/picture.tcl > $(build)/picture.log 2>&1 || { tail -5 $(build)/picture.log; exit 1; }
 	convert $(build)/picture.png -colors 32 png8:$@
 
-# sign-off of both levels, then the project's own checks; every part runs, and any failure fails
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars).
-# The two levels' sign-off runs go side by side; each writes its rows of runs/signoff.csv under a file lock.
+# sign-off, then the project's own checks; every part runs, and any failure fails
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars)
 SIGNOFF_ARGS ?=
-signoff_block = signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1
-signoff_eco = signoff run signoff/halftone_engine_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1
-signoff_levels = { $(signoff_block); } & block=$$!; { $(signoff_eco); } & eco=$$!; wait $$block || status=1; wait $$eco || status=1
-signoff: layout eco-handoff signoff/feed.toml
+signoff: layout handoff signoff/feed.toml
 	status=0; \
-	$(signoff_levels); \
+	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 || status=1; \
 	tail -40 build/signoff.log; \
-	tail -40 $(ECO_SIGNOFF_OUT).log; \
 	tests/check_kit_cells.sh || status=1; \
 	for check in final-check scan-shift clock-check topmetal2-check xcheck clock-gating handoff-check handoff-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory compare-streams IHP_NETLIST=$(build)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	exit $$status
-
-# the ECO level alone: its sign-off, its proof against the patched RTL and release 1.3's project checks
-signoff-eco: eco-handoff signoff/feed.toml
-	status=0; \
-	$(signoff_eco) || status=1; \
-	tail -40 $(ECO_SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # supply feed points where the chip's TopMetal2 straps are assumed to cross the block
@@ -355,123 +339,18 @@ early: $(build)/3_2_scan_stitch.odb
 clean-flow:
 	rm -rf $(build) build/signoff_early build/signoff_early.log
 
-# release 1.4: the RTL, model and testbench patches of eco/ applied to a copy of
-# release 1.3's sources, with a design description that names the copy
-ECO_FOLDER ?= build/eco
-eco := $(ECO_FOLDER)
-eco_patches := $(sort $(wildcard eco/*.patch))
-eco_sources := $(sort $(wildcard rtl/*.v rtl/ihp/*.v tb/*))
-
-.PHONY: eco-sources
-eco-sources: $(eco)/design.json
-
-$(eco)/sources.sha: design.json $(eco_sources) $(eco_patches) FORCE
-	$(content)
-$(eco)/design.json: $(eco)/sources.sha
-	rm -rf $(eco)/rtl $(eco)/tb && mkdir -p $(eco)
-	cp -r rtl tb $(eco)/
-	for file in $(eco_patches); do patch -s -p1 -d $(eco) -i $(abspath $$file) || exit 1; done
-	python3 -c 'import json, sys; d = json.load(open("design.json")); at = lambda p: "$(eco)/" + p; \
-	  d["files"] = [at(p) for p in d["files"]]; d["bench"]["files"] = [at(p) for p in d["bench"]["files"]]; \
-	  d["bench"]["inc"] = [at(p) for p in d["bench"]["inc"]]; json.dump(d, open(sys.argv[1], "w"), indent=2); \
-	  d["bench"]["top"] = "halftone_count_tb"; d["bench"]["files"].append(at("tb/halftone_count_tb.sv")); \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $@.new $(eco)/deposit.json
-	mv $@.new $@
-
-# the patched copy synthesized by release 1.3's script, for the patch's cells and for equivalence
-eco_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(eco)/design.json"))["files"]))' 2>/dev/null)
-
-$(eco)/synth.sha: $(eco)/design.json $(eco_rtl) tools/synth.tcl constraints/func.sdc FORCE
-	$(content)
-$(eco)/synth/halftone_engine.v: $(eco)/synth.sha
-	$(call synthesize,$(eco)/synth,$$(python3 -c 'import json; print(" ".join(json.load(open("$(eco)/design.json"))["files"]))'))
-
-# The ECO on release 1.3's routed database. The patch netlist is taken from the patched
-# synthesis; insertion, placement, the clock, reset and scan joins and the incremental
-# route run in one session, then the repair of the changed paths and the final views.
-eco_flow := $(eco)/flow
-eco_scripts := flow/eco.tcl flow/eco_common.tcl flow/eco_insert.tcl flow/eco_place.tcl flow/eco_clock_scan.tcl
-
-.PHONY: eco eco-count-wrap eco-layout eco-equivalence eco-equivalence-case eco-equivalence-release-1-3 eco-handoff eco-checks signoff-eco
-
-$(eco_flow)/7_0_patch.sha: $(eco)/synth.sha $(build)/synth.sha flow/eco_cones.tcl FORCE
-	$(content)
-$(eco_flow)/7_0_patch.tcl: $(eco_flow)/7_0_patch.sha | $(eco)/synth/halftone_engine.v $(build)/synth/halftone_engine.v
-	$(call lay_out,flow/eco_cones.tcl,$(eco_flow)/7_0_patch.log)
-	grep -E '^eco cones' $(eco_flow)/7_0_patch.log
-
-$(eco_flow)/7_4_eco_route.sha: $(eco_flow)/7_0_patch.sha $(build)/6_final.sha $(eco_scripts) FORCE
-	$(content)
-$(eco_flow)/7_4_eco_route.odb: $(eco_flow)/7_4_eco_route.sha | $(eco_flow)/7_0_patch.tcl $(build)/6_final.odb $(build)/3_2_scan_stitch.odb
-	$(call lay_out,flow/eco.tcl,$(eco_flow)/7_4_eco_route.log)
-	grep -E '^eco (insert|place|scan|route)|DRT-0199' $(eco_flow)/7_4_eco_route.log | tail -8
-
-$(eco_flow)/7_5_eco_repair.sha: $(eco_flow)/7_4_eco_route.sha flow/eco_repair.tcl FORCE
-	$(content)
-$(eco_flow)/7_5_eco_repair.odb: $(eco_flow)/7_5_eco_repair.sha | $(eco_flow)/7_4_eco_route.odb
-	$(call lay_out,flow/eco_repair.tcl,$(eco_flow)/7_5_eco_repair.log)
-	grep -E '^eco repair|^worst slack' $(eco_flow)/7_5_eco_repair.log
-
-# the final layout under release 1.3's names in the ECO's folder
-$(eco_flow)/6_final.sha: $(eco_flow)/7_5_eco_repair.sha flow/eco_final.tcl FORCE
-	$(content)
-$(eco_flow)/6_final.odb: $(eco_flow)/6_final.sha | $(eco_flow)/7_5_eco_repair.odb
-	$(call lay_out,flow/eco_final.tcl,$(eco_flow)/6_final.log)
-
-eco-layout: $(eco_flow)/6_final.odb
-
 # The wrap of PAGE_COUNT: from a count of 65,534 written into the register by a bench around
 # the main one, and the full wrap of 65,536 pages from the ports. Neither runs in sign-off,
 # whose bench may not reach inside the design and whose mutant check flattens it.
-eco-count-wrap: $(eco)/design.json
-	$(MAKE) --no-print-directory bench-run DESIGN=$(eco)/deposit.json SIM_FOLDER=$(eco)/deposit_runs RUN="+test=count_wrap +count_deposit"
-	$(MAKE) --no-print-directory bench-run DESIGN=$(eco)/design.json SIM_FOLDER=$(eco)/tb_runs RUN=+test=count_wrap
+.PHONY: count-wrap
+count-wrap: build/tb/deposit.json
+	$(MAKE) --no-print-directory bench-run DESIGN=build/tb/deposit.json SIM_FOLDER=build/tb/deposit_runs RUN="+test=count_wrap +count_deposit"
+	$(MAKE) --no-print-directory bench-run DESIGN=design.json SIM_FOLDER=build/tb/wrap_runs RUN=+test=count_wrap
 
-# Release 1.3's write merge keeps the old revision in ID's bits for registers whose gates a
-# write to ID never opens, but a reset held open by a port in test mode and ending at an
-# edge lets them load it, so the proof takes a clear ending at an edge as settled.
-eco-equivalence: $(eco_flow)/6_final.odb
-	$(call prove,$(eco)/equivalence,$(eco_flow)/6_final.v,$$(python3 -c 'import json; print(" ".join(json.load(open("$(eco)/design.json"))["files"]))'),$(eco)/synth/stages,tools/eqcheck_eco.yaml)
-
-# release 1.3's final netlist against the patched RTL, the same job: the proof must fail
-eco-equivalence-release-1-3: $(build)/6_final.odb $(eco)/synth/halftone_engine.v
-	$(call prove,$(eco)/equivalence_case,$(build)/6_final.v,$$(python3 -c 'import json; print(" ".join(json.load(open("$(eco)/design.json"))["files"]))'),$(eco)/synth/stages,tools/eqcheck_eco.yaml)
-eco-equivalence-case:
-	! $(MAKE) --no-print-directory eco-equivalence-release-1-3 > $(eco)/equivalence_case.log 2>&1
-	grep -E 'Verdict: NOT-EQUIVALENT' $(eco)/equivalence_case.log | cut -c1-200
-	@echo "the ECO's proof failed on release 1.3's netlist"
-
-# The ECO's hand-off views and project checks come from release 1.3's own rules and
-# scripts, which name build/flow and the project's root: they run in a folder whose
-# build/flow is the ECO's layout and whose design description and RTL are the patched copy.
-eco_root := build/eco_root
-eco_shared := Makefile tools flow constraints tests signoff doc runs
-ECO_SIGNOFF_OUT ?= build/signoff_eco
-# the ECO's final stage is its own, so release 1.3's rules take its sum and the stage
-# before it as done, and remake only what follows from its database
-eco_make = $(MAKE) --no-print-directory -C $(eco_root) -o build/flow/6_final.sha -o build/flow/5_4_hold_repair.odb
-
-$(eco_root)/ready: $(eco)/design.json
-	mkdir -p $(eco_root)/build
-	for item in $(eco_shared); do ln -sfn $(CURDIR)/$$item $(eco_root)/$$item; done
-	ln -sfn $(CURDIR)/$(eco)/design.json $(eco_root)/design.json
-	for item in rtl tb; do ln -sfn $(CURDIR)/$(eco)/$$item $(eco_root)/$$item; done
-	ln -sfn $(CURDIR)/$(eco_flow) $(eco_root)/build/flow
-	ln -sfn $(CURDIR)/$(eco) $(eco_root)/build/eco
-	touch $@
-
-eco-handoff: $(eco_flow)/6_final.odb $(eco_root)/ready
-	$(eco_make) handoff views
-
-# release 1.3's project checks on the ECO's layout, with the ECO's chain lengths and
-# sign-off run; every check runs, and any failure fails
-eco-checks: eco-handoff
-	status=0; \
-	tests/check_kit_cells.sh $(CURDIR)/$(eco)/rtl || status=1; \
-	for check in final-check scan-shift clock-check topmetal2-check xcheck clock-gating handoff-check handoff-timing; do \
-	  STITCH_LOG=build/flow/7_3_eco_scan_chains.log $(eco_make) $$check SIGNOFF_OUT=$(CURDIR)/$(ECO_SIGNOFF_OUT) || status=1; done; \
-	$(eco_make) compare-streams IHP_NETLIST=build/flow/6_final.v || status=1; \
-	exit $$status
+build/tb/deposit.json: design.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); d["bench"]["top"] = "halftone_count_tb"; \
+	  d["bench"]["files"].append("tb/halftone_count_tb.sv"); json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
 
 # sky130 reference netlist, its proof and the netlist testbench runs
 include tools/reference.mk

@@ -72,9 +72,9 @@ Release 1.4's model and testbench are patches in ``eco/`` (``model.patch``, ``be
      - the core reset and the register-file reset alone in mid-page, with reads of ``STATUS`` and ``PAGE_COUNT`` from the first cycle after each; a page with no ink that ends, and a dropped beat, during a register-file reset (both bits clear, the page counted); sets swept across the register-file reset's release
    * - ``+test=reset_phase +seed=10``
      - each reset alone swept across a write that clears ``FRAME_ERR`` or ``PAGE_DONE``: the core reset onto the clear's edge and the next, the register-file reset onto the ``clk_axi`` edges on either side of it; then the first-cycle reads, a new set kept and a new clear
-   * - ``halftone_count_tb``, ``+test=count_wrap +count_deposit`` (``make eco-count-wrap``)
+   * - ``halftone_count_tb``, ``+test=count_wrap +count_deposit`` (``make count-wrap``)
      - a second bench around ``halftone_tb`` that writes 65,534 into the page count after reset, then three pages reading 65,535, 0 and 1 (939 core cycles)
-   * - ``+test=count_wrap`` (``make eco-count-wrap``)
+   * - ``+test=count_wrap`` (``make count-wrap``)
      - the full wrap from the ports, 65,534 pages of one beat with no ink and three checked ones (263,411 core cycles, 7 s in the simulator)
 
 Neither wrap run is part of sign-off or CI. Sign-off's bench may not reach inside the design, and its mutant check could not build the second bench, whose path into the design does not exist in the flattened design that it mutates; as an extra bench of sign-off it passed the coverage check once.

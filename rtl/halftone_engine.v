@@ -93,6 +93,10 @@ module halftone_engine #(
     wire                page_active;
     wire                frame_error;
     wire                frame_error_clear;
+    wire                page_done;
+    wire [15:0]         page_count;
+    wire                page_done_clear;
+    wire                status_reset;
     wire                host_mask_request;
     wire                host_mask_write;
     wire [7:0]          host_mask_word;
@@ -127,7 +131,11 @@ module halftone_engine #(
         .s_axi_rready(s_axi_rready),
         .page_active(page_active),
         .frame_error(frame_error),
+        .page_done(page_done),
+        .page_count(page_count),
         .frame_error_clear(frame_error_clear),
+        .page_done_clear(page_done_clear),
+        .status_reset(status_reset),
         .cfg_width(cfg_width),
         .cfg_height(cfg_height),
         .cfg_passes(cfg_passes),
@@ -177,7 +185,11 @@ module halftone_engine #(
         .cfg_first_ink(cfg_first_ink),
         .cfg_lane_enable(cfg_lane_enable),
         .frame_error_clear(frame_error_clear),
+        .page_done_clear(page_done_clear),
+        .status_reset(status_reset),
         .frame_error(frame_error),
+        .page_done(page_done),
+        .page_count(page_count),
         .page_active(page_active),
         .mask_write_pending(mask_write_pending),
         .lane_ready(lane_ready_seen),

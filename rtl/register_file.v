@@ -26,7 +26,11 @@ module register_file #(
 
     input  wire               page_active,
     input  wire               frame_error,
+    input  wire               page_done,
+    input  wire [15:0]        page_count,
     output wire               frame_error_clear,
+    output wire               page_done_clear,
+    output wire               status_reset,
 
     output reg  [11:0]        cfg_width,
     output reg  [15:0]        cfg_height,
@@ -53,7 +57,7 @@ module register_file #(
 
     localparam OKAY = 2'b00;
     localparam SLVERR = 2'b10;
-    localparam [31:0] IDENTITY = 32'h48540100 | LANES;
+    localparam [31:0] IDENTITY = 32'h48540200 | LANES;
 
     integer i;
 
@@ -65,6 +69,7 @@ module register_file #(
     wire [35:0] offset_x;
     wire [35:0] offset_y;
     reg        clear_pulse;
+    reg        done_clear_pulse;
 
     // address and data channels, each held until the access is answered
     reg        write_address_full;
@@ -187,6 +192,9 @@ module register_file #(
                 2'd2: current = {18'd0, ink_offset_y, 2'd0, ink_offset_x};
                 default: mapped = 1'b0;
             endcase
+        end else if (word == 10'd8) begin
+            // PAGE_COUNT, taken from the core beside STATUS
+            current = 32'd0;
         end else begin
             mapped = 1'b0;
         end
@@ -199,8 +207,10 @@ module register_file #(
     wire        height_bad = merged[15:0] == 16'd0;
     wire        identity = word == 10'd0;
     wire        status = word == 10'd1;
-    wire [31:0] status_word = {23'd0, frame_error, 6'd0, core_in_reset, page_active};
-    wire        refused = ~mapped | identity | (word == 10'd2 & width_bad) | (word == 10'd3 & height_bad);
+    wire        count = word == 10'd8;
+    wire [31:0] status_word = {23'd0, frame_error, 5'd0, page_done, core_in_reset, page_active};
+    wire [31:0] count_word = {16'd0, page_count};
+    wire        refused = ~mapped | identity | count | (word == 10'd2 & width_bad) | (word == 10'd3 & height_bad);
     wire        write_register = write_waiting & ~write_to_mask;
     wire        write_allowed = write_register & ~refused;
 
@@ -328,15 +338,23 @@ module register_file #(
 
     assign cfg_first_ink = first_ink;
 
-    // frame error clear, also held while this side is in reset
+    // status clears, one clk_axi cycle each; the unpacker takes them once and holds
+    // both bits clear while this side is in reset
+    wire status_write = write_register & (write_address[11:2] == 10'd1);
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             clear_pulse <= 1'b0;
-        else
+            done_clear_pulse <= 1'b0;
+        end else begin
             clear_pulse <= write_allowed & status & merged[8];
+            done_clear_pulse <= status_write & write_strobes[0] & write_data[2];
+        end
     end
 
-    assign frame_error_clear = clear_pulse | ~rst_n;
+    assign frame_error_clear = clear_pulse;
+    assign page_done_clear = done_clear_pulse;
+    assign status_reset = ~rst_n;
 
     // configuration of each lane's ink
     reg [2:0] lane_ink;
@@ -459,7 +477,7 @@ module register_file #(
             s_axi_rdata <= 32'd0;
         end else if (answer_here) begin
             s_axi_rresp <= (read_to_mask | ~mapped) ? SLVERR : OKAY;
-            s_axi_rdata <= (read_to_mask | ~mapped) ? 32'd0 : (status ? status_word : current);
+            s_axi_rdata <= (read_to_mask | ~mapped) ? 32'd0 : (status ? status_word : (count ? count_word : current));
         end else begin
             s_axi_rresp <= mask_finish_error ? SLVERR : OKAY;
             s_axi_rdata <= mask_abort ? 32'd0 : mask_read_data;

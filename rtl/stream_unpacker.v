@@ -18,7 +18,11 @@ module stream_unpacker #(
     input  wire [LANES-1:0]   cfg_lane_enable,
 
     input  wire               frame_error_clear,
+    input  wire               page_done_clear,
+    input  wire               status_reset,
     output reg                frame_error,
+    output reg                page_done,
+    output reg  [15:0]        page_count,
     output reg                page_active,
     input  wire               mask_write_pending,
 
@@ -131,12 +135,29 @@ module stream_unpacker #(
         end
     end
 
+    // a clear from the register file lasts two core cycles, so it acts only in the first
+    reg frame_error_clear_seen;
+    reg page_done_clear_seen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_error_clear_seen <= 1'b0;
+            page_done_clear_seen <= 1'b0;
+        end else begin
+            frame_error_clear_seen <= frame_error_clear;
+            page_done_clear_seen <= page_done_clear;
+        end
+    end
+
+    wire frame_error_cleared = frame_error_clear & ~frame_error_clear_seen;
+    wire page_done_cleared = page_done_clear & ~page_done_clear_seen;
+
     // sticky framing error, where a set wins over a clear in the same cycle
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             frame_error <= 1'b0;
         else
-            frame_error <= framing_fault | (frame_error & ~frame_error_clear);
+            frame_error <= ~status_reset & (framing_fault | (frame_error & ~frame_error_cleared));
     end
 
     // work register
@@ -245,6 +266,34 @@ module stream_unpacker #(
             page_active <= 1'b1;
         else if (~page_open & ~work_valid & drained)
             page_active <= 1'b0;
+    end
+
+    // a started page ends once it has drained, also where the next page's first beat
+    // already waits and PAGE_ACTIVE stays high
+    reg page_started;
+    wire page_finished = page_started & drained & (work_first | (~work_valid & ~page_open));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            page_started <= 1'b0;
+        else if (page_start)
+            page_started <= 1'b1;
+        else if (page_finished)
+            page_started <= 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            page_count <= 16'd0;
+        else if (page_finished)
+            page_count <= page_count + 16'd1;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            page_done <= 1'b0;
+        else
+            page_done <= ~status_reset & (page_finished | (page_done & ~page_done_cleared));
     end
 
     // pixels to the lanes, lane j takes ink first_ink + j

@@ -24,7 +24,6 @@ step() {
 step kit-cells bash tests/check_kit_cells.sh
 step kit-cells-case bash -c '! bash tests/check_kit_cells.sh tests/cases/kit_cell_outside_wrapper.v'
 step signoff-function bash -c 'signoff run signoff/halftone_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci | tee build/ci/signoff_function.out; tail -1 build/ci/signoff_function.out | grep -q "^SIGNOFF PARTIAL"'
-step eco-function bash -c 'make eco-sources && signoff run signoff/halftone_engine_eco.toml --only lock,design,bench -j 8 --out build/signoff_ci_eco | tee build/ci/eco_function.out; tail -1 build/ci/eco_function.out | grep -q "^SIGNOFF PARTIAL"'
 step four-state make xcheck
 step flow make flow-ci
 step scan-shift make scan-shift

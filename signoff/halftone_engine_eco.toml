@@ -1,125 +1,0 @@
-include = ["signoff/halftone_engine_eco.limits.toml", "signoff/feed.toml"]
-design = "build/eco/design.json"
-related_clocks = [["clk_core", "clk_axi"]]
-
-[files]
-synth = "build/eco/synth/halftone_engine.v"
-def = "build/eco/flow/6_final.def"
-gds = "build/eco/flow/6_final.gds"
-
-# release 1.3's routed layout, which the ECO keeps but for the patch
-[frozen]
-start = "build/flow/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_stream_unpacker.page_count*", "u_stream_unpacker.page_done*", "u_stream_unpacker.page_started*", "u_stream_unpacker.frame_error_clear_seen*", "u_register_file.done_clear_pulse*"]
-reason = "the 21 new flip-flops of the patch join leaves of the existing clock tree, with no new gate or tree level"
-
-# the ECO's bounds, derived from the patch netlist in the design plan (Functional ECO of release 1.4)
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 157
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 419
-
-# release 1.3's goals, held by the ECO
-[[goal]]
-figure = "power_mw"
-max = 64.25
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.064
-
-[[goal]]
-figure = "clock_skew_ns"
-max = 0.150
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# budgets for ports in the mode where they are idle, so that every port is timed in both modes
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 2.1]
-output_ns = [0.0, 2.1]
-
-[[timing.port]]
-name = "s_axis_*"
-modes = ["shift"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 3.3]
-
-[[timing.port]]
-name = "m_axis_*"
-modes = ["shift"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
-
-[[timing.port]]
-name = "s_axi_*"
-modes = ["shift"]
-input_ns = [0.0, 7.5]
-output_ns = [0.0, 7.5]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch where the last scan chain passes from clk_core to clk_axi"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tdata[96]", "s_axis_tdata[97]", "s_axis_tdata[98]", "s_axis_tdata[99]", "s_axis_tdata[100]", "s_axis_tdata[101]", "s_axis_tdata[102]", "s_axis_tdata[103]", "s_axis_tdata[104]", "s_axis_tdata[105]", "s_axis_tdata[106]", "s_axis_tdata[107]", "s_axis_tdata[108]", "s_axis_tdata[109]", "s_axis_tdata[110]", "s_axis_tdata[111]", "s_axis_tdata[112]", "s_axis_tdata[113]", "s_axis_tdata[114]", "s_axis_tdata[115]", "s_axis_tdata[116]", "s_axis_tdata[117]", "s_axis_tdata[118]", "s_axis_tdata[119]", "s_axis_tdata[120]", "s_axis_tdata[121]", "s_axis_tdata[122]", "s_axis_tdata[123]", "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]"]
-reason = "a contone beat carries two pixels of six inks in bits 95:0; the top word is unused"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "registers are whole 32-bit words, so the byte offset within a word is not decoded"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_core_n"]
-modes = ["func"]
-stages = 2
-reason = "asynchronous reset of the core domain, synchronized on assertion and release"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_axi_n"]
-modes = ["func"]
-stages = 2
-reason = "asynchronous reset of the register file, synchronized on assertion and release"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_axi_n"]
-modes = ["shift"]
-reason = "test mode hands each raw reset to its reset tree, and the tester holds both inactive while shifting"
