@@ -89,6 +89,7 @@ module coverage_port #(
 
     // each lane's waiting command on a gate that opens with a new command
     genvar lane;
+    genvar slice;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_command
             wire command_clk;
@@ -110,11 +111,28 @@ module coverage_port #(
                 if (!rst_n) begin
                     write <= 1'b0;
                     region <= 8'd0;
-                    data <= 48'd0;
                 end else begin
                     write <= command[lane][56];
                     region <= command[lane][55:48];
-                    data <= command[lane][47:0];
+                end
+            end
+
+            // data in slices along the store's pin edge
+            for (slice = 0; slice < 4; slice = slice + 1) begin : g_data
+                wire data_clk;
+
+                clock_gate u_command_gate (
+                    .clk(clk),
+                    .enable(command[lane][57] | !rst_n),
+                    .test_enable(scan_enable),
+                    .gated_clk(data_clk)
+                );
+
+                always @(posedge data_clk or negedge rst_n) begin
+                    if (!rst_n)
+                        data[12*slice +: 12] <= 12'd0;
+                    else
+                        data[12*slice +: 12] <= command[lane][12*slice +: 12];
                 end
             end
 
@@ -142,24 +160,41 @@ module coverage_port #(
         end
     end
 
-    wire store_clk;
+    wire address_clk;
 
-    clock_gate u_store_gate (
+    clock_gate u_address_gate (
         .clk(clk),
         .enable(|issue | !rst_n),
         .test_enable(scan_enable),
-        .gated_clk(store_clk)
+        .gated_clk(address_clk)
     );
 
-    always @(posedge store_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n)
             store_address <= 9'd0;
-            store_write_data <= 48'd0;
-        end else begin
+        else
             store_address <= {side, pending_region[8*side +: 8]};
-            store_write_data <= pending_data[48*side +: 48];
-        end
     end
+
+    generate
+        for (slice = 0; slice < 3; slice = slice + 1) begin : g_store
+            wire store_clk;
+
+            clock_gate u_store_gate (
+                .clk(clk),
+                .enable(|issue | !rst_n),
+                .test_enable(scan_enable),
+                .gated_clk(store_clk)
+            );
+
+            always @(posedge store_clk or negedge rst_n) begin
+                if (!rst_n)
+                    store_write_data[16*slice +: 16] <= 16'd0;
+                else
+                    store_write_data[16*slice +: 16] <= pending_data[48*side + 16*slice +: 16];
+            end
+        end
+    endgenerate
 
     sram_512x64 u_store (
         .clk(clk),
@@ -206,38 +241,46 @@ module coverage_port #(
     end
 
     // load only in the cycle after a read, because the sky130 macros drive x at other times
-    wire capture_clk;
+    generate
+        for (slice = 0; slice < 3; slice = slice + 1) begin : g_capture
+            wire capture_clk;
 
-    clock_gate u_capture_gate (
-        .clk(clk),
-        .enable(|reading | !rst_n),
-        .test_enable(scan_enable),
-        .gated_clk(capture_clk)
-    );
+            clock_gate u_capture_gate (
+                .clk(clk),
+                .enable(|reading | !rst_n),
+                .test_enable(scan_enable),
+                .gated_clk(capture_clk)
+            );
 
-    always @(posedge capture_clk or negedge rst_n) begin
-        if (!rst_n)
-            capture <= 48'd0;
-        else
-            capture <= store_read_data[47:0];
-    end
+            always @(posedge capture_clk or negedge rst_n) begin
+                if (!rst_n)
+                    capture[16*slice +: 16] <= 16'd0;
+                else
+                    capture[16*slice +: 16] <= store_read_data[16*slice +: 16];
+            end
+        end
+    endgenerate
 
     // the two lanes' delayed answers are a cycle apart, so they share one register
-    wire delayed_clk;
+    generate
+        for (slice = 0; slice < 3; slice = slice + 1) begin : g_delayed
+            wire delayed_clk;
 
-    clock_gate u_delayed_gate (
-        .clk(clk),
-        .enable(|(captured & ~captured_waited) | !rst_n),
-        .test_enable(scan_enable),
-        .gated_clk(delayed_clk)
-    );
+            clock_gate u_delayed_gate (
+                .clk(clk),
+                .enable(|(captured & ~captured_waited) | !rst_n),
+                .test_enable(scan_enable),
+                .gated_clk(delayed_clk)
+            );
 
-    always @(posedge delayed_clk or negedge rst_n) begin
-        if (!rst_n)
-            delayed <= 48'd0;
-        else
-            delayed <= capture;
-    end
+            always @(posedge delayed_clk or negedge rst_n) begin
+                if (!rst_n)
+                    delayed[16*slice +: 16] <= 16'd0;
+                else
+                    delayed[16*slice +: 16] <= capture[16*slice +: 16];
+            end
+        end
+    endgenerate
 
     assign answer[0] = {answer_valid[0], answer_delayed[0] ? delayed : capture};
     assign answer[1] = {answer_valid[1], answer_delayed[1] ? delayed : capture};

@@ -1,6 +1,7 @@
 module coverage_tracker (
     input clk,
-    input gated_clk,
+    input clock_enable,
+    input test_mode,
     input rst_n,
     input scan_enable,
     input page_start,
@@ -61,17 +62,46 @@ module coverage_tracker (
             capture_valid <= coverage_valid_read;
     end
 
-    wire capture_clk;
+    // the capture lies along the store's pin edge, so each half has a gate of its own
+    genvar slice;
+    generate
+        for (slice = 0; slice < 2; slice = slice + 1) begin : g_capture
+            wire capture_clk;
 
-    clock_gate u_capture_gate (
-        .clk(clk),
-        .enable(coverage_valid_read),
-        .test_enable(scan_enable),
-        .gated_clk(capture_clk)
-    );
+            clock_gate u_capture_gate (
+                .clk(clk),
+                .enable(coverage_valid_read),
+                .test_enable(scan_enable),
+                .gated_clk(capture_clk)
+            );
 
-    always @(posedge capture_clk)
-        capture <= coverage_read_data;
+            always @(posedge capture_clk)
+                capture[24*slice +: 24] <= coverage_read_data[24*slice +: 24];
+        end
+    endgenerate
+
+    // the lane's gate, one copy for the commands, one for each sum and one for each half
+    // of each bank, so that no clock net below a gate spans the tracker
+    localparam COMMAND = 0;
+    localparam SUM = 1;
+    localparam EVEN = 2;
+    localparam ODD = 4;
+    localparam SUM_ODD = 6;
+    localparam GROUPS = 7;
+
+    wire [GROUPS-1:0] group_clk;
+
+    genvar group;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+            clock_gate u_clock_gate (
+                .clk(clk),
+                .enable(clock_enable),
+                .test_enable(test_mode),
+                .gated_clk(group_clk[group])
+            );
+        end
+    endgenerate
 
     assign prep_counts = prep_bank ? bank_odd : bank_even;
     assign prep_sum = prep_bank ? sum_odd : sum_even;
@@ -92,7 +122,7 @@ module coverage_tracker (
     wire command_bank = coverage_region[0];
     wire leave = loop_fire & loop_region_end;
 
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge group_clk[COMMAND] or negedge rst_n) begin
         if (!rst_n) begin
             writeback_pending <= 1'b0;
             writeback_region <= 8'd0;
@@ -230,14 +260,26 @@ module coverage_tracker (
     wire clear_even = page_start | (clear_bank & !command_bank);
     wire clear_odd = page_start | (clear_bank & command_bank);
 
-    always @(posedge gated_clk) begin
-        bank_even <= bank_next(bank_even, clear_even, halve_banks, load_even, increment & !loop_region[0], loop_pass, capture);
-        bank_odd <= bank_next(bank_odd, clear_odd, halve_banks, load_odd, increment & loop_region[0], loop_pass, capture);
-        sum_even <= sum_next(sum_even, bank_even, clear_even, halve_banks, load_even, increment & !loop_region[0], loop_pass, capture_sum);
-        sum_odd <= sum_next(sum_odd, bank_odd, clear_odd, halve_banks, load_odd, increment & loop_region[0], loop_pass, capture_sum);
-    end
+    wire [47:0] even_next = bank_next(bank_even, clear_even, halve_banks, load_even, increment & !loop_region[0], loop_pass, capture);
+    wire [47:0] odd_next = bank_next(bank_odd, clear_odd, halve_banks, load_odd, increment & loop_region[0], loop_pass, capture);
 
-    always @(posedge gated_clk or negedge rst_n) begin
+    generate
+        for (slice = 0; slice < 2; slice = slice + 1) begin : g_bank
+            always @(posedge group_clk[EVEN + slice])
+                bank_even[24*slice +: 24] <= even_next[24*slice +: 24];
+
+            always @(posedge group_clk[ODD + slice])
+                bank_odd[24*slice +: 24] <= odd_next[24*slice +: 24];
+        end
+    endgenerate
+
+    always @(posedge group_clk[SUM])
+        sum_even <= sum_next(sum_even, bank_even, clear_even, halve_banks, load_even, increment & !loop_region[0], loop_pass, capture_sum);
+
+    always @(posedge group_clk[SUM_ODD])
+        sum_odd <= sum_next(sum_odd, bank_odd, clear_odd, halve_banks, load_odd, increment & loop_region[0], loop_pass, capture_sum);
+
+    always @(posedge group_clk[SUM] or negedge rst_n) begin
         if (!rst_n) begin
             bank_ready <= 2'b11;
         end else begin

@@ -1,6 +1,7 @@
 module error_quantizer (
     input clk,
-    input gated_clk,
+    input clock_enable,
+    input test_mode,
     input rst_n,
     input scan_enable,
     input page_start,
@@ -55,6 +56,45 @@ module error_quantizer (
             seven_sixteenths = product[12:4];
         end
     endfunction
+
+    // The lane's gate has one copy for each group of registers that the layout places
+    // together, so that no clock net below a gate spans the lane.
+    localparam COLUMN = 0;
+    localparam CONTROL = 1;
+    localparam WORD = 2;
+    localparam PIXEL = 3;
+    localparam LIMITS = 4;
+    localparam OFFSETS = 5;
+    localparam LOOP = 6;
+    localparam CONTROL_LINE = 7;
+    localparam WORD_LINE = 8;
+    localparam GAPS = 9;
+    localparam REGION = 10;
+    localparam OFFSETS_HIGH = 11;
+    localparam DROP_LIMITS = 12;
+    localparam SHARES = 13;
+    localparam REGION_LINE = 14;
+    localparam PORT = 15;
+    localparam SLOT_GATES = 16;
+    localparam PLAIN_HIGH = 17;
+    localparam DROP_HIGH = 18;
+    localparam WORD_GATES = 19;
+    // WORD_GATES to WORD_GATES + 2 clock the three gates of the word in use
+    localparam GROUPS = 22;
+
+    wire [GROUPS-1:0] group_clk;
+
+    genvar group;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+            clock_gate u_clock_gate (
+                .clk(clk),
+                .enable(clock_enable),
+                .test_enable(test_mode),
+                .gated_clk(group_clk[group])
+            );
+        end
+    endgenerate
 
     // position of the next pixel
 
@@ -137,28 +177,28 @@ module error_quantizer (
     wire next_word_exists = a_left ? (a_column >= 12'd6) : (a_column + 12'd6 <= last_column);
     wire read_request = next_word_exists & !a_top & (setup | (a_go & word_start));
 
-    always @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge group_clk[COLUMN] or negedge rst_n) begin
+        if (!rst_n)
             next_column <= 12'd0;
-            next_word <= 9'd0;
-            next_slot <= 3'd0;
-            next_left <= 1'b0;
-            next_first <= 1'b1;
-            next_top <= 1'b1;
-        end else if (page_start) begin
+        else if (page_start)
             next_column <= 12'd0;
-            next_word <= 9'd0;
-            next_slot <= 3'd0;
-            next_left <= 1'b0;
-            next_first <= 1'b1;
-            next_top <= 1'b1;
-        end else if (pixel_take) begin
-            next_first <= next_last;
-            if (next_last) begin
-                next_left <= !next_left;
-                next_top <= 1'b0;
-            end else if (next_left) begin
+        else if (pixel_take & !next_last) begin
+            if (next_left)
                 next_column <= next_column - 12'd1;
+            else
+                next_column <= next_column + 12'd1;
+        end
+    end
+
+    always @(posedge group_clk[WORD] or negedge rst_n) begin
+        if (!rst_n) begin
+            next_word <= 9'd0;
+            next_slot <= 3'd0;
+        end else if (page_start) begin
+            next_word <= 9'd0;
+            next_slot <= 3'd0;
+        end else if (pixel_take & !next_last) begin
+            if (next_left) begin
                 if (next_slot == 3'd0) begin
                     next_slot <= 3'd5;
                     next_word <= next_word - 9'd1;
@@ -166,7 +206,6 @@ module error_quantizer (
                     next_slot <= next_slot - 3'd1;
                 end
             end else begin
-                next_column <= next_column + 12'd1;
                 if (next_slot == 3'd5) begin
                     next_slot <= 3'd0;
                     next_word <= next_word + 9'd1;
@@ -177,7 +216,25 @@ module error_quantizer (
         end
     end
 
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge group_clk[CONTROL] or negedge rst_n) begin
+        if (!rst_n) begin
+            next_left <= 1'b0;
+            next_first <= 1'b1;
+            next_top <= 1'b1;
+        end else if (page_start) begin
+            next_left <= 1'b0;
+            next_first <= 1'b1;
+            next_top <= 1'b1;
+        end else if (pixel_take) begin
+            next_first <= next_last;
+            if (next_last) begin
+                next_left <= !next_left;
+                next_top <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge group_clk[CONTROL] or negedge rst_n) begin
         if (!rst_n)
             a_valid <= 1'b0;
         else if (pixel_take)
@@ -186,12 +243,25 @@ module error_quantizer (
             a_valid <= 1'b0;
     end
 
-    always @(posedge gated_clk) begin
-        if (pixel_take) begin
+    always @(posedge group_clk[PIXEL]) begin
+        if (pixel_take)
             a_pixel <= pixel;
+    end
+
+    always @(posedge group_clk[COLUMN]) begin
+        if (pixel_take)
             a_column <= next_column;
+    end
+
+    always @(posedge group_clk[WORD]) begin
+        if (pixel_take) begin
             a_word <= next_word;
             a_slot <= next_slot;
+        end
+    end
+
+    always @(posedge group_clk[CONTROL]) begin
+        if (pixel_take) begin
             a_left <= next_left;
             a_first <= next_first;
             a_last <= next_last;
@@ -199,15 +269,13 @@ module error_quantizer (
         end
     end
 
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge group_clk[CONTROL] or negedge rst_n) begin
         if (!rst_n) begin
             current_valid <= 1'b0;
             forward_ready <= 1'b0;
-            read_pending <= 1'b0;
         end else if (page_start) begin
             current_valid <= 1'b0;
             forward_ready <= 1'b0;
-            read_pending <= 1'b0;
         end else begin
             if (setup | fill)
                 current_valid <= 1'b1;
@@ -218,12 +286,18 @@ module error_quantizer (
                 forward_ready <= 1'b1;
             else if (setup)
                 forward_ready <= 1'b0;
-
-            if (read_request)
-                read_pending <= 1'b1;
-            else if (!write_word)
-                read_pending <= 1'b0;
         end
+    end
+
+    always @(posedge group_clk[WORD] or negedge rst_n) begin
+        if (!rst_n)
+            read_pending <= 1'b0;
+        else if (page_start)
+            read_pending <= 1'b0;
+        else if (read_request)
+            read_pending <= 1'b1;
+        else if (!write_word)
+            read_pending <= 1'b0;
     end
 
     wire read_address_clk;
@@ -231,7 +305,7 @@ module error_quantizer (
     // the gate also passes edges in reset, so that a bank with a reset value takes it
     // at a clock edge even where the reset is held from time zero and shows no edge
     clock_gate u_read_address_gate (
-        .clk(gated_clk),
+        .clk(group_clk[WORD]),
         .enable((read_request & !page_start) | !rst_n),
         .test_enable(scan_enable),
         .gated_clk(read_address_clk)
@@ -244,17 +318,24 @@ module error_quantizer (
             read_address <= a_left ? a_word - 9'd1 : a_word + 9'd1;
     end
 
-    wire word_clk;
+    // the word in use and the capture lie along the macro's pin edge, so each 20-bit
+    // slice of the word and each 15-bit slice of the capture has a gate of its own
+    genvar slice;
+    generate
+        for (slice = 0; slice < 3; slice = slice + 1) begin : g_word
+            wire word_clk;
 
-    clock_gate u_word_gate (
-        .clk(gated_clk),
-        .enable(setup | consume),
-        .test_enable(scan_enable),
-        .gated_clk(word_clk)
-    );
+            clock_gate u_word_gate (
+                .clk(group_clk[WORD_GATES + slice]),
+                .enable(setup | consume),
+                .test_enable(scan_enable),
+                .gated_clk(word_clk)
+            );
 
-    always @(posedge word_clk)
-        current_word <= setup ? sram_write_data : capture;
+            always @(posedge word_clk)
+                current_word[20*slice +: 20] <= setup ? sram_write_data[20*slice +: 20] : capture[20*slice +: 20];
+        end
+    endgenerate
 
     // read data is valid only in the cycle after the read
     always @(posedge clk or negedge rst_n) begin
@@ -270,17 +351,21 @@ module error_quantizer (
         end
     end
 
-    wire capture_clk;
+    generate
+        for (slice = 0; slice < 4; slice = slice + 1) begin : g_capture
+            wire capture_clk;
 
-    clock_gate u_capture_gate (
-        .clk(clk),
-        .enable(read_done),
-        .test_enable(scan_enable),
-        .gated_clk(capture_clk)
-    );
+            clock_gate u_capture_gate (
+                .clk(clk),
+                .enable(read_done),
+                .test_enable(scan_enable),
+                .gated_clk(capture_clk)
+            );
 
-    always @(posedge capture_clk)
-        capture <= sram_read_data;
+            always @(posedge capture_clk)
+                capture[15*slice +: 15] <= sram_read_data[15*slice +: 15];
+        end
+    endgenerate
 
     // stage B: base value b = pixel + line error
 
@@ -301,7 +386,7 @@ module error_quantizer (
     wire b_go = b_valid & prep_ready & c_space;
     assign b_space = !b_valid | b_go;
 
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge group_clk[CONTROL] or negedge rst_n) begin
         if (!rst_n)
             b_valid <= 1'b0;
         else if (a_go)
@@ -310,14 +395,29 @@ module error_quantizer (
             b_valid <= 1'b0;
     end
 
-    always @(posedge gated_clk) begin
+    always @(posedge group_clk[GAPS]) begin
         if (a_go) begin
             b_base <= a_base;
             b_gaps <= a_gaps;
+        end
+    end
+
+    always @(posedge group_clk[REGION]) begin
+        if (a_go) begin
             b_pass <= pass;
             b_region <= a_column[11:4];
+        end
+    end
+
+    always @(posedge group_clk[WORD]) begin
+        if (a_go) begin
             b_word <= a_word;
             b_slot <= a_slot;
+        end
+    end
+
+    always @(posedge group_clk[CONTROL]) begin
+        if (a_go) begin
             b_left <= a_left;
             b_first <= a_first;
             b_last <= a_last;
@@ -363,7 +463,7 @@ module error_quantizer (
     assign loop_fire = c_valid & code_room & !(c_region_end & writeback_pending);
     assign c_space = !c_valid | loop_fire;
 
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge group_clk[CONTROL] or negedge rst_n) begin
         if (!rst_n)
             c_valid <= 1'b0;
         else if (b_go)
@@ -372,18 +472,56 @@ module error_quantizer (
             c_valid <= 1'b0;
     end
 
-    always @(posedge gated_clk) begin
+    always @(posedge group_clk[DROP_LIMITS]) begin
+        if (b_go)
+            c_drop[14:0] <= drop_limits[14:0];
+    end
+
+    always @(posedge group_clk[DROP_HIGH]) begin
+        if (b_go)
+            c_drop[29:15] <= drop_limits[29:15];
+    end
+
+    always @(posedge group_clk[PLAIN_HIGH]) begin
+        if (b_go)
+            c_plain[29:15] <= plain_limits[29:15];
+    end
+
+    always @(posedge group_clk[LIMITS]) begin
         if (b_go) begin
-            c_plain <= plain_limits;
-            c_drop <= drop_limits;
+            c_plain[14:0] <= plain_limits[14:0];
             c_pending <= pending;
             c_counted_plain <= counted_plain;
             c_counted_drop <= counted_drop;
-            c_offsets <= b_offsets;
+        end
+    end
+
+    always @(posedge group_clk[REGION_LINE]) begin
+        if (b_go) begin
             c_pass <= b_pass;
             c_region <= b_region;
+        end
+    end
+
+    always @(posedge group_clk[OFFSETS]) begin
+        if (b_go)
+            c_offsets[21:0] <= b_offsets[21:0];
+    end
+
+    always @(posedge group_clk[OFFSETS_HIGH]) begin
+        if (b_go)
+            c_offsets[43:22] <= b_offsets[43:22];
+    end
+
+    always @(posedge group_clk[WORD_LINE]) begin
+        if (b_go) begin
             c_word <= b_word;
             c_slot <= b_slot;
+        end
+    end
+
+    always @(posedge group_clk[CONTROL_LINE]) begin
+        if (b_go) begin
             c_left <= b_left;
             c_first <= b_first;
             c_last <= b_last;
@@ -459,26 +597,39 @@ module error_quantizer (
         end
     end
 
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge group_clk[OFFSETS] or negedge rst_n) begin
         if (!rst_n) begin
             carry <= 9'd0;
             previous_drop <= 1'b0;
-            l_valid <= 1'b0;
-        end else begin
-            l_valid <= loop_fire;
-            if (loop_fire) begin
-                carry <= c_last ? 9'd0 : next_carry;
-                previous_drop <= loop_drop;
-            end
+        end else if (loop_fire) begin
+            carry <= c_last ? 9'd0 : next_carry;
+            previous_drop <= loop_drop;
         end
     end
 
-    always @(posedge gated_clk) begin
+    always @(posedge group_clk[CONTROL_LINE] or negedge rst_n) begin
+        if (!rst_n)
+            l_valid <= 1'b0;
+        else
+            l_valid <= loop_fire;
+    end
+
+    always @(posedge group_clk[LOOP]) begin
         if (loop_fire) begin
             l_error <= error;
             l_code <= decision;
+        end
+    end
+
+    always @(posedge group_clk[WORD_LINE]) begin
+        if (loop_fire) begin
             l_word <= c_word;
             l_slot <= c_slot;
+        end
+    end
+
+    always @(posedge group_clk[CONTROL_LINE]) begin
+        if (loop_fire) begin
             l_left <= c_left;
             l_first <= c_first;
             l_last <= c_last;
@@ -512,23 +663,31 @@ module error_quantizer (
     wire emit_word_end = flush | (previous_left ? previous_slot == 3'd0 : previous_slot == 3'd5);
     assign write_word = emit & emit_word_end;
 
-    always @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge group_clk[CONTROL_LINE] or negedge rst_n) begin
+        if (!rst_n)
             flush <= 1'b0;
-            word_fresh <= 1'b1;
-        end else begin
+        else
             flush <= l_valid & l_last;
-            if (page_start)
-                word_fresh <= 1'b1;
-            else if (emit)
-                word_fresh <= emit_word_end;
-        end
     end
 
-    always @(posedge gated_clk) begin
+    always @(posedge group_clk[PORT] or negedge rst_n) begin
+        if (!rst_n)
+            word_fresh <= 1'b1;
+        else if (page_start)
+            word_fresh <= 1'b1;
+        else if (emit)
+            word_fresh <= emit_word_end;
+    end
+
+    always @(posedge group_clk[SHARES]) begin
         if (l_valid) begin
             near_sum <= (l_first ? 9'd0 : {{2{far_share[6]}}, far_share}) + share_five;
             far_share <= share_one[6:0];
+        end
+    end
+
+    always @(posedge group_clk[PORT]) begin
+        if (l_valid) begin
             previous_word <= l_word;
             previous_slot <= l_slot;
             previous_left <= l_left;
@@ -544,7 +703,7 @@ module error_quantizer (
             wire slot_clk;
 
             clock_gate u_slot_gate (
-                .clk(gated_clk),
+                .clk(group_clk[SLOT_GATES]),
                 .enable(emit & (mine | word_fresh)),
                 .test_enable(scan_enable),
                 .gated_clk(slot_clk)
@@ -560,7 +719,7 @@ module error_quantizer (
     endgenerate
 
     // error line port: writes first, reads wait a cycle
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge group_clk[PORT] or negedge rst_n) begin
         if (!rst_n) begin
             sram_enable <= 1'b0;
             sram_write <= 1'b0;

@@ -42,8 +42,9 @@ module halftone_lane #(
     // three words cover a one-column segment at each side of a turnaround
     localparam MASK_DEPTH = 3;
 
-    wire gated_clk;
     wire clock_enable;
+    wire fifo_clk;
+    wire grouper_clk;
 
     // page configuration, sampled at page start
     reg active;
@@ -56,41 +57,84 @@ module halftone_lane #(
     reg [23:0] page_thresholds;
     reg [23:0] page_levels;
 
-    wire configuration_clk;
+    // The lane's gate has a copy for each unit's registers and for each part of the page
+    // configuration, so that no clock net below a gate spans the lane. Each part of the
+    // configuration keeps its own gate below its copy.
+    localparam FIFO = 0;
+    localparam GROUPER = 1;
+    localparam PAGE = 2;
+    localparam PARTS = 5;
+    localparam GROUPS = PAGE + PARTS;
 
-    // the gate also passes edges in reset, so that a bank with a reset value takes it
+    wire [GROUPS-1:0] group_clk;
+
+    genvar group;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+            clock_gate u_clock_gate (
+                .clk(clk),
+                .enable(clock_enable),
+                .test_enable(test_mode),
+                .gated_clk(group_clk[group])
+            );
+        end
+    endgenerate
+
+    assign fifo_clk = group_clk[FIFO];
+    assign grouper_clk = group_clk[GROUPER];
+
+    wire [PARTS-1:0] configuration_clk;
+
+    // the gates also pass edges in reset, so that a bank with a reset value takes it
     // at a clock edge even where the reset is held from time zero and shows no edge
-    clock_gate u_configuration_gate (
-        .clk(gated_clk),
-        .enable(page_start | !rst_n),
-        .test_enable(scan_enable),
-        .gated_clk(configuration_clk)
-    );
+    generate
+        for (group = 0; group < PARTS; group = group + 1) begin : g_configuration
+            clock_gate u_configuration_gate (
+                .clk(group_clk[PAGE + group]),
+                .enable(page_start | !rst_n),
+                .test_enable(scan_enable),
+                .gated_clk(configuration_clk[group])
+            );
+        end
+    endgenerate
 
-    always @(posedge configuration_clk or negedge rst_n) begin
+    always @(posedge configuration_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
             last_column <= 12'd0;
-            page_passes <= 2'd0;
-            page_shift <= 3'd0;
-            page_bias <= 1'b0;
-            page_offset_x <= 6'd0;
-            page_offset_y <= 6'd0;
         end else begin
             active <= lane_enable;
             last_column <= cfg_width - 12'd1;
+        end
+    end
+
+    always @(posedge configuration_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            page_passes <= 2'd0;
+            page_shift <= 3'd0;
+            page_bias <= 1'b0;
+        end else begin
             page_passes <= cfg_passes;
             page_shift <= cfg_bias_shift;
             page_bias <= cfg_bias_enable;
+        end
+    end
+
+    always @(posedge configuration_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
+            page_offset_x <= 6'd0;
+            page_offset_y <= 6'd0;
+        end else begin
             page_offset_x <= cfg_offset_x;
             page_offset_y <= cfg_offset_y;
         end
     end
 
-    always @(posedge configuration_clk) begin
+    always @(posedge configuration_clk[1])
         page_thresholds <= cfg_thresholds;
+
+    always @(posedge configuration_clk[2])
         page_levels <= cfg_levels;
-    end
 
     wire [2:0] pass_mask = {page_passes == 2'd3, page_passes[1], page_passes != 2'd0};
 
@@ -104,7 +148,7 @@ module halftone_lane #(
         .MARGIN(PIX_MARGIN)
     ) u_pixel_fifo (
         .clk(clk),
-        .gated_clk(gated_clk),
+        .gated_clk(fifo_clk),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .push(pix_valid),
@@ -176,7 +220,8 @@ module halftone_lane #(
 
     error_quantizer u_quantizer (
         .clk(clk),
-        .gated_clk(gated_clk),
+        .clock_enable(clock_enable),
+        .test_mode(test_mode),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .page_start(page_start),
@@ -259,7 +304,8 @@ module halftone_lane #(
 
     coverage_tracker u_coverage_tracker (
         .clk(clk),
-        .gated_clk(gated_clk),
+        .clock_enable(clock_enable),
+        .test_mode(test_mode),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .page_start(page_start),
@@ -293,7 +339,7 @@ module halftone_lane #(
         .CREDITS(CREDITS)
     ) u_code_grouper (
         .clk(clk),
-        .gated_clk(gated_clk),
+        .gated_clk(grouper_clk),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .code_valid(code_valid),
@@ -311,13 +357,6 @@ module halftone_lane #(
 
     // the gate closes only with the fifo empty and nothing pending
     assign clock_enable = page_start | !pixel_empty | quantizer_busy | tracker_busy | grouper_busy;
-
-    clock_gate u_clock_gate (
-        .clk(clk),
-        .enable(clock_enable),
-        .test_enable(test_mode),
-        .gated_clk(gated_clk)
-    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

@@ -117,23 +117,29 @@ module mask_buffer #(
         end
     end
 
-    // one gate a word, open in the cycle that delivers it
+    // one gate for each half of a word, open in the cycle that delivers it; a word
+    // spreads too far for one gate's clock net
+    wire [47:0] passes = pass_bits(mask_data);
+
     genvar word;
+    genvar half;
     generate
         for (word = 0; word < DEPTH; word = word + 1) begin : g_word
-            wire word_clk;
-
-            clock_gate u_word_gate (
-                .clk(clk),
-                .enable(mask_valid & (write_pointer == word)),
-                .test_enable(scan_enable),
-                .gated_clk(word_clk)
-            );
-
             reg [47:0] value;
 
-            always @(posedge word_clk)
-                value <= pass_bits(mask_data);
+            for (half = 0; half < 2; half = half + 1) begin : g_half
+                wire word_clk;
+
+                clock_gate u_word_gate (
+                    .clk(clk),
+                    .enable(mask_valid & (write_pointer == word)),
+                    .test_enable(scan_enable),
+                    .gated_clk(word_clk)
+                );
+
+                always @(posedge word_clk)
+                    value[24*half +: 24] <= passes[24*half +: 24];
+            end
 
             assign words[48*word +: 48] = value;
         end

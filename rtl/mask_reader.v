@@ -87,26 +87,35 @@ module mask_reader #(
         end
     end
 
-    wire write_data_clk;
+    wire [63:0] write_data_next = {mask_write_data, mask_write_data};
+    wire [7:0]  write_bytes_next = mask_half ? {mask_write_bytes, 4'd0} : {4'd0, mask_write_bytes};
 
-    // the gate also passes edges in reset, so that a bank with a reset value takes it
-    // at a clock edge even where the reset is held from time zero and shows no edge
-    clock_gate u_write_data_gate (
-        .clk(clk),
-        .enable((host_access & mask_write) | !rst_n),
-        .test_enable(scan_enable),
-        .gated_clk(write_data_clk)
-    );
+    // one slice of the data and its two byte masks for each stretch of the store's pin edge
+    genvar slice;
+    generate
+        for (slice = 0; slice < 4; slice = slice + 1) begin : g_write_data
+            wire write_data_clk;
 
-    always @(posedge write_data_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            store_write_data <= 64'd0;
-            store_write_bytes <= 8'd0;
-        end else begin
-            store_write_data <= {mask_write_data, mask_write_data};
-            store_write_bytes <= mask_half ? {mask_write_bytes, 4'd0} : {4'd0, mask_write_bytes};
+            // the gate also passes edges in reset, so that a bank with a reset value takes it
+            // at a clock edge even where the reset is held from time zero and shows no edge
+            clock_gate u_write_data_gate (
+                .clk(clk),
+                .enable((host_access & mask_write) | !rst_n),
+                .test_enable(scan_enable),
+                .gated_clk(write_data_clk)
+            );
+
+            always @(posedge write_data_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    store_write_data[16*slice +: 16] <= 16'd0;
+                    store_write_bytes[2*slice +: 2] <= 2'd0;
+                end else begin
+                    store_write_data[16*slice +: 16] <= write_data_next[16*slice +: 16];
+                    store_write_bytes[2*slice +: 2] <= write_bytes_next[2*slice +: 2];
+                end
+            end
         end
-    end
+    endgenerate
 
     wire [63:0] store_read_data;
 
@@ -162,21 +171,25 @@ module mask_reader #(
     end
 
     // load only in the cycle after a read, because the sky130 macros drive x at other times
-    wire capture_clk;
+    generate
+        for (slice = 0; slice < 4; slice = slice + 1) begin : g_capture
+            wire capture_clk;
 
-    clock_gate u_capture_gate (
-        .clk(clk),
-        .enable(read_issued_store | !rst_n),
-        .test_enable(scan_enable),
-        .gated_clk(capture_clk)
-    );
+            clock_gate u_capture_gate (
+                .clk(clk),
+                .enable(read_issued_store | !rst_n),
+                .test_enable(scan_enable),
+                .gated_clk(capture_clk)
+            );
 
-    always @(posedge capture_clk or negedge rst_n) begin
-        if (!rst_n)
-            capture <= 64'd0;
-        else
-            capture <= store_read_data;
-    end
+            always @(posedge capture_clk or negedge rst_n) begin
+                if (!rst_n)
+                    capture[16*slice +: 16] <= 16'd0;
+                else
+                    capture[16*slice +: 16] <= store_read_data[16*slice +: 16];
+            end
+        end
+    endgenerate
 
     assign mask_data = capture;
 

@@ -53,6 +53,20 @@ module plane_packer #(
     genvar g;
     generate
         for (g = 0; g < LANES; g = g + 1) begin : g_ink
+            // the ink's own copies of the unit gate, one for the fifo side with its entry
+            // gates and one for the beat side with its field gates
+            wire [1:0] ink_clk;
+
+            genvar side;
+            for (side = 0; side < 2; side = side + 1) begin : g_side
+                clock_gate u_clock_gate (
+                    .clk(clk),
+                    .enable(page_active),
+                    .test_enable(test_mode),
+                    .gated_clk(ink_clk[side])
+                );
+            end
+
             wire [20*CREDITS-1:0] fifo;
             reg [POINTER_BITS-1:0] write_pointer;
             reg [POINTER_BITS-1:0] read_pointer;
@@ -75,7 +89,7 @@ module plane_packer #(
                 assign head_codes[2*c+1:2*c] = (head_count >= c) ? head[2*c+1:2*c] : 2'b00;
             end
 
-            always @(posedge gated_clk or negedge rst_n) begin
+            always @(posedge ink_clk[0] or negedge rst_n) begin
                 if (!rst_n) begin
                     write_pointer <= {POINTER_BITS{1'b0}};
                     read_pointer <= {POINTER_BITS{1'b0}};
@@ -97,7 +111,7 @@ module plane_packer #(
                 // the gate also passes edges in reset, so that a bank with a reset value takes it
                 // at a clock edge even where the reset is held from time zero and shows no edge
                 clock_gate u_entry_gate (
-                    .clk(gated_clk),
+                    .clk(ink_clk[0]),
                     .enable((group_valid[g] & (write_pointer == e)) | !rst_n),
                     .test_enable(scan_enable),
                     .gated_clk(entry_clk)
@@ -122,7 +136,7 @@ module plane_packer #(
                 wire field_clk;
 
                 clock_gate u_field_gate (
-                    .clk(gated_clk),
+                    .clk(ink_clk[1]),
                     .enable((pop & (mine | (position == 2'd0))) | !rst_n),
                     .test_enable(scan_enable),
                     .gated_clk(field_clk)
@@ -140,7 +154,7 @@ module plane_packer #(
                 assign beat[16*f +: 16] = value;
             end
 
-            always @(posedge gated_clk or negedge rst_n) begin
+            always @(posedge ink_clk[1] or negedge rst_n) begin
                 if (!rst_n) begin
                     position <= 2'd0;
                     complete <= 1'b0;
@@ -203,6 +217,7 @@ module plane_packer #(
     end
 
     wire beat_clk;
+    wire turn_clk;
 
     clock_gate u_beat_gate (
         .clk(gated_clk),
@@ -211,18 +226,30 @@ module plane_packer #(
         .gated_clk(beat_clk)
     );
 
+    clock_gate u_turn_gate (
+        .clk(gated_clk),
+        .enable((load & chosen) | !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(turn_clk)
+    );
+
     always @(posedge beat_clk or negedge rst_n) begin
         if (!rst_n) begin
             m_axis_tdata <= 64'd0;
             m_axis_tlast <= 1'b0;
             m_axis_tuser <= 3'd0;
-            turn <= LANES - 1;
         end else begin
             m_axis_tdata <= data_by_ink[64*choice +: 64];
             m_axis_tlast <= last_by_ink[choice];
             m_axis_tuser <= first_ink + choice;
-            turn <= choice;
         end
+    end
+
+    always @(posedge turn_clk or negedge rst_n) begin
+        if (!rst_n)
+            turn <= LANES - 1;
+        else
+            turn <= choice;
     end
 
     // idle once nothing is queued, assembled, offered or owed

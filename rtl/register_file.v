@@ -282,6 +282,16 @@ module register_file #(
                 );
             end
 
+            // the offsets lie apart, so the y offset has its own copy of kind 2's gate
+            wire offset_y_clk;
+
+            clock_gate u_offset_y_gate (
+                .clk(clk),
+                .enable((write_allowed & ink_register & (word[1:0] == 2) & (ink == index)) | !rst_n),
+                .test_enable(scan_enable),
+                .gated_clk(offset_y_clk)
+            );
+
             reg [23:0] ink_thresholds_value;
             reg [23:0] ink_levels_value;
             reg [5:0]  ink_offset_x_value;
@@ -302,13 +312,17 @@ module register_file #(
             end
 
             always @(posedge ink_clk[2] or negedge rst_n) begin
-                if (!rst_n) begin
+                if (!rst_n)
                     ink_offset_x_value <= 6'd0;
-                    ink_offset_y_value <= 6'd0;
-                end else begin
+                else
                     ink_offset_x_value <= merged[5:0];
+            end
+
+            always @(posedge offset_y_clk or negedge rst_n) begin
+                if (!rst_n)
+                    ink_offset_y_value <= 6'd0;
+                else
                     ink_offset_y_value <= merged[13:8];
-                end
             end
 
             assign thresholds[24*index +: 24] = ink_thresholds_value;
@@ -394,26 +408,41 @@ module register_file #(
             mask_request <= 1'b0;
     end
 
-    wire mask_clk;
+    // the word and the data lie apart, each on its own copy of the gate
+    wire mask_address_clk;
+    wire mask_data_clk;
 
-    clock_gate u_mask_gate (
+    clock_gate u_mask_address_gate (
         .clk(clk),
         .enable(mask_start_write | mask_start_read | !rst_n),
         .test_enable(scan_enable),
-        .gated_clk(mask_clk)
+        .gated_clk(mask_address_clk)
     );
 
-    always @(posedge mask_clk or negedge rst_n) begin
+    clock_gate u_mask_data_gate (
+        .clk(clk),
+        .enable(mask_start_write | mask_start_read | !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(mask_data_clk)
+    );
+
+    always @(posedge mask_address_clk or negedge rst_n) begin
         if (!rst_n) begin
             mask_write <= 1'b0;
             mask_word <= 8'd0;
             mask_half <= 1'b0;
-            mask_write_data <= 32'd0;
-            mask_write_bytes <= 4'd0;
         end else begin
             mask_write <= mask_start_write;
             mask_word <= address[10:3];
             mask_half <= address[2];
+        end
+    end
+
+    always @(posedge mask_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mask_write_data <= 32'd0;
+            mask_write_bytes <= 4'd0;
+        end else begin
             mask_write_data <= write_data;
             mask_write_bytes <= write_strobes;
         end
@@ -462,26 +491,47 @@ module register_file #(
         end
     end
 
-    wire read_data_clk;
+    wire read_response_clk;
 
-    clock_gate u_read_data_gate (
+    clock_gate u_read_response_gate (
         .clk(clk),
         .enable(answer_here | answer_mask | !rst_n),
         .test_enable(scan_enable),
-        .gated_clk(read_data_clk)
+        .gated_clk(read_response_clk)
     );
 
-    always @(posedge read_data_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge read_response_clk or negedge rst_n) begin
+        if (!rst_n)
             s_axi_rresp <= OKAY;
-            s_axi_rdata <= 32'd0;
-        end else if (answer_here) begin
+        else if (answer_here)
             s_axi_rresp <= (read_to_mask | ~mapped) ? SLVERR : OKAY;
-            s_axi_rdata <= (read_to_mask | ~mapped) ? 32'd0 : (status ? status_word : (count ? count_word : current));
-        end else begin
+        else
             s_axi_rresp <= mask_finish_error ? SLVERR : OKAY;
-            s_axi_rdata <= mask_abort ? 32'd0 : mask_read_data;
-        end
     end
+
+    wire [31:0] register_data = (read_to_mask | ~mapped) ? 32'd0 : (status ? status_word : (count ? count_word : current));
+    wire [31:0] mask_data = mask_abort ? 32'd0 : mask_read_data;
+    wire [31:0] read_data_next = answer_here ? register_data : mask_data;
+
+    genvar slice;
+    generate
+        for (slice = 0; slice < 2; slice = slice + 1) begin : g_read_data
+            wire read_data_clk;
+
+            clock_gate u_read_data_gate (
+                .clk(clk),
+                .enable(answer_here | answer_mask | !rst_n),
+                .test_enable(scan_enable),
+                .gated_clk(read_data_clk)
+            );
+
+            always @(posedge read_data_clk or negedge rst_n) begin
+                if (!rst_n)
+                    s_axi_rdata[16*slice +: 16] <= 16'd0;
+                else
+                    s_axi_rdata[16*slice +: 16] <= read_data_next[16*slice +: 16];
+            end
+        end
+    endgenerate
 
 endmodule

@@ -59,14 +59,27 @@ module stream_unpacker #(
     reg [LANES-1:0] lane_enabled;
     reg [3:0]  settle;
 
-    wire gated_clk;
+    // one copy of the unit gate for each region of its registers: the data side by the
+    // input, the control, the valid bits of lanes 0 to 2, and the work data's gates
+    localparam DATA_SIDE = 0;
+    localparam CONTROL = 1;
+    localparam LOW_LANES = 2;
+    localparam WORK_GATES = 3;
+    localparam REGIONS = 4;
 
-    clock_gate u_clock_gate (
-        .clk(clk),
-        .enable(page_active | in_valid | work_valid),
-        .test_enable(test_mode),
-        .gated_clk(gated_clk)
-    );
+    wire [REGIONS-1:0] gated_clk;
+
+    genvar region;
+    generate
+        for (region = 0; region < REGIONS; region = region + 1) begin : g_region
+            clock_gate u_clock_gate (
+                .clk(clk),
+                .enable(page_active | in_valid | work_valid),
+                .test_enable(test_mode),
+                .gated_clk(gated_clk[region])
+            );
+        end
+    endgenerate
 
     // pixel delivery
     wire all_ready = &(lane_ready | ~lane_enabled);
@@ -112,24 +125,43 @@ module stream_unpacker #(
     end
 
     // the beat's fields load in every open cycle, valid or not
-    wire input_clk;
-
     // the gate also passes edges in reset, so that a bank with a reset value takes it
     // at a clock edge even where the reset is held from time zero and shows no edge
-    clock_gate u_input_gate (
+    genvar slice;
+    generate
+        for (slice = 0; slice < 2; slice = slice + 1) begin : g_input
+            wire input_clk;
+
+            clock_gate u_input_gate (
+                .clk(clk),
+                .enable(s_axis_tready | !rst_n),
+                .test_enable(scan_enable),
+                .gated_clk(input_clk)
+            );
+
+            always @(posedge input_clk or negedge rst_n) begin
+                if (!rst_n)
+                    in_data[48*slice +: 48] <= 48'd0;
+                else
+                    in_data[48*slice +: 48] <= s_axis_tdata[48*slice +: 48];
+            end
+        end
+    endgenerate
+
+    wire input_flags_clk;
+
+    clock_gate u_input_flags_gate (
         .clk(clk),
         .enable(s_axis_tready | !rst_n),
         .test_enable(scan_enable),
-        .gated_clk(input_clk)
+        .gated_clk(input_flags_clk)
     );
 
-    always @(posedge input_clk or negedge rst_n) begin
+    always @(posedge input_flags_clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_data <= 96'd0;
             in_last <= 1'b0;
             in_user <= 1'b0;
         end else begin
-            in_data <= s_axis_tdata[95:0];
             in_last <= s_axis_tlast;
             in_user <= s_axis_tuser[0];
         end
@@ -161,45 +193,66 @@ module stream_unpacker #(
     end
 
     // work register
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge gated_clk[CONTROL] or negedge rst_n) begin
         if (!rst_n) begin
             work_valid <= 1'b0;
             work_first <= 1'b0;
-            work_half <= 1'b0;
         end else begin
             if (opening | in_page)
                 work_valid <= 1'b1;
             else if (send & work_half)
                 work_valid <= 1'b0;
             work_first <= work_first_next;
-            if (opening | in_page)
-                work_half <= 1'b0;
-            else if (send)
-                work_half <= ~work_half;
         end
     end
 
-    wire work_clk;
+    always @(posedge gated_clk[DATA_SIDE] or negedge rst_n) begin
+        if (!rst_n)
+            work_half <= 1'b0;
+        else if (opening | in_page)
+            work_half <= 1'b0;
+        else if (send)
+            work_half <= ~work_half;
+    end
 
-    clock_gate u_work_gate (
-        .clk(gated_clk),
+    generate
+        for (slice = 0; slice < 2; slice = slice + 1) begin : g_work
+            wire work_clk;
+
+            clock_gate u_work_gate (
+                .clk(gated_clk[WORK_GATES]),
+                .enable(opening | in_page | !rst_n),
+                .test_enable(scan_enable),
+                .gated_clk(work_clk)
+            );
+
+            always @(posedge work_clk or negedge rst_n) begin
+                if (!rst_n)
+                    work_data[48*slice +: 48] <= 48'd0;
+                else
+                    work_data[48*slice +: 48] <= in_data[48*slice +: 48];
+            end
+        end
+    endgenerate
+
+    wire work_last_clk;
+
+    clock_gate u_work_last_gate (
+        .clk(gated_clk[WORK_GATES]),
         .enable(opening | in_page | !rst_n),
         .test_enable(scan_enable),
-        .gated_clk(work_clk)
+        .gated_clk(work_last_clk)
     );
 
-    always @(posedge work_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            work_data <= 96'd0;
+    always @(posedge work_last_clk or negedge rst_n) begin
+        if (!rst_n)
             work_last <= 1'b0;
-        end else begin
-            work_data <= in_data;
+        else
             work_last <= in_last;
-        end
     end
 
     // page and line counts
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge gated_clk[CONTROL] or negedge rst_n) begin
         if (!rst_n) begin
             page_open <= 1'b0;
             column <= 11'd0;
@@ -217,31 +270,45 @@ module stream_unpacker #(
     end
 
     // page start, configuration sampled in the same cycle as in every lane
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge gated_clk[CONTROL] or negedge rst_n) begin
         if (!rst_n)
             page_start <= 1'b0;
         else
             page_start <= release_page;
     end
 
+    wire limit_clk;
     wire configuration_clk;
 
+    clock_gate u_limit_gate (
+        .clk(gated_clk[CONTROL]),
+        .enable(page_start | !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(limit_clk)
+    );
+
     clock_gate u_configuration_gate (
-        .clk(gated_clk),
+        .clk(gated_clk[LOW_LANES]),
         .enable(page_start | !rst_n),
         .test_enable(scan_enable),
         .gated_clk(configuration_clk)
     );
 
-    always @(posedge configuration_clk or negedge rst_n) begin
+    always @(posedge limit_clk or negedge rst_n) begin
         if (!rst_n) begin
             last_column <= 11'd0;
             last_line <= 16'd0;
-            lane_enabled <= {LANES{1'b0}};
-            first_ink <= 3'd0;
         end else begin
             last_column <= cfg_width[11:1] - 11'd1;
             last_line <= cfg_height - 16'd1;
+        end
+    end
+
+    always @(posedge configuration_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_enabled <= {LANES{1'b0}};
+            first_ink <= 3'd0;
+        end else begin
             lane_enabled <= cfg_lane_enable;
             first_ink <= cfg_first_ink;
         end
@@ -250,7 +317,7 @@ module stream_unpacker #(
     assign lane_enable = cfg_lane_enable;
 
     // drain, every lane and the packer idle for a while after the last pixel
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge gated_clk[CONTROL] or negedge rst_n) begin
         if (!rst_n)
             settle <= 4'd0;
         else if ((send & |lane_enabled) | ~&lane_idle | ~packer_idle)
@@ -259,7 +326,7 @@ module stream_unpacker #(
             settle <= settle + 4'd1;
     end
 
-    always @(posedge gated_clk or negedge rst_n) begin
+    always @(posedge gated_clk[CONTROL] or negedge rst_n) begin
         if (!rst_n)
             page_active <= 1'b0;
         else if (opening)
@@ -305,15 +372,18 @@ module stream_unpacker #(
             wire [2:0] lane_ink = first_ink + g;
             wire [3:0] byte_index = (work_half ? 4'd6 : 4'd0) + {1'b0, lane_ink};
 
-            always @(posedge gated_clk or negedge rst_n) begin
-                if (!rst_n) begin
+            always @(posedge gated_clk[g < 3 ? LOW_LANES : CONTROL] or negedge rst_n) begin
+                if (!rst_n)
                     pix_valid[g] <= 1'b0;
-                    pix_value[8*g +: 8] <= 8'd0;
-                end else begin
+                else
                     pix_valid[g] <= send & lane_enabled[g];
-                    if (send)
-                        pix_value[8*g +: 8] <= work_bytes[8*byte_index +: 8];
-                end
+            end
+
+            always @(posedge gated_clk[DATA_SIDE] or negedge rst_n) begin
+                if (!rst_n)
+                    pix_value[8*g +: 8] <= 8'd0;
+                else if (send)
+                    pix_value[8*g +: 8] <= work_bytes[8*byte_index +: 8];
             end
         end
     endgenerate
