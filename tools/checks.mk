@@ -222,16 +222,18 @@ gating := $(checks)/clock_gating
 clock-gating:
 	@$(call gating_run,$(gating)/design,$(SIM_RTL))
 
-unpacker_open := /u_clock_gate (/,/);/s/\.enable([^)]*)/.enable(1'b1)/
+unpacker_copy := u_stream_unpacker.g_region[1].u_clock_gate
+unpacker_copy_pattern := $(subst [,\[,$(subst ],\],$(subst .,\.,$(unpacker_copy))))
+unpacker_copy_open := /u_clock_gate (/,/);/s/\.enable(/.enable((region == 1) | /
 unpacker_configuration_open := /u_configuration_gate (/,/);/s/\.enable([^)]*)/.enable(1'b1)/
 passes_register_closed := s/\.enable(\((write_allowed & (word == slot + 2)) | !rst_n\))/.enable(slot == 2 ? 1'b0 : \1)/
 
-# held open: the unpacker's gate, which must fail in idle cycles, and the bank gate of
-# the unpacker's page configuration, which sits behind it
+# held open: one copy of the unpacker's gate, which must fail in idle cycles while its other
+# copies pass, and the bank gate of the unpacker's page configuration, which sits behind a copy
 clock-gating-case:
-	@$(call gating_case,$(gating)/case,rtl/stream_unpacker.v,$(unpacker_open),unpacker gate,unpacker gate open in [0-9]* of [0-9]* idle cycles after reset)
+	@$(call gating_case,$(gating)/case,rtl/stream_unpacker.v,$(unpacker_copy_open),unpacker gate $(unpacker_copy),unpacker gate $(unpacker_copy_pattern) open in [0-9]* of [0-9]* idle cycles after reset)
 	@$(call gating_case,$(gating)/case_open,rtl/stream_unpacker.v,$(unpacker_configuration_open),bank gate u_stream_unpacker.u_configuration_gate,bank gate u_stream_unpacker\.u_configuration_gate open in [1-9][0-9]* cycles without a load)
-	@echo "the clock gating check failed on the unpacker's gate and on a bank gate behind it, each held open"
+	@echo "the clock gating check failed on one copy of the unpacker's gate and on a bank gate behind another, each held open"
 
 # held closed: the bank gate of the PASSES register, whose one write must find it open
 clock-gating-case-closed:

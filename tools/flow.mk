@@ -55,6 +55,18 @@ grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/findings.txt || true
 cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
   grep -E 'Verdict|differ' run.log | tail -5; exit $$status
 endef
+# $(call prove_netlists,folder,golden netlist,netlist,stages,job): one synthesized
+# netlist against another, register by register, with the scan outputs taken off both
+define prove_netlists
+rm -rf $(1) && mkdir -p $(1)/in
+python3 tools/drop_ports.py $(2) $(1)/in/golden.v scan_out
+python3 tools/drop_ports.py $(3) $(1)/in/net.v scan_out
+cp -r $(4) $(1)/in/stages
+sed -e 's|@STDCELL@|$(stdcell_lib)|' -e "s|@MEMORIES@|$(subst $(space),'$(comma) ',$(strip $(memory_libs)))|" \
+  -e 's|@THREADS@|$(FLOW_THREADS)|' $(5) > $(1)/job.yaml
+cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+  grep -E 'Verdict|differ' run.log | tail -5; exit $$status
+endef
 comma := ,
 space := $(subst ,, )
 
