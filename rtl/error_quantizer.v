@@ -75,12 +75,14 @@ module error_quantizer (
     localparam SHARES = 13;
     localparam REGION_LINE = 14;
     localparam PORT = 15;
+    localparam PLAIN_HIGH = 18;
+    localparam DROP_HIGH = 19;
+
+    // two copies for the write slots' gates, three each, and three for the gates of
+    // the word in use
     localparam SLOT_GATES = 16;
-    localparam PLAIN_HIGH = 17;
-    localparam DROP_HIGH = 18;
-    localparam WORD_GATES = 19;
-    // WORD_GATES to WORD_GATES + 2 clock the three gates of the word in use
-    localparam GROUPS = 22;
+    localparam WORD_GATES = 20;
+    localparam GROUPS = 23;
 
     wire [GROUPS-1:0] group_clk;
 
@@ -703,7 +705,7 @@ module error_quantizer (
             wire slot_clk;
 
             clock_gate u_slot_gate (
-                .clk(group_clk[SLOT_GATES]),
+                .clk(group_clk[SLOT_GATES + slot / 3]),
                 .enable(emit & (mine | word_fresh)),
                 .test_enable(scan_enable),
                 .gated_clk(slot_clk)

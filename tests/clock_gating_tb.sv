@@ -3,7 +3,7 @@
 module clock_gating_tb;
 
   localparam int lanes = 6;
-  localparam int gates = lanes + 2;
+  localparam int units = lanes + 2;
   localparam int unpacker = lanes;
   localparam int packer = lanes + 1;
   localparam int pages = 5;
@@ -108,38 +108,124 @@ module clock_gating_tb;
     clk_core = 1'b0;
   end
 
-  // gate enables
+  // unit gate copies, every lane's first, then the unpacker's and the packer's; all copies
+  // of a unit share its enable, so each is held to the unit's rule
+  localparam int lane_groups = 7;
+  localparam int quantizer_groups = 23;
+  localparam int tracker_groups = 7;
+  localparam int lane_copies = lane_groups + quantizer_groups + tracker_groups;
+  localparam int unpacker_regions = 4;
+  localparam int packer_sides = 2;
+  localparam int unpacker_copy_at = lanes * lane_copies;
+  localparam int packer_copy_at = unpacker_copy_at + unpacker_regions;
+  localparam int gates = packer_copy_at + 1 + lanes * packer_sides;
+
   wire [gates-1:0] enable;
+  string gate_path [gates];
+  int gate_unit [gates];
 
-  for (genvar j = 0; j < lanes; j++) begin : g_probe
-    assign enable[j] = dut.g_lane[j].u_lane.u_clock_gate.enable;
-  end
-  assign enable[unpacker] = dut.u_stream_unpacker.u_clock_gate.enable;
-  assign enable[packer] = dut.u_plane_packer.u_clock_gate.enable;
-
-  function automatic string gate_name(int gate);
-    if (gate == unpacker) return "unpacker";
-    if (gate == packer) return "packer";
-    return $sformatf("lane %0d", gate);
+  function automatic void name_gate(int gate, int unit, string path);
+    gate_path[gate] = path;
+    gate_unit[gate] = unit;
   endfunction
 
-  // bank gates, lanes first, then the coverage ports, mask reader, unpacker, packer and register file
+  for (genvar j = 0; j < lanes; j++) begin : g_lane_copies
+    localparam int base = j * lane_copies;
+    localparam string lane = $sformatf("g_lane[%0d].u_lane", j);
+
+    for (genvar k = 0; k < lane_groups; k++) begin : g_lane_group
+      assign enable[base + k] = dut.g_lane[j].u_lane.g_group[k].u_clock_gate.enable;
+      initial name_gate(base + k, j, $sformatf("%s.g_group[%0d].u_clock_gate", lane, k));
+    end
+
+    for (genvar k = 0; k < quantizer_groups; k++) begin : g_quantizer_group
+      localparam int at = base + lane_groups + k;
+      assign enable[at] = dut.g_lane[j].u_lane.u_quantizer.g_group[k].u_clock_gate.enable;
+      initial name_gate(at, j, $sformatf("%s.u_quantizer.g_group[%0d].u_clock_gate", lane, k));
+    end
+
+    for (genvar k = 0; k < tracker_groups; k++) begin : g_tracker_group
+      localparam int at = base + lane_groups + quantizer_groups + k;
+      assign enable[at] = dut.g_lane[j].u_lane.u_coverage_tracker.g_group[k].u_clock_gate.enable;
+      initial name_gate(at, j, $sformatf("%s.u_coverage_tracker.g_group[%0d].u_clock_gate", lane, k));
+    end
+  end
+
+  for (genvar r = 0; r < unpacker_regions; r++) begin : g_unpacker_copies
+    assign enable[unpacker_copy_at + r] = dut.u_stream_unpacker.g_region[r].u_clock_gate.enable;
+    initial name_gate(unpacker_copy_at + r, unpacker, $sformatf("u_stream_unpacker.g_region[%0d].u_clock_gate", r));
+  end
+
+  assign enable[packer_copy_at] = dut.u_plane_packer.u_clock_gate.enable;
+  initial name_gate(packer_copy_at, packer, "u_plane_packer.u_clock_gate");
+
+  for (genvar g = 0; g < lanes; g++) begin : g_packer_copies
+    for (genvar s = 0; s < packer_sides; s++) begin : g_side
+      localparam int at = packer_copy_at + 1 + g * packer_sides + s;
+      assign enable[at] = dut.u_plane_packer.g_ink[g].g_side[s].u_clock_gate.enable;
+      initial name_gate(at, packer, $sformatf("u_plane_packer.g_ink[%0d].g_side[%0d].u_clock_gate", g, s));
+    end
+  end
+
+  function automatic string unit_name(int unit);
+    if (unit == unpacker) return "unpacker";
+    if (unit == packer) return "packer";
+    return $sformatf("lane %0d", unit);
+  endfunction
+
+  function automatic string gate_name(int gate);
+    return {unit_name(gate_unit[gate]), " gate ", gate_path[gate]};
+  endfunction
+
+  // bank gates, lanes first, then the coverage ports, mask reader, unpacker, packer and
+  // register file; each slice of a bank has a gate of its own and the bank's load condition
   localparam int fifo_entries = 16;
   localparam int mask_words = 3;
+  localparam int configuration_parts = 5;
+  localparam int capture_slices = 4;
+  localparam int word_slices = 3;
   localparam int write_slots = 6;
-  localparam int lane_banks = fifo_entries + mask_words + write_slots + 6;
+  localparam int coverage_slices = 2;
+  localparam int mask_at = fifo_entries;
+  localparam int configuration_at = mask_at + 2 * mask_words;
+  localparam int capture_at = configuration_at + configuration_parts;
+  localparam int word_at = capture_at + capture_slices;
+  localparam int read_address_at = word_at + word_slices;
+  localparam int slot_at = read_address_at + 1;
+  localparam int coverage_at = slot_at + write_slots;
+  localparam int group_at = coverage_at + coverage_slices;
+  localparam int lane_banks = group_at + 1;
+
   localparam int pairs = 3;
-  localparam int port_banks = 5;
+  localparam int data_slices = 4;
+  localparam int store_slices = 3;
+  localparam int answer_slices = 3;
+  localparam int command_gates = 1 + data_slices;
+  localparam int store_at = 2 * command_gates;
+  localparam int port_capture_at = store_at + 1 + store_slices;
+  localparam int port_delayed_at = port_capture_at + answer_slices;
+  localparam int port_banks = port_delayed_at + answer_slices;
+
+  localparam int reader_slices = 4;
+  localparam int reader_banks = 2 * reader_slices + 1;
+  localparam int input_slices = 2;
+  localparam int unpacker_banks = 2 * (input_slices + 1) + 2;
   localparam int group_entries = 3;
   localparam int beat_fields = 4;
+  localparam int ink_banks = group_entries + beat_fields;
+  localparam int packer_banks = lanes * ink_banks + 2;
   localparam int global_registers = 5;
   localparam int ink_registers = 3;
+  localparam int ink_gates = ink_registers + 1;
+  localparam int read_slices = 2;
+  localparam int register_banks = global_registers + lanes * ink_gates + 2 + 1 + read_slices;
+
   localparam int pair_base = lanes * lane_banks;
   localparam int reader_base = pair_base + pairs * port_banks;
-  localparam int unpacker_base = reader_base + 3;
-  localparam int packer_base = unpacker_base + 3;
-  localparam int register_base = packer_base + lanes * (group_entries + beat_fields) + 1;
-  localparam int bank_gates = register_base + global_registers + lanes * ink_registers + 2;
+  localparam int unpacker_base = reader_base + reader_banks;
+  localparam int packer_base = unpacker_base + unpacker_banks;
+  localparam int register_base = packer_base + packer_banks;
+  localparam int bank_gates = register_base + register_banks;
 
   typedef enum int {
     fifo_entry,
@@ -204,12 +290,10 @@ module clock_gating_tb;
   endfunction
 
   // the gated clock of each bank gate, and its bank's load condition from the signals around the bank;
-  // a bank with a reset value also loads while its synchronized reset is low, behind a lane,
-  // unpacker or packer gate only where that gate is open
+  // a bank with a reset value also loads while its synchronized reset is low, behind a unit gate
+  // copy only where that copy is open
   wire core_clearing = ~dut.rst_core_sync_n;
   wire axi_clearing = ~dut.rst_axi_sync_n;
-  wire unpacker_open = dut.u_stream_unpacker.u_clock_gate.enable;
-  wire packer_open = dut.u_plane_packer.u_clock_gate.enable;
   wire [bank_gates-1:0] bank_clock;
   wire [bank_gates-1:0] bank_load;
   string bank_path [bank_gates];
@@ -224,7 +308,10 @@ module clock_gating_tb;
     return kind inside {register_global, register_ink, register_mask, register_read_data};
   endfunction
 
+  // the lane's page configuration parts sit behind its copies 2 to 6, the read address behind the
+  // quantizer's copy 2
 `define LANE dut.g_lane[j].u_lane
+`define QUANTIZER dut.g_lane[j].u_lane.u_quantizer
   for (genvar j = 0; j < lanes; j++) begin : g_lane_banks
     localparam int base = j * lane_banks;
     localparam string lane = $sformatf("g_lane[%0d].u_lane", j);
@@ -236,44 +323,59 @@ module clock_gating_tb;
     end
 
     for (genvar w = 0; w < mask_words; w++) begin : g_word
-      localparam int at = base + fifo_entries + w;
-      assign bank_clock[at] = `LANE.u_mask_buffer.g_word[w].u_word_gate.gated_clk;
-      assign bank_load[at] = `LANE.u_mask_buffer.mask_valid & (`LANE.u_mask_buffer.write_pointer == w);
-      initial name_bank(at, mask_word, $sformatf("%s.u_mask_buffer.g_word[%0d].u_word_gate", lane, w));
+      for (genvar h = 0; h < 2; h++) begin : g_half
+        localparam int at = base + mask_at + 2 * w + h;
+        assign bank_clock[at] = `LANE.u_mask_buffer.g_word[w].g_half[h].u_word_gate.gated_clk;
+        assign bank_load[at] = `LANE.u_mask_buffer.mask_valid & (`LANE.u_mask_buffer.write_pointer == w);
+        initial name_bank(at, mask_word, $sformatf("%s.u_mask_buffer.g_word[%0d].g_half[%0d].u_word_gate", lane, w, h));
+      end
     end
 
-    localparam int single = base + fifo_entries + mask_words;
-    assign bank_clock[single] = `LANE.u_configuration_gate.gated_clk;
-    assign bank_load[single] = `LANE.page_start | (core_clearing & `LANE.u_clock_gate.enable);
-    assign bank_clock[single + 1] = `LANE.u_quantizer.u_capture_gate.gated_clk;
-    assign bank_load[single + 1] = `LANE.u_quantizer.read_done;
-    assign bank_clock[single + 2] = `LANE.u_quantizer.u_word_gate.gated_clk;
-    assign bank_load[single + 2] = `LANE.u_quantizer.setup | `LANE.u_quantizer.consume;
-    assign bank_clock[single + 3] = `LANE.u_quantizer.u_read_address_gate.gated_clk;
-    assign bank_load[single + 3] = (`LANE.u_quantizer.read_request & ~`LANE.u_quantizer.page_start)
-                                 | (core_clearing & `LANE.u_clock_gate.enable);
-    assign bank_clock[single + 4] = `LANE.u_coverage_tracker.u_capture_gate.gated_clk;
-    assign bank_load[single + 4] = `LANE.u_coverage_tracker.coverage_valid_read;
-    assign bank_clock[single + 5] = `LANE.u_code_grouper.u_group_gate.gated_clk;
-    assign bank_load[single + 5] = `LANE.u_code_grouper.move_new | `LANE.u_code_grouper.move_held;
-
-    initial begin
-      name_bank(single, lane_configuration, {lane, ".u_configuration_gate"});
-      name_bank(single + 1, error_capture, {lane, ".u_quantizer.u_capture_gate"});
-      name_bank(single + 2, error_word, {lane, ".u_quantizer.u_word_gate"});
-      name_bank(single + 3, error_read_address, {lane, ".u_quantizer.u_read_address_gate"});
-      name_bank(single + 4, coverage_capture, {lane, ".u_coverage_tracker.u_capture_gate"});
-      name_bank(single + 5, code_group, {lane, ".u_code_grouper.u_group_gate"});
+    for (genvar p = 0; p < configuration_parts; p++) begin : g_configuration
+      localparam int at = base + configuration_at + p;
+      assign bank_clock[at] = `LANE.g_configuration[p].u_configuration_gate.gated_clk;
+      assign bank_load[at] = `LANE.page_start | (core_clearing & `LANE.g_group[2 + p].u_clock_gate.enable);
+      initial name_bank(at, lane_configuration, $sformatf("%s.g_configuration[%0d].u_configuration_gate", lane, p));
     end
+
+    for (genvar s = 0; s < capture_slices; s++) begin : g_capture
+      localparam int at = base + capture_at + s;
+      assign bank_clock[at] = `QUANTIZER.g_capture[s].u_capture_gate.gated_clk;
+      assign bank_load[at] = `QUANTIZER.read_done;
+      initial name_bank(at, error_capture, $sformatf("%s.u_quantizer.g_capture[%0d].u_capture_gate", lane, s));
+    end
+
+    for (genvar s = 0; s < word_slices; s++) begin : g_current
+      localparam int at = base + word_at + s;
+      assign bank_clock[at] = `QUANTIZER.g_word[s].u_word_gate.gated_clk;
+      assign bank_load[at] = `QUANTIZER.setup | `QUANTIZER.consume;
+      initial name_bank(at, error_word, $sformatf("%s.u_quantizer.g_word[%0d].u_word_gate", lane, s));
+    end
+
+    assign bank_clock[base + read_address_at] = `QUANTIZER.u_read_address_gate.gated_clk;
+    assign bank_load[base + read_address_at] = (`QUANTIZER.read_request & ~`QUANTIZER.page_start)
+                                               | (core_clearing & `QUANTIZER.g_group[2].u_clock_gate.enable);
+    initial name_bank(base + read_address_at, error_read_address, {lane, ".u_quantizer.u_read_address_gate"});
 
     for (genvar s = 0; s < write_slots; s++) begin : g_slot
-      localparam int at = single + 6 + s;
-      assign bank_clock[at] = `LANE.u_quantizer.g_write_slot[s].u_slot_gate.gated_clk;
-      assign bank_load[at] = `LANE.u_quantizer.emit
-                             & ((`LANE.u_quantizer.previous_slot == s) | `LANE.u_quantizer.word_fresh);
+      localparam int at = base + slot_at + s;
+      assign bank_clock[at] = `QUANTIZER.g_write_slot[s].u_slot_gate.gated_clk;
+      assign bank_load[at] = `QUANTIZER.emit & ((`QUANTIZER.previous_slot == s) | `QUANTIZER.word_fresh);
       initial name_bank(at, error_slot, $sformatf("%s.u_quantizer.g_write_slot[%0d].u_slot_gate", lane, s));
     end
+
+    for (genvar s = 0; s < coverage_slices; s++) begin : g_coverage
+      localparam int at = base + coverage_at + s;
+      assign bank_clock[at] = `LANE.u_coverage_tracker.g_capture[s].u_capture_gate.gated_clk;
+      assign bank_load[at] = `LANE.u_coverage_tracker.coverage_valid_read;
+      initial name_bank(at, coverage_capture, $sformatf("%s.u_coverage_tracker.g_capture[%0d].u_capture_gate", lane, s));
+    end
+
+    assign bank_clock[base + group_at] = `LANE.u_code_grouper.u_group_gate.gated_clk;
+    assign bank_load[base + group_at] = `LANE.u_code_grouper.move_new | `LANE.u_code_grouper.move_held;
+    initial name_bank(base + group_at, code_group, {lane, ".u_code_grouper.u_group_gate"});
   end
+`undef QUANTIZER
 `undef LANE
 
 `define PORT dut.g_pair[a].u_coverage_port
@@ -282,106 +384,193 @@ module clock_gating_tb;
     localparam string port = $sformatf("g_pair[%0d].u_coverage_port", a);
 
     for (genvar side = 0; side < 2; side++) begin : g_command
-      assign bank_clock[base + side] = `PORT.g_command[side].u_command_gate.gated_clk;
-      assign bank_load[base + side] = `PORT.command[side][57] | core_clearing;
-      initial name_bank(base + side, port_command, $sformatf("%s.g_command[%0d].u_command_gate", port, side));
+      localparam int at = base + side * command_gates;
+      assign bank_clock[at] = `PORT.g_command[side].u_command_gate.gated_clk;
+      assign bank_load[at] = `PORT.command[side][57] | core_clearing;
+      initial name_bank(at, port_command, $sformatf("%s.g_command[%0d].u_command_gate", port, side));
+
+      for (genvar s = 0; s < data_slices; s++) begin : g_data
+        assign bank_clock[at + 1 + s] = `PORT.g_command[side].g_data[s].u_command_gate.gated_clk;
+        assign bank_load[at + 1 + s] = `PORT.command[side][57] | core_clearing;
+        initial name_bank(at + 1 + s, port_command, $sformatf("%s.g_command[%0d].g_data[%0d].u_command_gate", port, side, s));
+      end
     end
 
-    assign bank_clock[base + 2] = `PORT.u_store_gate.gated_clk;
-    assign bank_load[base + 2] = |`PORT.issue | core_clearing;
-    assign bank_clock[base + 3] = `PORT.u_capture_gate.gated_clk;
-    assign bank_load[base + 3] = |`PORT.reading | core_clearing;
-    assign bank_clock[base + 4] = `PORT.u_delayed_gate.gated_clk;
-    assign bank_load[base + 4] = |(`PORT.captured & ~`PORT.captured_waited) | core_clearing;
+    assign bank_clock[base + store_at] = `PORT.u_address_gate.gated_clk;
+    assign bank_load[base + store_at] = |`PORT.issue | core_clearing;
+    initial name_bank(base + store_at, port_store, {port, ".u_address_gate"});
 
-    initial begin
-      name_bank(base + 2, port_store, {port, ".u_store_gate"});
-      name_bank(base + 3, port_capture, {port, ".u_capture_gate"});
-      name_bank(base + 4, port_delayed, {port, ".u_delayed_gate"});
+    for (genvar s = 0; s < store_slices; s++) begin : g_store
+      localparam int at = base + store_at + 1 + s;
+      assign bank_clock[at] = `PORT.g_store[s].u_store_gate.gated_clk;
+      assign bank_load[at] = |`PORT.issue | core_clearing;
+      initial name_bank(at, port_store, $sformatf("%s.g_store[%0d].u_store_gate", port, s));
+    end
+
+    for (genvar s = 0; s < answer_slices; s++) begin : g_answer
+      localparam int capture = base + port_capture_at + s;
+      localparam int delayed = base + port_delayed_at + s;
+      assign bank_clock[capture] = `PORT.g_capture[s].u_capture_gate.gated_clk;
+      assign bank_load[capture] = |`PORT.reading | core_clearing;
+      assign bank_clock[delayed] = `PORT.g_delayed[s].u_delayed_gate.gated_clk;
+      assign bank_load[delayed] = |(`PORT.captured & ~`PORT.captured_waited) | core_clearing;
+
+      initial begin
+        name_bank(capture, port_capture, $sformatf("%s.g_capture[%0d].u_capture_gate", port, s));
+        name_bank(delayed, port_delayed, $sformatf("%s.g_delayed[%0d].u_delayed_gate", port, s));
+      end
     end
   end
 `undef PORT
 
-  // mask reader and unpacker
-  assign bank_clock[reader_base] = dut.u_mask_reader.u_write_data_gate.gated_clk;
-  assign bank_load[reader_base] = (dut.u_mask_reader.host_access & dut.u_mask_reader.mask_write) | core_clearing;
-  assign bank_clock[reader_base + 1] = dut.u_mask_reader.u_capture_gate.gated_clk;
-  assign bank_load[reader_base + 1] = dut.u_mask_reader.read_issued_store | core_clearing;
-  assign bank_clock[reader_base + 2] = dut.u_mask_reader.u_read_data_gate.gated_clk;
-  assign bank_load[reader_base + 2] = (dut.u_mask_reader.host_answer & dut.u_mask_reader.host_reading) | core_clearing;
-  assign bank_clock[unpacker_base] = dut.u_stream_unpacker.u_input_gate.gated_clk;
-  assign bank_load[unpacker_base] = dut.u_stream_unpacker.s_axis_tready | core_clearing;
-  assign bank_clock[unpacker_base + 1] = dut.u_stream_unpacker.u_work_gate.gated_clk;
-  assign bank_load[unpacker_base + 1] = dut.u_stream_unpacker.opening | dut.u_stream_unpacker.in_page | (core_clearing & unpacker_open);
-  assign bank_clock[unpacker_base + 2] = dut.u_stream_unpacker.u_configuration_gate.gated_clk;
-  assign bank_load[unpacker_base + 2] = dut.u_stream_unpacker.page_start | (core_clearing & unpacker_open);
+  // mask reader
+`define READER dut.u_mask_reader
+  for (genvar s = 0; s < reader_slices; s++) begin : g_reader_banks
+    localparam int write_data = reader_base + s;
+    localparam int capture = reader_base + reader_slices + s;
+    assign bank_clock[write_data] = `READER.g_write_data[s].u_write_data_gate.gated_clk;
+    assign bank_load[write_data] = (`READER.host_access & `READER.mask_write) | core_clearing;
+    assign bank_clock[capture] = `READER.g_capture[s].u_capture_gate.gated_clk;
+    assign bank_load[capture] = `READER.read_issued_store | core_clearing;
 
-  initial begin
-    name_bank(reader_base, reader_write_data, "u_mask_reader.u_write_data_gate");
-    name_bank(reader_base + 1, reader_capture, "u_mask_reader.u_capture_gate");
-    name_bank(reader_base + 2, reader_read_data, "u_mask_reader.u_read_data_gate");
-    name_bank(unpacker_base, unpacker_input, "u_stream_unpacker.u_input_gate");
-    name_bank(unpacker_base + 1, unpacker_work, "u_stream_unpacker.u_work_gate");
-    name_bank(unpacker_base + 2, unpacker_configuration, "u_stream_unpacker.u_configuration_gate");
+    initial begin
+      name_bank(write_data, reader_write_data, $sformatf("u_mask_reader.g_write_data[%0d].u_write_data_gate", s));
+      name_bank(capture, reader_capture, $sformatf("u_mask_reader.g_capture[%0d].u_capture_gate", s));
+    end
   end
 
-  // packer, per ink
+  localparam int reader_read_gate = reader_base + 2 * reader_slices;
+  assign bank_clock[reader_read_gate] = `READER.u_read_data_gate.gated_clk;
+  assign bank_load[reader_read_gate] = (`READER.host_answer & `READER.host_reading) | core_clearing;
+  initial name_bank(reader_read_gate, reader_read_data, "u_mask_reader.u_read_data_gate");
+`undef READER
+
+  // unpacker; the work register sits behind copy 3, the limits behind copy 1 and the
+  // lane enables behind copy 2
+`define UNPACKER dut.u_stream_unpacker
+  wire input_load = `UNPACKER.s_axis_tready | core_clearing;
+  wire work_load = `UNPACKER.opening | `UNPACKER.in_page | (core_clearing & `UNPACKER.g_region[3].u_clock_gate.enable);
+  localparam int flags_gate = unpacker_base + input_slices;
+  localparam int work_last_gate = flags_gate + input_slices + 1;
+  localparam int limit_gate = work_last_gate + 1;
+  localparam int unpacker_configuration_gate = limit_gate + 1;
+
+  for (genvar s = 0; s < input_slices; s++) begin : g_unpacker_banks
+    assign bank_clock[unpacker_base + s] = `UNPACKER.g_input[s].u_input_gate.gated_clk;
+    assign bank_load[unpacker_base + s] = input_load;
+    assign bank_clock[flags_gate + 1 + s] = `UNPACKER.g_work[s].u_work_gate.gated_clk;
+    assign bank_load[flags_gate + 1 + s] = work_load;
+
+    initial begin
+      name_bank(unpacker_base + s, unpacker_input, $sformatf("u_stream_unpacker.g_input[%0d].u_input_gate", s));
+      name_bank(flags_gate + 1 + s, unpacker_work, $sformatf("u_stream_unpacker.g_work[%0d].u_work_gate", s));
+    end
+  end
+
+  assign bank_clock[flags_gate] = `UNPACKER.u_input_flags_gate.gated_clk;
+  assign bank_load[flags_gate] = input_load;
+  assign bank_clock[work_last_gate] = `UNPACKER.u_work_last_gate.gated_clk;
+  assign bank_load[work_last_gate] = work_load;
+  assign bank_clock[limit_gate] = `UNPACKER.u_limit_gate.gated_clk;
+  assign bank_load[limit_gate] = `UNPACKER.page_start | (core_clearing & `UNPACKER.g_region[1].u_clock_gate.enable);
+  assign bank_clock[unpacker_configuration_gate] = `UNPACKER.u_configuration_gate.gated_clk;
+  assign bank_load[unpacker_configuration_gate] = `UNPACKER.page_start
+                                                  | (core_clearing & `UNPACKER.g_region[2].u_clock_gate.enable);
+
+  initial begin
+    name_bank(flags_gate, unpacker_input, "u_stream_unpacker.u_input_flags_gate");
+    name_bank(work_last_gate, unpacker_work, "u_stream_unpacker.u_work_last_gate");
+    name_bank(limit_gate, unpacker_configuration, "u_stream_unpacker.u_limit_gate");
+    name_bank(unpacker_configuration_gate, unpacker_configuration, "u_stream_unpacker.u_configuration_gate");
+  end
+`undef UNPACKER
+
+  // packer, per ink; the entries sit behind the ink's copy 0 and the fields behind its copy 1
+`define INK dut.u_plane_packer.g_ink[g]
   for (genvar g = 0; g < lanes; g++) begin : g_ink_banks
-    localparam int base = packer_base + g * (group_entries + beat_fields);
+    localparam int base = packer_base + g * ink_banks;
 
     for (genvar e = 0; e < group_entries; e++) begin : g_entry
-      assign bank_clock[base + e] = dut.u_plane_packer.g_ink[g].g_entry[e].u_entry_gate.gated_clk;
-      assign bank_load[base + e] = (dut.u_plane_packer.group_valid[g] & (dut.u_plane_packer.g_ink[g].write_pointer == e)) | (core_clearing & packer_open);
+      assign bank_clock[base + e] = `INK.g_entry[e].u_entry_gate.gated_clk;
+      assign bank_load[base + e] = (dut.u_plane_packer.group_valid[g] & (`INK.write_pointer == e))
+                                   | (core_clearing & `INK.g_side[0].u_clock_gate.enable);
       initial name_bank(base + e, packer_entry, $sformatf("u_plane_packer.g_ink[%0d].g_entry[%0d].u_entry_gate", g, e));
     end
 
     for (genvar f = 0; f < beat_fields; f++) begin : g_field
       localparam int at = base + group_entries + f;
-      assign bank_clock[at] = dut.u_plane_packer.g_ink[g].g_field[f].u_field_gate.gated_clk;
-      assign bank_load[at] = (dut.u_plane_packer.g_ink[g].pop
-                              & ((dut.u_plane_packer.g_ink[g].position == f) | (dut.u_plane_packer.g_ink[g].position == 0)))
-                             | (core_clearing & packer_open);
+      assign bank_clock[at] = `INK.g_field[f].u_field_gate.gated_clk;
+      assign bank_load[at] = (`INK.pop & ((`INK.position == f) | (`INK.position == 0)))
+                             | (core_clearing & `INK.g_side[1].u_clock_gate.enable);
       initial name_bank(at, packer_field, $sformatf("u_plane_packer.g_ink[%0d].g_field[%0d].u_field_gate", g, f));
     end
   end
+`undef INK
 
-  localparam int beat_gate = register_base - 1;
+  localparam int beat_gate = register_base - 2;
+  localparam int turn_gate = register_base - 1;
+  wire beat_load = (dut.u_plane_packer.load & dut.u_plane_packer.chosen) | (core_clearing & dut.u_plane_packer.u_clock_gate.enable);
   assign bank_clock[beat_gate] = dut.u_plane_packer.u_beat_gate.gated_clk;
-  assign bank_load[beat_gate] = (dut.u_plane_packer.load & dut.u_plane_packer.chosen) | (core_clearing & packer_open);
-  initial name_bank(beat_gate, packer_beat, "u_plane_packer.u_beat_gate");
+  assign bank_load[beat_gate] = beat_load;
+  assign bank_clock[turn_gate] = dut.u_plane_packer.u_turn_gate.gated_clk;
+  assign bank_load[turn_gate] = beat_load;
+
+  initial begin
+    name_bank(beat_gate, packer_beat, "u_plane_packer.u_beat_gate");
+    name_bank(turn_gate, packer_beat, "u_plane_packer.u_turn_gate");
+  end
 
   // register file, on clk_axi
-  wire register_write = dut.u_register_file.write_allowed;
-  wire [9:0] register_word = dut.u_register_file.word;
+`define REGISTERS dut.u_register_file
+  wire register_write = `REGISTERS.write_allowed;
+  wire [9:0] register_word = `REGISTERS.word;
 
   for (genvar r = 0; r < global_registers; r++) begin : g_global_banks
-    assign bank_clock[register_base + r] = dut.u_register_file.g_global[r].u_register_gate.gated_clk;
+    assign bank_clock[register_base + r] = `REGISTERS.g_global[r].u_register_gate.gated_clk;
     assign bank_load[register_base + r] = (register_write & (register_word == r + 2)) | axi_clearing;
     initial name_bank(register_base + r, register_global, $sformatf("u_register_file.g_global[%0d].u_register_gate", r));
   end
 
+  // the y offset has its own copy of the gate of kind 2
   for (genvar i = 0; i < lanes; i++) begin : g_ink_register_banks
+    localparam int base = register_base + global_registers + i * ink_gates;
+
     for (genvar k = 0; k < ink_registers; k++) begin : g_kind
-      localparam int at = register_base + global_registers + i * ink_registers + k;
-      assign bank_clock[at] = dut.u_register_file.g_ink[i].g_kind[k].u_register_gate.gated_clk;
-      assign bank_load[at] = (register_write & dut.u_register_file.ink_register
-                              & (register_word[1:0] == k) & (dut.u_register_file.ink == i))
-                             | axi_clearing;
-      initial name_bank(at, register_ink, $sformatf("u_register_file.g_ink[%0d].g_kind[%0d].u_register_gate", i, k));
+      assign bank_clock[base + k] = `REGISTERS.g_ink[i].g_kind[k].u_register_gate.gated_clk;
+      assign bank_load[base + k] = (register_write & `REGISTERS.ink_register
+                                    & (register_word[1:0] == k) & (`REGISTERS.ink == i))
+                                   | axi_clearing;
+      initial name_bank(base + k, register_ink, $sformatf("u_register_file.g_ink[%0d].g_kind[%0d].u_register_gate", i, k));
     end
+
+    assign bank_clock[base + ink_registers] = `REGISTERS.g_ink[i].u_offset_y_gate.gated_clk;
+    assign bank_load[base + ink_registers] = bank_load[base + 2];
+    initial name_bank(base + ink_registers, register_ink, $sformatf("u_register_file.g_ink[%0d].u_offset_y_gate", i));
   end
 
-  localparam int register_mask_gate = bank_gates - 2;
-  localparam int register_read_gate = bank_gates - 1;
-  assign bank_clock[register_mask_gate] = dut.u_register_file.u_mask_gate.gated_clk;
-  assign bank_load[register_mask_gate] = dut.u_register_file.mask_start_write | dut.u_register_file.mask_start_read | axi_clearing;
-  assign bank_clock[register_read_gate] = dut.u_register_file.u_read_data_gate.gated_clk;
-  assign bank_load[register_read_gate] = dut.u_register_file.answer_here | dut.u_register_file.answer_mask | axi_clearing;
+  localparam int register_mask_gate = register_base + global_registers + lanes * ink_gates;
+  localparam int register_read_gate = register_mask_gate + 2;
+  wire mask_load = `REGISTERS.mask_start_write | `REGISTERS.mask_start_read | axi_clearing;
+  wire read_load = `REGISTERS.answer_here | `REGISTERS.answer_mask | axi_clearing;
+  assign bank_clock[register_mask_gate] = `REGISTERS.u_mask_address_gate.gated_clk;
+  assign bank_load[register_mask_gate] = mask_load;
+  assign bank_clock[register_mask_gate + 1] = `REGISTERS.u_mask_data_gate.gated_clk;
+  assign bank_load[register_mask_gate + 1] = mask_load;
+  assign bank_clock[register_read_gate] = `REGISTERS.u_read_response_gate.gated_clk;
+  assign bank_load[register_read_gate] = read_load;
+
+  for (genvar s = 0; s < read_slices; s++) begin : g_read_banks
+    assign bank_clock[register_read_gate + 1 + s] = `REGISTERS.g_read_data[s].u_read_data_gate.gated_clk;
+    assign bank_load[register_read_gate + 1 + s] = read_load;
+    initial name_bank(register_read_gate + 1 + s, register_read_data, $sformatf("u_register_file.g_read_data[%0d].u_read_data_gate", s));
+  end
 
   initial begin
-    name_bank(register_mask_gate, register_mask, "u_register_file.u_mask_gate");
-    name_bank(register_read_gate, register_read_data, "u_register_file.u_read_data_gate");
+    name_bank(register_mask_gate, register_mask, "u_register_file.u_mask_address_gate");
+    name_bank(register_mask_gate + 1, register_mask, "u_register_file.u_mask_data_gate");
+    name_bank(register_read_gate, register_read_data, "u_register_file.u_read_response_gate");
   end
+`undef REGISTERS
 
   // pages
   int page_width [1:pages] = '{64, 32, 96, 256, 32};
@@ -702,7 +891,7 @@ module clock_gating_tb;
       for (longint at = from; at <= to; at++)
         count += open_at(gate, at);
       if (count > 0)
-        fail($sformatf("%s gate open in %0d of %0d idle cycles %s", gate_name(gate), count, to - from + 1, stretch));
+        fail($sformatf("%s open in %0d of %0d idle cycles %s", gate_name(gate), count, to - from + 1, stretch));
     end
   endfunction
 
@@ -715,8 +904,11 @@ module clock_gating_tb;
     int count;
     int gaps;
     longint opened;
+    int unit;
 
     for (int gate = 0; gate < gates; gate++) begin
+      if (gate_path[gate] == "")
+        fail($sformatf("unit gate %0d has no instance in the table", gate));
       count = 0;
       for (longint at = watch_cycle; at <= last; at++) begin
         if ($isunknown(history[at - watch_cycle][gate]))
@@ -727,7 +919,7 @@ module clock_gating_tb;
           closed_cycles[gate]++;
       end
       if (count > 0)
-        fail($sformatf("%s gate enable unknown in %0d cycles", gate_name(gate), count));
+        fail($sformatf("%s enable unknown in %0d cycles", gate_name(gate), count));
     end
 
     for (int p = 1; p <= pages + 1; p++)
@@ -773,27 +965,28 @@ module clock_gating_tb;
       end
 
       for (int gate = 0; gate < gates; gate++) begin
+        unit = gate_unit[gate];
         count = 0;
         for (longint at = first_cycle[p]; at < closing[p]; at++)
           count += open_at(gate, at);
         page_open_cycles[gate][p] = count;
-        if (gate < lanes && !open_at(gate, start_cycle))
-          fail($sformatf("lane %0d gate closed at the start of page %0d", gate, p));
-        if (gate < lanes && !page_inks[p][gate]) begin
+        if (unit < lanes && !open_at(gate, start_cycle))
+          fail($sformatf("%s closed at the start of page %0d", gate_name(gate), p));
+        if (unit < lanes && !page_inks[p][unit]) begin
           if (count != 1 || !open_at(gate, start_cycle))
-            fail($sformatf("lane %0d gate open in %0d cycles of page %0d, in which the lane is disabled, %0s the page start",
-                           gate, count, p, open_at(gate, start_cycle) ? "with" : "without"));
-        end else if (gate < lanes) begin
+            fail($sformatf("%s open in %0d cycles of page %0d, in which the lane is disabled, %0s the page start",
+                           gate_name(gate), count, p, open_at(gate, start_cycle) ? "with" : "without"));
+        end else if (unit < lanes) begin
           if (count < page_width[p] * page_height[p])
-            fail($sformatf("lane %0d gate open in %0d cycles of page %0d, fewer than its %0d pixels",
-                           gate, count, p, page_width[p] * page_height[p]));
+            fail($sformatf("%s open in %0d cycles of page %0d, fewer than its %0d pixels",
+                           gate_name(gate), count, p, page_width[p] * page_height[p]));
         end else begin
-          opened = first_cycle[p] + (gate == unpacker ? 1 : 2);
+          opened = first_cycle[p] + (unit == unpacker ? 1 : 2);
           gaps = 0;
           for (longint at = opened; at < closing[p]; at++)
             gaps += !open_at(gate, at);
           if (open_at(gate, opened - 1) || gaps > 0)
-            fail($sformatf("%s gate open in %0d cycles of page %0d, expected in exactly cycles %0d to %0d",
+            fail($sformatf("%s open in %0d cycles of page %0d, expected in exactly cycles %0d to %0d",
                            gate_name(gate), count, p, opened, closing[p] - 1));
         end
       end
@@ -821,6 +1014,37 @@ module clock_gating_tb;
         fail($sformatf("%s never sees its bank load, so the pages miss it", gate_path));
       if (bank_open[gate] == 0)
         fail($sformatf("%s never opens", gate_path));
+    end
+  endfunction
+
+  // one line a unit; where its copies differ, the fewest and the most cycles
+  function automatic string span(int fewest, int most);
+    return fewest == most ? $sformatf("%0d", fewest) : $sformatf("%0d to %0d", fewest, most);
+  endfunction
+
+  function automatic void report_units();
+    int copies;
+    int figure [6];
+    int fewest [6];
+    int most [6];
+    for (int unit = 0; unit < units; unit++) begin
+      copies = 0;
+      for (int gate = 0; gate < gates; gate++) begin
+        if (gate_unit[gate] != unit)
+          continue;
+        figure = '{open_cycles[gate], closed_cycles[gate], page_open_cycles[gate][1], page_open_cycles[gate][2],
+                   page_open_cycles[gate][3], page_open_cycles[gate][5]};
+        for (int k = 0; k < 6; k++) begin
+          if (copies == 0 || figure[k] < fewest[k])
+            fewest[k] = figure[k];
+          if (copies == 0 || figure[k] > most[k])
+            most[k] = figure[k];
+        end
+        copies++;
+      end
+      $display("%-8s gates: %2d copies, %s cycles open, %s closed; open %s, %s, %s and %s in pages 1, 2, 3 and 5",
+               unit_name(unit), copies, span(fewest[0], most[0]), span(fewest[1], most[1]), span(fewest[2], most[2]),
+               span(fewest[3], most[3]), span(fewest[4], most[4]), span(fewest[5], most[5]));
     end
   endfunction
 
@@ -870,10 +1094,7 @@ module clock_gating_tb;
     judge();
     judge_banks();
 
-    for (int gate = 0; gate < gates; gate++)
-      $display("%-8s gate: %4d cycles open, %4d closed; open %0d, %0d, %0d and %0d in pages 1, 2, 3 and 5",
-               gate_name(gate), open_cycles[gate], closed_cycles[gate], page_open_cycles[gate][1], page_open_cycles[gate][2],
-               page_open_cycles[gate][3], page_open_cycles[gate][5]);
+    report_units();
     for (int p = 1; p <= pages; p++)
       if (page_cut[p])
         $display("page %0d: inks %06b, %0d x %0d pixels, cut by a core reset in cycle %0d after %0d beats out, first beat in cycle %0d",
@@ -883,6 +1104,7 @@ module clock_gating_tb;
                  p, page_inks[p], page_width[p], page_height[p], page_stalled[p] ? " with the sink stalling" : "", beats[p],
                  first_cycle[p], last_beat_cycle[p], closing[p]);
     report_banks();
+    $display("clock gating check covers %0d gates: %0d unit gate copies and %0d bank gates", gates + bank_gates, gates, bank_gates);
     if (failures == 0) begin
       $display("clock gating check passes");
     end else begin
