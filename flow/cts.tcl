@@ -84,14 +84,15 @@ proc neighbour_mean {inst} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-# each memory's clock pin about 0.9 ns ahead of its registers, from a branch
+# each memory's clock pin about 0.8 ns ahead of its registers, from a branch
 # of its own on the ungated tree. The macros ask up to 0.39 ns of input hold
 # at the fast corner, where the lead shrinks to about half, and their inputs
 # have over 1.2 ns of setup to spare at the slow one, so the lead is set for
-# hold and gives the read path the same time. Each tree net above the
-# neighbours is tried, timed with the branch in place, and the one nearest the
-# aim is kept.
-set memory_lead 0.9
+# hold and gives the read path the same time. The routed tree reaches the
+# registers up to 0.2 ns later than this estimate, against a ceiling of
+# 1.05 ns. Each tree net above the neighbours is tried, timed with the branch
+# in place, and the one nearest the aim is kept.
+set memory_lead 0.8
 set branch_cell [$db findMaster sg13g2_buf_8]
 set repeater_reach 200.0
 

@@ -6,6 +6,7 @@ read_sdc constraints/func.sdc
 source flow/settings.tcl
 source flow/cut_resistance.tcl
 set_propagated_clock [all_clocks]
+source flow/clock_rule.tcl
 
 # Metal2 and Metal3 carry most pins and crowd first, so they keep the most room
 set_global_routing_layer_adjustment Metal2 0.65

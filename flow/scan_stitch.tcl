@@ -34,6 +34,7 @@ set cells {clk_core {} clk_axi {}}
 set follower {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set clock [source_port [[$inst findITerm CLK] getNet]]
   if {$clock ni {clk_core clk_axi}} { error "[$inst getName] is clocked from '$clock'" }
   if {[source_port [[$inst findITerm D] getNet]] in $asynchronous_inputs} {

@@ -243,7 +243,9 @@ proc next_in_chain {net port {depth 0}} {
   return ""
 }
 set scan_cells 0
-foreach inst [$block getInsts] { if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_cells } }
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_cells }
+}
 set stitched 0
 set lengths {}
 for {set k 0} {$k < 8} {incr k} {

@@ -67,7 +67,7 @@ def probes(netlist, folder):
     for line in open(folder + '/chains.txt'):
         name, chain, index, parity = line.split()
         position[name] = (int(chain), int(index), int(parity))
-    flops = sorted(name for name, master in masters.items() if master.startswith('sg13g2_sdf'))
+    flops = sorted(name for name, master in masters.items() if master.startswith('sg13g2_sdf') and not name.startswith('spare_'))
     if not flops or len(position) != len(flops) or any(name not in position for name in flops):
         fail('probes: %d scan flops, %d of them on traced chains' % (len(flops), len(position)))
     if not memory_nets:

@@ -88,7 +88,7 @@ def reached(net, parity, seen):
     return found
 
 failures = 0
-flops = sorted(name for name, master in masters.items() if master.startswith('sg13g2_sdf'))
+flops = sorted(name for name, master in masters.items() if master.startswith('sg13g2_sdf') and not name.startswith('spare_'))
 chained = 0
 position = {}
 for k in range(8):
