@@ -54,8 +54,10 @@ proc extract {name} {
 # leaves of both trees: tree buffers that drive register clock pins (the
 # lockup latch's GATE_N among them), with their clock, the earliest and latest
 # of their registers and the least setup slack that these launch
+# the spare flip-flops launch and capture nothing, so their arrival sets no aim
 proc is_sink {iterm} {
   if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK GATE_N}} { return 0 }
+  if {[string match spare_* [[$iterm getInst] getName]]} { return 0 }
   expr {![string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]}
 }
 proc leaves {} {
@@ -76,6 +78,23 @@ proc leaves {} {
     }
   }
   return $found
+}
+# The leaves are slowed toward the latest but for the last one in two hundred, so
+# that a few late branches (far gate copies, the edges of the die) do not pull
+# every other leaf after them; the pairs below take up what stays late.
+set latest_share 0.995
+proc aim_of {leaves} {
+  set highs {}
+  dict for {name entry} $leaves {
+    lassign $entry inst low high launch clock
+    dict lappend highs $clock $high
+  }
+  set aim {}
+  dict for {clock values} $highs {
+    set sorted [lsort -real $values]
+    dict set aim $clock [lindex $sorted [expr {int($::latest_share * ([llength $sorted] - 1))}]]
+  }
+  return $aim
 }
 proc latest_of {leaves} {
   set latest {}
@@ -148,7 +167,10 @@ proc route_edits {} {
 }
 
 extract pass0
-remove_fillers
+# plain fill out, and the decap cells kept, which the LEF also makes spacers
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+}
 
 # slow edges first: a tree buffer whose loads see over 0.165 ns at the slow
 # corner (about 0.145 ns at typical) takes the next larger size
@@ -181,7 +203,7 @@ extract slew
 proc mean_arrival {clock} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+    if {[get_property [get_cells -of_objects $pin] is_memory] || [string match spare_* [get_full_name $pin]]} continue
     if {[get_name [lindex [get_property $pin clocks] 0]] eq $clock} { lappend arrivals [clock_arrival $pin] }
   }
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
@@ -231,7 +253,7 @@ set setup_keep 0.85
 set shift {sg13g2_buf_2 0.13 sg13g2_dlygate4sd1_1 0.30}
 foreach pass {1 2} {
   set before [leaves]
-  set latest_by_clock [latest_of $before]
+  set latest_by_clock [aim_of $before]
   puts "pass $pass: [dict size $before] leaves, registers at slow: [spread_text $before]"
   set moving {}
   set changed {}
@@ -386,9 +408,10 @@ puts [format "clk_axi root: %s, %.3f ns earlier, worst pair across the clocks %.
 # where every other pair of the leaf's registers stays within pair_aim and the
 # leaf's launch paths keep setup_keep of setup slack. The pairs are taken as the
 # clock check takes them: the worst setup and the worst hold path of every
-# register endpoint, memories and gates left out. pair_aim leaves room for the
-# few picoseconds that hold repair and the sign-off extraction still move them.
-set pair_aim 0.135
+# register endpoint, memories and gates left out. pair_aim leaves room for what
+# hold repair and the sign-off extraction still move them, up to 30 ps on the
+# packer's branches, whose trunks route on the wide rule.
+set pair_aim 0.125
 proc tree_leaf {pin} {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} { return "" }
@@ -476,6 +499,7 @@ for {set round 1} {$round <= 3} {incr round} {
     dict set chosen_cells $leaf $chosen
     puts [format "pairs: leaf %s, %.3f ns apart, takes %s" $leaf $worst $chosen]
   }
+
   if {![dict size $chosen_cells]} break
   set moving {}
   set changed {}
@@ -495,5 +519,91 @@ for {set round 1} {$round <= 3} {incr round} {
   set skews [pair_skews $pairs]
   puts "pairs: round $round, [dict size $chosen_cells] delay cells, the worst pair now [worst_pair_text $pairs $skews]"
 }
+
+# A pair still over the aim whose early register cannot be slowed may have a late
+# register behind a chain of tree buffers that each drive one buffer, which the
+# tree builder adds to hold a nested gate back. One buffer of that chain is taken
+# out where every pair of the registers below it then stays within pair_aim.
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $::sizes $master] >= 0 || [string match sg13g2_slgcp* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[registers_below [$output getNet]] }
+      }
+    } elseif {[is_sink $iterm]} {
+      lappend found [get_full_name [sta_pin $iterm]]
+    }
+  }
+  return $found
+}
+proc padding_above {pin} {
+  set net [[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] findITerm [get_property [get_pins $pin] lib_pin_name]] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    set input [expr {[string match sg13g2_slgcp* $master] ? "CLK" : "A"}]
+    if {[lsearch -exact $::sizes $master] < 0 && ![string match sg13g2_slgcp* $master]} { return "" }
+    set above [[$driver findITerm $input] getNet]
+    if {[lsearch -exact $::sizes $master] >= 0 && [llength [$net getITerms]] == 2 && [llength [$above getITerms]] == 2} {
+      foreach iterm [$above getITerms] { if {[$iterm isOutputSignal] && [lsearch -exact $::sizes [[[$iterm getInst] getMaster] getName]] >= 0} { return $driver } }
+    }
+    set net $above
+  }
+  return ""
+}
+set skews [pair_skews $pairs]
+set removed 0
+set moving {}
+set changed {}
+set tried {}
+global_route -start_incremental
+foreach pair $pairs skew $skews {
+  if {abs($skew) <= $pair_aim} continue
+  set late [lindex $pair [expr {$skew > 0 ? 1 : 0}]]
+  set padding [padding_above $late]
+  if {$padding eq "" || [dict exists $tried [$padding getName]]} continue
+  dict set tried [$padding getName] 1
+  set name [string map {\\ {}} [$padding getName]]
+  set gain [expr {[clock_arrival [get_pins $name/X]] - [clock_arrival [get_pins $name/A]]}]
+  set below [registers_below [[$padding findITerm X] getNet]]
+  set before_worst 0.0
+  set after 0.0
+  set over_before 0
+  set over_after 0
+  foreach other $pairs other_skew $skews {
+    lassign $other launch capture
+    set moved [expr {([lsearch -exact $below $capture] >= 0 ? -$gain : 0) + ([lsearch -exact $below $launch] >= 0 ? $gain : 0)}]
+    if {$moved == 0} continue
+    set before_worst [expr {max($before_worst, abs($other_skew))}]
+    set after [expr {max($after, abs($other_skew + $moved))}]
+    if {abs($other_skew) > $pair_aim} { incr over_before }
+    if {abs($other_skew + $moved) > $pair_aim} { incr over_after }
+  }
+  # taken where its pairs all come within the aim, or where the worst of them
+  # comes nearer and no more of them stand over it
+  if {$after > $pair_aim && ($after >= $before_worst || $over_after > $over_before)} {
+    puts [format "pairs: late %s, padding %s of %.3f ns above %d registers would leave %.3f" $late $name $gain [llength $below] $after]
+    continue
+  }
+  set nets [list [[[$padding findITerm A] getNet] getName] [[[$padding findITerm X] getNet] getName]]
+  remove_buffers [list $name]
+  foreach net_name $nets { dict set changed $net_name 1 }
+  incr removed
+  puts [format "pairs: late %s, padding %s of %.3f ns taken out above %d registers" $late $name $gain [llength $below]]
+}
+if {$removed} {
+  route_edits
+  extract late
+  set skews [pair_skews $pairs]
+} else {
+  global_route -end_incremental
+}
+puts "pairs: $removed padding buffers taken out, the worst pair now [worst_pair_text $pairs $skews]"
 
 write_db build/flow/5_3_clock_balance.odb

@@ -6,6 +6,12 @@ source flow/settings.tcl
 source flow/cut_resistance.tcl
 set block [ord::get_db_block]
 
+# With the decap cells as the only spacers, the routed repair stopped on gaps of
+# two and three sites (DPL-0002) and undid every round; with plain fill in the
+# other gaps it kept them. The fill goes out again before the last touch below.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
 # Hold is repaired here on extracted wires, in each mode, and not before
 # routing: the placement and global-route estimates read the tree's spread
 # 0.1 ns worse than the routed tree has it, and asked for hundreds of buffers
@@ -76,17 +82,23 @@ foreach mode {shift func} {
   }
 }
 
+# the touch cells below need the free sites
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+}
+
 # Last, the endpoints that the repair left nearest the goal are read with
 # sign-off's extraction corners: the nominal extraction with 12% more wire
 # capacitance at the slow corner and 12% less at the fast one. The nominal
 # reading above was 29 ps kinder to a path into a memory's data input than
-# sign-off's fast corner, and this reading 4 ps kinder. Each
-# endpoint under touch_margin, the fast-corner hold goal of 0.064 ns with
-# 11 ps in hand, gets one cell at its input: a buffer where it lacks a few
+# sign-off's fast corner, and this reading 4 ps kinder (12 ps on a trial of
+# release 1.5, whose memory clocks lead by less). Each endpoint under
+# touch_margin, the fast-corner hold goal of 0.064 ns with 16 ps in hand, gets
+# one cell at its input: a buffer where it lacks a few
 # picoseconds and a delay cell where it lacks more, if its setup slack at the
 # slow corner keeps touch_setup. A round of OpenROAD's repair on these
 # parasitics added 2,658 cells for five endpoints under its margin.
-set touch_margin 0.075
+set touch_margin 0.080
 set touch_setup 1.0
 # a copy of a SPEF with every capacitance, to ground and coupling, scaled
 proc scaled_spef {from to factor} {

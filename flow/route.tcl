@@ -8,9 +8,10 @@ source flow/cut_resistance.tcl
 set_propagated_clock [all_clocks]
 
 read_guides build/flow/5_1_global_route.guide
+source flow/decap.tcl
 detailed_route -output_drc build/flow/5_2_route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 
-# plain fill only: the decap cells break the kit's M1.b spacing
+# plain fill in the sites that the decap cells left
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
