@@ -26,6 +26,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# the functional transition limit holds in shift too; without it the shift
+# views' slew axes run to the library's 2.5 ns, and their setup table of
+# s_axi_rready (fall) then stands up to 0.36 ps above the timer's own path
+set_max_transition 1.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set axi [at_mean_arrival clk_axi]
