@@ -6,7 +6,7 @@ handoff := build/handoff
 # sources from the design description; RTL=... overrides
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: power-census worst-slew synth floorplan global-place place cts global-route route clock-balance hold-repair final gds views layout picture signoff signoff-timing density-report \
+.PHONY: split-equivalence split-equivalence-case split-equivalence-case-proof power-census worst-slew synth floorplan global-place place cts global-route route clock-balance hold-repair final gds views layout picture signoff signoff-timing density-report \
   flow-ci flow-checks equivalence early floorplan-check place-check final-check check-cases clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -57,7 +57,7 @@ $(build)/2_3_pdn.sha: $(build)/2_2_scan_swap.sha flow/pdn.tcl FORCE
 $(build)/2_3_pdn.odb: $(build)/2_3_pdn.sha | $(build)/2_2_scan_swap.odb
 	$(call lay_out,flow/pdn.tcl,$(build)/2_3_pdn.log)
 
-$(build)/3_1_global_place.sha: $(build)/2_3_pdn.sha flow/global_place.tcl FORCE
+$(build)/3_1_global_place.sha: $(build)/2_3_pdn.sha flow/global_place.tcl flow/spare_cells.tcl FORCE
 	$(content)
 $(build)/3_1_global_place.odb: $(build)/3_1_global_place.sha | $(build)/2_3_pdn.odb
 	$(call lay_out,flow/global_place.tcl,$(build)/3_1_global_place.log)
@@ -82,13 +82,13 @@ $(build)/4_1_cts.odb: $(build)/4_1_cts.sha | $(build)/3_3_place.odb
 	cat $(build)/4_1_cts.memories.rpt
 	$(call report_stage,4_1_cts)
 
-$(build)/5_1_global_route.sha: $(build)/4_1_cts.sha flow/global_route.tcl FORCE
+$(build)/5_1_global_route.sha: $(build)/4_1_cts.sha flow/global_route.tcl flow/clock_rule.tcl FORCE
 	$(content)
 $(build)/5_1_global_route.odb: $(build)/5_1_global_route.sha | $(build)/4_1_cts.odb
 	$(call lay_out,flow/global_route.tcl,$(build)/5_1_global_route.log)
 	grep -E '^(worst slack|tns)|GRT-9010|GRT-9011|GRT-0012' $(build)/5_1_global_route.log
 
-$(build)/5_2_route.sha: $(build)/5_1_global_route.sha flow/route.tcl FORCE
+$(build)/5_2_route.sha: $(build)/5_1_global_route.sha flow/route.tcl flow/decap.tcl FORCE
 	$(content)
 $(build)/5_2_route.odb: $(build)/5_2_route.sha | $(build)/5_1_global_route.odb
 	$(call lay_out,flow/route.tcl,$(build)/5_2_route.log)
@@ -136,7 +136,7 @@ handoff_views := halftone_engine.gds:all:gds halftone_engine.lef:all:abstract ha
   $(foreach mode,$(handoff_modes),halftone_engine_$(mode).sdc:$(mode):constraints)
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: handoff handoff-timing handoff-check handoff-check-case handoff-timing-case views-arc-cause
+.PHONY: handoff handoff-timing handoff-check handoff-check-case handoff-timing-case views-arc-limit
 
 handoff: $(handoff)/manifest.csv
 
@@ -242,14 +242,27 @@ handoff-timing-case: handoff-timing
 	grep -E -q '^func +slow_1p08V_125C +setup .*FAIL$$' $(handoff)/cases/timing/table.txt
 	@echo "the timing comparison failed on the moved slack"
 
-# one run on the cause named for the views check's s_axi_rready arc in the shift views:
-# the port's setup figure with the nand3b's merged output edge and with its own edge
-views-arc-cause: $(handoff)/ports/func.slow_1p08V_125C.tsv
-	for corner in typ_1p20V_25C fast_1p32V_m40C; do \
-	  ARC_CORNER=$$corner $(LAYOUT) tests/merged_slew.tcl > $(handoff)/ports/merged_slew.$$corner.log 2>&1 || { tail -5 $(handoff)/ports/merged_slew.$$corner.log; exit 1; }; \
-	  grep '^merged slew' $(handoff)/ports/merged_slew.$$corner.log; \
-	  grep -P 's_axi_rready\tinput\tsetup\tfall' $(handoff)/ports/shift.$$corner.tsv; \
+# one run on the cause found for the views check's s_axi_rready arc in the shift views:
+# each corner's shift view written under the library's slew limit, as release 1.4's
+# constraints left it, and under the functional 1.0 ns, each beside the port's own figure
+views-arc-limit: $(handoff)/ports/func.slow_1p08V_125C.tsv
+	for corner in $(handoff_corners); do \
+	  ARC_CORNER=$$corner $(LAYOUT) tests/arc_cause.tcl > $(handoff)/ports/arc_cause.$$corner.log 2>&1 || { tail -5 $(handoff)/ports/arc_cause.$$corner.log; exit 1; }; \
+	  grep -E '^arc cause [^ ]+ (unlimited|limited) (rise|fall):' $(handoff)/ports/arc_cause.$$corner.log; \
 	done
+
+# the clock tree's routed wire by routing rule and layer
+.PHONY: clock-wires
+clock-wires: $(build)/6_final.odb
+	python3 flow/clock_wires.py $(build)/6_final.def | tee $(build)/clock_wires.tsv
+
+# the gating check of every clock gate's enable at the slow corner on the final layout,
+# the gates farthest from the register that launches their enable first
+.PHONY: enable-budget
+enable-budget: $(handoff)/halftone_engine_rc_max.spef
+	$(LAYOUT) flow/enable_budget.tcl > $(build)/enable_budget.log 2>&1 || { tail -5 $(build)/enable_budget.log; exit 1; }
+	grep '^enable budget' $(build)/enable_budget.log
+	head -12 $(build)/enable_budget.rpt
 
 # the picture for the README, drawn from the DEF and cut to 32 colours to stay small
 runs/halftone_engine.png: $(build)/6_final.def flow/picture.tcl
@@ -268,6 +281,7 @@ signoff: layout handoff signoff/feed.toml
 	for check in final-check scan-shift clock-check topmetal2-check xcheck clock-gating handoff-check handoff-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory compare-streams IHP_NETLIST=$(build)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory split-equivalence || status=1; \
 	exit $$status
 
 # supply feed points where the chip's TopMetal2 straps are assumed to cross the block
@@ -331,6 +345,41 @@ check-cases: $(build)/3_2_scan_stitch.odb
 	for finding in 'keeps 10 um clear' 'faces south' 'rows closer to a memory' 'spine gap' 'pins by side' 'scan chain'; do \
 	  grep -q "^FAIL.*$$finding" $(cases)/damaged_floorplan.log || { echo "missed: $$finding"; exit 1; }; done
 	@echo "every check failed on its bad input"
+
+# Release 1.4's RTL is that of the fold's commit. Its synthesis by the same script is
+# proved equal to it, and the synthesized netlist of this tree is proved equal to that
+# netlist register by register, with every clock gate read as the enable of its
+# flip-flops and copies of a gate allowed: the split changed no function.
+release_1_4 := beab12b
+golden := build/release_1_4
+golden_rtl = $(addprefix $(golden)/,$(RTL))
+$(golden)/rtl.sha: FORCE
+	mkdir -p $(golden)
+	git archive $(release_1_4) rtl | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -rf $(golden)/rtl; git archive $(release_1_4) rtl | tar -x -C $(golden); fi
+$(golden)/synth.sha: $(golden)/rtl.sha tools/synth.tcl constraints/func.sdc FORCE
+	$(content)
+$(golden)/synth/halftone_engine.v: $(golden)/synth.sha
+	$(call synthesize,$(golden)/synth,$(golden_rtl))
+
+split-equivalence: $(build)/synth/halftone_engine.v $(golden)/synth/halftone_engine.v
+	$(call prove,$(golden)/equivalence,$(golden)/synth/halftone_engine.v,$(golden_rtl),$(golden)/synth/stages)
+	$(call prove_netlists,$(build)/split_equivalence,$(golden)/synth/halftone_engine.v,$(build)/synth/halftone_engine.v,$(build)/synth/stages,tools/eqcheck_split.yaml)
+
+# one capture slice of the coverage ports given the delayed answer's enable: the proof must fail
+split_case := build/split_case
+$(split_case)/synth/halftone_engine.v: $(RTL)
+	rm -rf $(split_case) && mkdir -p $(split_case)
+	tar -c $(RTL) | tar -x -C $(split_case)
+	sed -i 's/\.enable(|reading | !rst_n),/.enable((slice == 1 ? |(captured \& ~captured_waited) : |reading) | !rst_n),/' $(split_case)/rtl/coverage_port.v
+	grep -q 'slice == 1 ?' $(split_case)/rtl/coverage_port.v
+	$(call synthesize,$(split_case)/synth,$(addprefix $(split_case)/,$(RTL)))
+split-equivalence-case-proof: $(split_case)/synth/halftone_engine.v $(golden)/synth/halftone_engine.v
+	$(call prove_netlists,$(split_case)/proof,$(golden)/synth/halftone_engine.v,$(split_case)/synth/halftone_engine.v,$(split_case)/synth/stages,tools/eqcheck_split.yaml)
+split-equivalence-case: $(split_case)/synth/halftone_engine.v $(golden)/synth/halftone_engine.v
+	! $(MAKE) --no-print-directory split-equivalence-case-proof > $(split_case)/proof.log 2>&1
+	grep -E 'Verdict: NOT-EQUIVALENT' $(split_case)/proof/run.log | cut -c1-200
+	@echo "the split's proof failed on a capture slice given the delayed answer's enable"
 
 early: $(build)/3_2_scan_stitch.odb
 	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) --early $(build)/3_2_scan_stitch.def \

@@ -7,12 +7,18 @@ synth = "build/flow/synth/halftone_engine.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
-# release 1.2: 15% below release 1.1's 89.5 mW on the workload at the typical corner
+# release 1.5: release 1.4's 64.09 mW on the workload at the typical corner, with the
+# trunks that the split of the clock gates moves onto the ungated tree
 [[goal]]
 figure = "power_mw"
-max = 76.0
+max = 64.50
 
-# release 1.3: release 1.1's hold at the fast corner and its clock skew at the slow one
+# release 1.3's setup at the slow corner, and release 1.1's hold at the fast corner and
+# its clock skew at the slow one
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.80
+
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.064
