@@ -447,3 +447,88 @@ Release 1.4 changes the function, so its plan was reviewed on the same terms. E-
      - minor
      - The new ``clk_core`` flip-flops are spread in groups of three and two over chains 0 to 6, each ahead of the nearest flip-flop of its chain, which keeps those chains within one of each other.
      - final check (chains 0 to 6 of 1,276 and 1,277 cells), ``make scan-shift``, passing
+
+Next full build review
+----------------------
+
+Release 1.5 changes the clock architecture, so its plan was reviewed on the same terms. B-1 to B-5 were found while the plan was drawn, and R-1 to R-9 come from a reviewer who had only the requirements and the plan. The states are those of the runs named in the run record of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B-1
+     - The split moves clock load from gated nets onto the ungated tree, which switches every cycle, against 0.16 mW of headroom under release 1.2's goal.
+     - high
+     - The goal of release 1.5 is 64.50 mW, release 1.4's figure with the trunks that the split moves. The split was costed on a trial tree before the full run. It came to 375 more gates, not the 49 of the estimate, because a gate per unit still left nets over 200 um and the quantizer, tracker and edge banks needed copies by group and by slice.
+     - sign-off's power on the trial tree (66.11 mW) and on the final layout (67.83 mW), failing against 64.50 mW and listed in ``signoff/pending``
+   * - B-2
+     - One gate for a lane's band still reaches about 690 um from its middle.
+     - high
+     - A lane has 37 copies of its gate (7 in the lane, 23 in the quantizer, 7 in the coverage tracker), each for a unit or a group of registers placed together, and global placement weighs each gate's net 16 times, so that a gate's registers stay together.
+     - clock check on the final layout: one net below a gate over 200 um (203.9 um, listed in ``signoff/pending``) where release 1.4 had 156, and ``clk_core`` registers reached at 1.600 to 1.814 ns against the 2.01 ns ceiling
+   * - B-3
+     - One spare flip-flop a group leaves too few spares where release 1.4's change landed.
+     - medium
+     - Two flip-flops and an XOR2 in every group, and a grid of about 150 um in the west and east gaps.
+     - run record: 99 groups, 12 in the west gap, 6 in the east gap, 81 over the core, no row site farther than 143 um from a group
+   * - B-4
+     - Spare cells are not in the synthesized netlist, and spare flip-flops with their clocks tied low are registers with no clock.
+     - medium
+     - On a placed trial, sign-off's logic and timing groups took the spares as drawn, but the flow check reported the 198 spare clock pins as unclocked, scan stitching stopped on them and the clock balance stopped on a register with no clock. The spares were changed, not the checks: each spare flip-flop takes its clock from the nearest leaf of the ungated tree, its power is counted (1.22 mW on the workload), and the balance leaves it out of its aims. The scan stitching and the scan checks leave ``spare_*`` out of the chains, as the plan draws them.
+     - flow check in CI, sign-off's logic and timing groups, ``make scan-shift``, passing
+   * - B-5
+     - A lane's enable reaches copies far from its logic.
+     - medium
+     - The enable budget is read at every gate from the gating check on the final layout, the copies farthest from the register that launches their enable first.
+     - ``make enable-budget``: the least slack 1.599 ns over 658 gates, and lane 0's code-grouper copy, 2,161 um from the register that launches its enable, 2.303 ns
+   * - R-1
+     - Clock-tree slew is judged at the typical corner only, and a gate output sized by the typical rule can pass 150 ps at the slow corner.
+     - high
+     - No change to the limit, which is the specification's 150 ps at the typical corner. The clock check reads every pin of both trees at every corner and mode on the final layout, and the slow figure is reported, as for releases 1.3 and 1.4.
+     - clock check on the final layout: every tree pin within 0.142 ns at the typical corner (0.230 ns at the slow corner, reported), passing
+   * - R-2
+     - One buffer and one leaf level below a gate reach at most 64 clock pins, and the output beat's bank holds more.
+     - medium
+     - The tree builder adds a level below a gate where its bank needs one, and the clock check holds every net below a gate within 200 um whatever the depth. The placement trial counted register spread, and the nets themselves are judged on the final layout.
+     - clock check on the final layout: at most eight loads on every clock net, passing, and the nets below gates as for B-2
+   * - R-3
+     - The power goal does not count the split's own cost: about 326 new sinks on the ungated tree, the gates' own power, the wide rule's capacitance and clocked spare flip-flops.
+     - medium
+     - Agreed. The run record gives the power by class against release 1.4's. The goal is kept at 64.50 mW and is missed, so it stays in ``signoff/pending`` with its figure and cause.
+     - sign-off's power on the final layout, failing (67.83 mW)
+   * - R-4
+     - The spare flip-flops fail a check whichever clock choice is made.
+     - medium
+     - As B-4: clocks from the nearest ungated leaf, power counted, and the spares left out of the scan chains by name.
+     - flow check, ``make scan-shift``, sign-off's logic and timing groups, passing
+   * - R-5
+     - More gated branches shorten the recurrence's common clock path, cross scan links between branches, and the hold thresholds were set on release 1.2's tree.
+     - medium
+     - No change to the tree's structure. The recurrence paths are read at sign-off's slow corner, and the hold repair's last touch takes endpoints under 0.080 ns, 5 ps more than before, since the memory inputs read 12 ps worse at sign-off on a trial.
+     - sign-off's setup (+0.997 ns) and hold (+0.071 ns) in both modes, hold buffers 880 against 1,000, ``make scan-shift``
+   * - R-6
+     - Hand-off compatibility covers the floorplan but not the clock timing, since the port budgets count from the mean arrival and the insertion moves.
+     - medium
+     - The hand-off views carry the new arrivals, and the integration notes give the mean insertion against release 1.4's, so that the chip balances its clocks to them.
+     - integration notes, hand-off views check and timing, passing
+   * - R-7
+     - The split's proof holds ``scan_en`` at 0 and leaves the copies' test enables and reset terms unproven.
+     - low
+     - The clock-gating check judges every copy's enable against its unit's rule or its bank's load, in reset too, and the scan capture check counts every copy in capture. A mutant that only opens a copy is left to the clock-gating check.
+     - ``make split-equivalence``, ``make clock-gating``, ``make scan-shift``, passing
+   * - R-8
+     - Decap placed before the repairs after routing takes the sites that the repairs need.
+     - low
+     - Decap is placed before detailed routing, since placed after it the cells met routed metal, but it fills at most 18 sites of a gap outwards from a clock gate, a clock driver or a lane cell, and the rest of each gap stays free. The hold repair lays plain fill for its routed rounds and takes it out before its last touch. Decap cells are written to the DEF, the GDS and the netlist that LVS reads.
+     - router with no violation, 880 hold buffers against 1,000, sign-off's DRC with the kit's extra rules and LVS on the final layout (run record Release 1.5)
+   * - R-9
+     - Five lane copies a lane drive only a page-configuration gate and pass nothing that the gate below would not.
+     - low
+     - No change. Each configuration gate sits behind a copy of its lane's gate as it sat behind the lane gate, so that in reset and in test mode it passes exactly the edges that it passed before. The 30 copies cost about 0.2 mW, which the run record counts.
+     - ``make split-equivalence``, ``make clock-gating``, passing

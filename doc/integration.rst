@@ -3,10 +3,43 @@ Integration notes
 
 The block is delivered as one hard macro, ``halftone_engine``, for IHP SG13G2. It is 2,652.48 by 1,772.82 um, holds ten SRAM macros of the kit and is signed off at 8.333 ns for ``clk_core`` at the slow corner (1.08 V, 125 C). Signals use Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
 
+Release 1.5
+-----------
+
+Release 1.5 is a new build of the whole block with release 1.4's function, so the register map and everything seen at the ports are release 1.4's. The outline, the memory places, the supply straps and every pin rectangle of the abstract LEF are release 1.4's, and a chip floorplan built for releases 1.1 to 1.4 takes it unchanged. The antenna figures of 88 LEF pins follow the new routes. The clock trees are new, so the mean insertion delays below change, and the timing views carry them.
+
+The block holds 99 groups of spare cells for a later fix in the metal layers alone: 12 in the west gap behind the contone and AXI4-Lite pins, 6 in the east gap beside the packer, on a grid of about 150 um, and 81 over the rest of the standard-cell area on a grid of about 200 um. No row site lies farther than 143 um from a group. A group stands in three rows between two TopMetal1 straps and holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Kind
+     - Pins as delivered
+   * - 2
+     - ``sg13g2_sdfrbp_1``, scan flip-flop with reset
+     - clock on the nearest leaf of the ungated ``clk_core`` tree, D, scan input and scan enable tied low, reset tied high, outside the scan chains
+   * - 2, 2, 1
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``
+     - inputs tied low
+   * - 2, 1, 1
+     - ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1``
+     - inputs tied low, the multiplexer's second input and select high
+   * - 1
+     - ``sg13g2_buf_4``
+     - input tied high
+   * - 3, 1
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - each driving at most eight of the group's inputs
+
+Every output is left open. The cells are named ``spare_<row>_<column>_<kind>_<n>``, or ``spare_west_`` and ``spare_east_`` in the gaps, and are 1,584 cells of 26,046 um2 in all. A fix reconnects their pins in Metal1 to Metal5 and keeps the base layers. The spare flip-flops draw 1.22 mW of the block's power on the workload, because their clock pins switch every cycle.
+
+The block also holds 23,283 decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``), about 683 pF between ``VDD`` and ``VSS``, beside its clock gates, clock drivers and lane logic.
+
 Release 1.4
 -----------
 
-Release 1.4 changes the register map and nothing at the block's boundary. It is made as an ECO on release 1.3's routed layout, so the outline, the memory places, the pins and every pin rectangle of the abstract LEF are release 1.3's, and a chip floorplan built for release 1.1 to 1.3 takes it unchanged. Only the antenna figures of one LEF pin follow the new routes. Its views are built by ``make eco-handoff`` into ``build/eco_root/build/handoff``, with the same names and manifest as release 1.3's.
+Release 1.4 changes the register map and nothing at the block's boundary. It is made as an ECO on release 1.3's routed layout, so the outline, the memory places, the pins and every pin rectangle of the abstract LEF are release 1.3's, and a chip floorplan built for release 1.1 to 1.3 takes it unchanged. Only the antenna figures of one LEF pin follow the new routes. Its views are built from its commit, fecb01e, by ``make eco-handoff`` into ``build/eco_root/build/handoff``, with the same names and manifest as release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -59,21 +92,29 @@ Clocks
 
 ``clk_core`` runs at 120 MHz. ``clk_axi`` runs at 60 MHz and must be divided from the same source, with its rising edges aligned to every second edge of ``clk_core``, because the block times every path between the two clocks as synchronous, with one core period. The two clock ports must see their edges within 100 ps of each other, on-chip variation included. The block's paths between the clocks are signed off with that much added setup and hold uncertainty, and a larger skew at the ports is not covered.
 
-The clock trees inside the block are balanced to each other. The mean insertion delay from the port to the registers in release 1.3 is given below, from sign-off. Release 1.2 had 2.17 ns for both clocks at the slow corner and release 1.1 1.69 and 1.71 ns. The timing views carry these delays, so the chip's tree needs no allowance beyond the views.
+The clock trees inside the block are balanced to each other. The mean insertion delay from the port to the registers in release 1.5 is given below, from the clock check on its final layout, with release 1.3's, which release 1.4 kept. Release 1.2 had 2.17 ns for both clocks at the slow corner and release 1.1 1.69 and 1.71 ns. The timing views carry these delays, so the chip's tree needs no allowance beyond the views, but a chip tree balanced to release 1.4's figures must be balanced again.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk_core``
-     - ``clk_axi``
+     - ``clk_core``, release 1.5
+     - ``clk_axi``, release 1.5
+     - ``clk_core``, release 1.3 and 1.4
+     - ``clk_axi``, release 1.3 and 1.4
    * - slow_1p08V_125C
+     - 1.70 ns
+     - 1.64 ns
      - 1.93 ns
      - 1.91 ns
    * - typ_1p20V_25C
+     - 1.09 ns
+     - 1.04 ns
      - 1.25 ns
      - 1.21 ns
    * - fast_1p32V_m40C
+     - 0.74 ns
+     - 0.71 ns
      - 0.85 ns
      - 0.82 ns
 
@@ -151,7 +192,7 @@ The DMA neighbor must therefore be able to hold a page's input while the head fo
 Test
 ----
 
-Scan is full, in eight chains of muxed-D flip-flops. ``scan_en`` at 1 shifts ``scan_in[k]`` to ``scan_out[k]`` and opens the 275 register-bank clock gates, and ``test_mode`` at 1 opens the lane, unpacker and packer gates and takes each reset straight from its port. In capture, with ``scan_en`` at 0, each bank gate follows its functional enable. Both are tied to 0 in functional mode.
+Scan is full, in eight chains of muxed-D flip-flops, with only the spare flip-flops left out. ``scan_en`` at 1 shifts ``scan_in[k]`` to ``scan_out[k]`` and opens the 419 register-bank clock gates, and ``test_mode`` at 1 opens the 239 copies of the lane, unpacker and packer gates and takes each reset straight from its port. In capture, with ``scan_en`` at 0, each bank gate follows its functional enable. Both are tied to 0 in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -160,10 +201,10 @@ Scan is full, in eight chains of muxed-D flip-flops. ``scan_en`` at 1 shifts ``s
      - Length
      - Clock
    * - 0 to 6
-     - 1,274 flip-flops each
+     - 1,277 flip-flops each
      - ``clk_core``
    * - 7
-     - 722 flip-flops on ``clk_core``, one lockup latch (``sg13g2_dllrq_1``), then 552 flip-flops on ``clk_axi``
+     - 1,275 cells: flip-flops on ``clk_core``, one lockup latch (``sg13g2_dllrq_1``), then the 553 flip-flops on ``clk_axi``
      - both
 
 The lockup latch holds the last ``clk_core`` bit for half a cycle, so chain 7 shifts correctly across the two trees as long as both clocks are driven from one source in ``shift`` mode. A shift simulation of the routed netlist flushes a pattern through all eight chains (``make scan-shift``). No ATPG patterns are delivered.

@@ -377,3 +377,159 @@ The ECO level has its own sign-off configuration with the same limits. Its ``[fr
      - ``1.5 T + 2 R``: the touched nets, half as many again for nets that the router moves around them, and two nets for each repair cell
 
 It also holds release 1.3's goals (hold at least 0.064 ns at the fast corner, clock skew at most 0.150 ns, power at most 64.25 mW) and release 1.3's own figures: setup at the slow corner at least +0.80 ns, hold at the fast corner at least +0.064 ns in both modes, path skew at most 0.150 ns and every clock-tree pin at most 150 ps at the typical corner.
+
+Next full build of release 1.5
+------------------------------
+
+Release 1.5 is a new build of the whole block with release 1.4's function. The project's clock check on release 1.4's layout found 156 nets longer than 200 um below 53 clock gates, the longest 2,087 um below lane 0's gate, because one gate reached registers in several regions from one point. The clock nets routed on the default rule, and the layout held no spare cells and no decoupling cells. Each of these changes base layers or the clock tree that the ECO kept frozen, so release 1.5 is built again from synthesis. The RTL and the testbench take release 1.4's changes, the ECO level leaves the build, and release 1.4 stays buildable from its own commit. The outline, the pins and their LEF shapes, the memory places and the power grid are release 1.4's, so a chip floorplan built for releases 1.1 to 1.4 takes release 1.5 unchanged.
+
+Gates by region
+~~~~~~~~~~~~~~~
+
+Every clock gate that had a net over 200 um below it in release 1.4's layout is replaced in the RTL by one ``clock_gate`` instance for each region or stretch of macro edge that its registers occupy. Each copy takes the enable and the test enable of the gate it replaces, so it passes exactly the edges that gate passed, and a bank gate that sat behind a unit gate hangs on the unit's copy in its own region. An edge bank is split by bit slices in a generate loop, one slice for each stretch of the macro's pin edge. The copies are written in the module, so a gate is split in every instance of it, also where release 1.4's net was short (one of the 18 mask-word gates had a long net, and all 18 are split). Because the copies are in the RTL, equivalence, the clock-gating check, the scan capture check and the sky130 reference all see them, and the layout still copies no gate.
+
+Every unit-gate copy keeps ``test_mode`` as its test enable and every bank gate ``scan_en``. The enables below omit the term ``!rst_n`` that opens a bank gate while its unit is in reset, which every bank with a reset value keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate of release 1.4
+     - Copies in release 1.5
+     - Each copy clocks
+     - Enable
+   * - lane, ``g_lane[j].u_lane.u_clock_gate``
+     - 7 in the lane (``g_group[k].u_clock_gate``), 23 in the quantizer and 7 in the coverage tracker (``u_quantizer.g_group[k]``, ``u_coverage_tracker.g_group[k]``)
+     - in the lane, the pixel FIFO's read side, the code grouper with its group output gate, or one of the five page-configuration gates. In the quantizer, one of 18 groups of registers that are placed together, three of the six write-slot gates, or one of the three word-in-use gates. In the tracker beside its coverage store, the commands, the even or the odd pass sum, or one half of the even or the odd bank
+     - the lane's ``clock_enable``
+   * - lane page configuration, ``u_lane.u_configuration_gate``
+     - 5, ``g_configuration[k].u_configuration_gate``, each behind its own lane copy
+     - the lane flag and last column, the thresholds, the levels, the pass count and bias, or the tile offsets, each beside the logic that reads it
+     - ``page_start``
+   * - error-line capture and word in use, ``u_quantizer.u_capture_gate`` and ``u_word_gate``
+     - 4, ``g_capture[s].u_capture_gate``, and 3, ``g_word[s].u_word_gate``, each word slice behind its own quantizer copy
+     - 15 bits of the capture or 20 bits of the word, along one stretch of the error line's pin edge
+     - ``read_done``, and ``setup | consume``
+   * - coverage capture in the tracker, ``u_coverage_tracker.u_capture_gate``
+     - 2, ``g_capture[s].u_capture_gate``
+     - 24 bits along one half of the coverage store's pin edge
+     - ``coverage_valid_read``
+   * - mask words, ``u_mask_buffer.g_word[w].u_word_gate``
+     - 2 for each word, ``g_word[w].g_half[h].u_word_gate``
+     - 24 bits of the word, in one half of the mask buffer
+     - ``mask_valid & (write_pointer == w)``
+   * - coverage port command, store, capture and delayed answer, ``g_pair[p].u_coverage_port``
+     - each command gate kept, with 4 ``g_command[l].g_data[s].u_command_gate``, ``u_address_gate`` with 3 ``g_store[s].u_store_gate``, and 3 each of ``g_capture[s]`` and ``g_delayed[s]``
+     - the command's write flag and region, or 12 of its data bits, the store address, or 16 bits of the write data, the capture or the delayed answer, along one stretch of the store's pin edge
+     - ``command[l][57]``, ``|issue``, ``|reading``, and ``|(captured & ~captured_waited)``
+   * - mask reader capture and write data, ``u_mask_reader``
+     - 4 each, ``g_capture[s].u_capture_gate`` and ``g_write_data[s].u_write_data_gate``
+     - 16 bits of the read data, or 16 bits of the write data with their two byte strobes, along one stretch of the mask macro's pin edge
+     - ``read_issued_store``, and ``host_access & mask_write``
+   * - register file read data, mask access and tile offsets, ``u_register_file``
+     - 2 ``g_read_data[s].u_read_data_gate`` with ``u_read_response_gate``, ``u_mask_address_gate`` with ``u_mask_data_gate``, and each ink's offset gate kept with ``g_ink[i].u_offset_y_gate``
+     - 16 bits of ``s_axi_rdata`` or ``s_axi_rresp``, the mask access's flag, word and half or its data and strobes, and the x or the y offset, each group where it is placed
+     - ``answer_here | answer_mask``, ``mask_start_write | mask_start_read``, and an allowed write to the ink's offset register
+   * - unpacker, ``u_stream_unpacker.u_clock_gate``
+     - 4, ``g_region[r].u_clock_gate``
+     - the data side (pixel values and beat half), the control (work and page state, the drain, lanes 3 to 5's valid bits and the limit gate), lanes 0 to 2's valid bits with the configuration gate, and the three work-data gates
+     - ``page_active | in_valid | work_valid``
+   * - unpacker configuration, input and work, ``u_configuration_gate``, ``u_input_gate`` and ``u_work_gate``
+     - the configuration gate kept with ``u_limit_gate``, 2 ``g_input[s]`` with ``u_input_flags_gate``, and 2 ``g_work[s]`` with ``u_work_last_gate``
+     - the lane enables and first ink, or the last column and line, and 48 bits of the input or work beat, or its last and user flags
+     - ``page_start``, ``s_axis_tready``, and ``opening | in_page``
+   * - packer, ``u_plane_packer.u_clock_gate``
+     - the gate kept, with 2 for each ink, ``g_ink[i].g_side[s].u_clock_gate``
+     - the output valid and the idle flag with the output beat and turn gates, or one ink's FIFO side with its entry gates or its beat side with its field gates
+     - ``page_active``
+   * - packer output beat, ``u_beat_gate``
+     - the gate kept, with ``u_turn_gate``
+     - the output beat with its last and user fields at the east pins, or the arbiter's turn
+     - ``load & chosen``
+
+The counts are those of ``sg13g2_slgcp_1`` cells in the synthesized netlist, with the copies of unit gates told apart by their name ``u_clock_gate``, and the RTL elaborated with every generate loop unrolled gives the same counts. A lane has 37 copies of its gate, the unpacker 4 and the packer 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock gates
+     - Release 1.4
+     - Release 1.5
+   * - unit gates, or their copies (``u_clock_gate``), on ``clk_core``
+     - 8
+     - 239
+   * - bank gates on ``clk_core``
+     - 250
+     - 385
+   * - bank gates on ``clk_axi``
+     - 25
+     - 34
+   * - all
+     - 283
+     - 658
+
+Placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global placement gives the net below each clock gate a weight of 16, so that the placer keeps a gate's registers together. In a trial of global placement on one netlist of the split, weights of 1, 8, 16 and 32 left 71, 38, 27 and 18 gates whose registers spread over 250 um (width plus height of their bounding box). The worst setup slack after placement with the weight is given in the run record of release 1.5.
+
+Before the tree is built, every clock gate is moved to the mean place of the clock pins that it drives, registers and gates alike. A gate that drives other gates is moved after them, so that it stands among their final places. A copy hangs on the ungated tree, whose buffers carry the distance from the root, and below a gate one buffer stands beside it and at most one level of leaf buffers reaches its registers. The tree is otherwise built and balanced as the section Clock tree gives.
+
+Clock routing rule
+~~~~~~~~~~~~~~~~~~
+
+From global routing on, every clock net that reaches no register or memory clock pin routes with double width and double spacing on Metal3 and Metal4. These are the nets from each root through the gates down to the buffers that drive registers. The nets into register and memory clock pins keep the default rule, because they are short and number over a thousand in the narrow channels. The sign-off timer models no crosstalk, so the spacing is a margin against coupling on a tree that is held to 0.150 ns of path skew, and the width is a margin against electromigration on the root nets, which switch every cycle. The run record of release 1.5 gives the tree's wire length by rule and layer, and the congestion with and without the rule.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells allow a later fix in the metal layers alone. They stand on a grid of about 200 um over the standard-cell area, so every place in it is within about 150 um of a group, and on a grid of about 150 um in the west gap (unpacker and register file) and the east gap (packer), where release 1.4's change landed. A group holds two scan flip-flops with reset, two NAND2, two NOR2, one XOR2, two inverters, one AOI21, one MUX2 and one buffer of drive 4, with three tie-low cells and one tie-high cell of its own, so that no tie drives more than eight pins. Every input is tied and every output is left unloaded. The groups stand in three rows between two TopMetal1 straps, are placed before global placement and fixed, and are kept from repair. Every cell is named ``spare_*``.
+
+The flip-flops' clocks cannot stay tied low. On a placed trial the flow check reported their clock pins as unclocked registers, and scan stitching and the clock balance stopped on them, while sign-off's logic and timing groups took them. Each spare flip-flop therefore takes its clock from the nearest leaf of the ungated ``clk_core`` tree, its power is counted, and the clock balance leaves it out of its aims, since it launches and captures nothing. The spare flip-flops stay out of the scan chains, and the scan checks leave them out by name. Sign-off reports nothing about the spares, so the configuration lists no allowance for them. The run record of release 1.5 gives the groups by region and the power that they draw.
+
+Decoupling cells
+~~~~~~~~~~~~~~~~
+
+The kit's decap cells were kept out of the fill on the assumption that they break the Metal1 spacing rule M1.b. A DRC run on a routed release 1.3 with decap cells in every gap found nothing in the Metal1 rules, because the router keeps its Metal1 over the cells' own pins. Decap cells are therefore placed once the hold repair is done, so that they take no site that a repair needs. They fill the free sites beside clock gates, the drivers of clock nets and the lane logic, outwards from each such cell for at most 8.64 um of a gap, and plain fill takes the rest. Sign-off's DRC with the kit's extra rules judges the final layout with them in place. The utilization figures count neither decap nor fill. The run record of release 1.5 gives the number of cells and the capacitance added.
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is signed off under the specification's locked limits and these targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+   * - setup
+     - at least +0.80 ns at the slow corner, as releases 1.3 and 1.4 held
+   * - hold
+     - at least +0.064 ns at the fast corner in both modes, release 1.1's figure, with at most 1,000 hold buffers
+   * - clock skew and path skew
+     - at most 0.150 ns at the slow corner, over the registers of each clock and over every pair of registers joined by a path
+   * - clock-tree slew
+     - at most 150 ps at every pin of both trees at the typical corner, gate copies included
+   * - mean insertion delay
+     - at most 2.01 ns at the slow corner, release 1.2's figure, which the section Clock tree keeps as its ceiling
+   * - data transitions
+     - at most 1.0 ns in functional mode at every corner, as the section Budgets derives
+   * - power
+     - at most 64.50 mW on the workload at the typical corner, release 1.4's 64.09 mW and the trunks that the split moves from gated nets onto the ungated tree (design review, case B-1). The split is costed on a trial tree with the workload's power before the full run, and the run record gives that figure beside the final one
+   * - nets below a gate
+     - every net within 200 um in the clock check, the repeater spacing of the macro branches
+   * - limits and page rate
+     - the specification's locked limits unchanged, and at least 118.8 Mpixel/s
+   * - scan
+     - the shift simulation through all eight chains, with chains 0 to 6 within one flip-flop of each other, and the scan capture check with every gate copy counted
+   * - project checks
+     - the four-state reset simulation, the clock-gating check with every copy held to its unit's rule, the TopMetal2 spacing, the floorplan check and the hand-off views
+   * - layout
+     - DRC with the kit's extra rules and no waiver, LVS, antennas, and static IR drop under 3% per rail
+   * - output streams
+     - identical to those of the sky130 reference netlist synthesized from the same RTL, on the full testbench
+   * - coverage and mutants
+     - on the testbench that holds release 1.4's tests
+   * - equivalence with release 1.4
+     - the synthesized netlist proved equal to release 1.4's RTL (commit ``beab12b``) with every clock gate read as an enable (``make split-equivalence``), which shows that the fold and the split changed no function
+
+A copy can stand far from the logic of its enable. Lane 0's code grouper, for example, stood beside the packer in release 1.4's placement, about 1.6 mm from the lane's quantizer, and its copy of the lane's gate needs ``clock_enable`` before the copy's clock edge, which arrives ahead of its registers' edge. The enable budget of the section Power is therefore recomputed at each copy from the gating checks of the final layout, the farthest copies first, and the figures are in the run record of release 1.5.

@@ -55,7 +55,7 @@ Count saturation at 63 and the lower error clamp cannot be reached, because a re
 Release 1.4
 -----------
 
-Release 1.4's model and testbench are patches in ``eco/`` (``model.patch``, ``bench.patch``) that make applies to a copy of ``tb/`` under ``build/eco``, with the RTL patch. The twelve runs stay, and the new tests sit in them. The checks of release 1.3 whose values release 1.4 changes are held to the new values: ``ID`` reads 0x48540206, ``STATUS`` may carry bit 2, 0x020 has left the list of unmapped addresses for 0x028, and the idle check and the random run's status probe also check ``PAGE_DONE`` and ``PAGE_COUNT`` against the model.
+Release 1.4's model and testbench changes were first patches applied to a copy of ``tb/``, with the RTL patch, and are now part of ``tb/``, which equals the locked testbench. The twelve runs stay, and the new tests sit in them. The checks of release 1.3 whose values release 1.4 changes are held to the new values: ``ID`` reads 0x48540206, ``STATUS`` may carry bit 2, 0x020 has left the list of unmapped addresses for 0x028, and the idle check and the random run's status probe also check ``PAGE_DONE`` and ``PAGE_COUNT`` against the model.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,27 @@ Neither wrap run is part of sign-off or CI. Sign-off's bench may not reach insid
 Each new test was run on release 1.3's RTL, where each fails (``runs/eco_bench_on_release_1_3.txt``): ``ID`` reads 0x48540106, ``PAGE_DONE`` never sets, ``PAGE_COUNT`` answers SLVERR, a framing fault at the clear's edge is lost, and a fault at the register-file reset's releasing edge is kept. A check changed to a wrong edge fails on the patched RTL (a one-beat page expected at the fourth edge, and the releasing edge left out of the held edges).
 
 The bench derives the core reset's acting edge from the specification's rule, since no port shows it, and takes the register-file synchronizer's release depth from its measured assertion depth. The general model leaves ``PAGE_DONE`` undecided while a page is open across a clear or a register-file reset and learns it at the next idle read; the dedicated tests check those cases exactly. Mid-traffic reads of ``PAGE_COUNT`` are checked as a range.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's function and testbench, and splits the clock gates by region (design plan, section Next full build of release 1.5). Four checks cover the split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - ``make split-equivalence``
+     - release 1.4's RTL (commit beab12b) synthesized by the same script and proved equal to that RTL, then the synthesized netlist proved equal to it register by register, with every clock gate read as its flip-flops' enable and copies of a gate allowed; ``make split-equivalence-case`` gives one coverage-port capture slice the delayed answer's enable and must end NOT-EQUIVALENT
+   * - ``make clock-gating``
+     - every one of the 658 gates in simulation: each of the 239 copies of a unit gate against its unit's idle rule, and each of the 419 bank gates against its bank's load condition, in reset too; the two failing cases hold one copy of the unpacker's gate open and the PASSES register's gate closed
+   * - ``make scan-shift``
+     - the flush through all eight chains and the captures, with every gate copy counted in capture; the 198 spare flip-flops are left out of the chains by name
+   * - clock check
+     - every net below each of the 658 gates within 200 um, and every register pair joined by a path within 0.150 ns at the slow corner
+
+The split's proof holds ``scan_en`` at 0, so a copy wired to the wrong test enable would pass it. Only the scan capture check, with ``test_mode`` at 1 and ``scan_en`` at 0, and the shift flush run with the test enables in use, and no run was made with such a fault in place, so this case is open.
 
 Mutants
 -------
