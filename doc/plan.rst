@@ -472,7 +472,7 @@ Placement and clock tree
 
 Global placement gives the net below each clock gate a weight of 16, so that the placer keeps a gate's registers together. In a trial of global placement on one netlist of the split, weights of 1, 8, 16 and 32 left 71, 38, 27 and 18 gates whose registers spread over 250 um (width plus height of their bounding box). The worst setup slack after placement with the weight is given in the run record of release 1.5.
 
-Before the tree is built, every clock gate is moved to the mean place of the clock pins that it drives, registers and gates alike. A gate that drives other gates is moved after them, so that it stands among their final places. A copy hangs on the ungated tree, whose buffers carry the distance from the root, and below a gate one buffer stands beside it and at most one level of leaf buffers reaches its registers. The tree is otherwise built and balanced as the section Clock tree gives.
+Before the tree is built, every clock gate is moved to the mean place of the clock pins that it drives, registers and gates alike. A gate that drives other gates is moved after them, so that it stands among their final places. A copy hangs on the ungated tree, whose buffers carry the distance from the root, and below a gate one buffer stands beside it and at most one level of leaf buffers reaches its registers. The tree is otherwise built and balanced as the section Clock tree gives, with four changes. Each macro's clock lead is aimed at 0.8 ns on the placement estimate, since the routed tree of the split reaches the registers up to 0.2 ns later than that estimate and the lead is judged up to 1.05 ns. The routed balance slows the leaves toward the 99.5th percentile of the latest registers rather than the latest, so that a few late branches do not pull every other leaf after them, and it leaves the spare flip-flops out of its aims. The register pairs are held to 0.125 ns in the balance, since its extraction reads the packer's and the register file's branches up to 30 ps kinder than the hand-off parasitics. Last, a tree buffer that drives one buffer and is driven alone, above a late register whose early partner cannot be slowed, is taken out where its pairs come nearer.
 
 Clock routing rule
 ~~~~~~~~~~~~~~~~~~
