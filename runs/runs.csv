@@ -41,3 +41,10 @@ ECO first run: nearest leaves and one chain (path skew 0.190 ns; chain 3 at 1294
 ECO final: ungated new flip-flops; chains spread; patch nets repaired (working build),sign-off (logic timing layout decks project),sign-off extraction,0.897,0.000,0.069,,0,2617535,56.1,4b817d4,2026-12-26,functional_eco.rst
 make signoff --record from a clean checkout on 4b817d4 (both levels; ECO level),sign-off,sign-off extraction,0.897,0.000,0.069,,0,2617535,56.1,4b817d4,2026-12-26,release_1_4.rst
 release 1.4: make signoff --release from a clean checkout on fecb01e (ECO level),sign-off (release bars),sign-off extraction,0.897,0.000,0.069,,0,2617535,56.1,fecb01e,2026-12-26,release_1_4.rst
+trial 5: gates split by region (652); placement weight 16 (working build),sign-off (slack clocks electrical power),sign-off extraction,0.844,0.000,0.067,,,,,df5d8a9,2026-12-26,full_build_1_5.rst
+trial 6: 658 gates; balance delay cells at gate clock pins (working build),sign-off (slack clocks electrical power),sign-off extraction,0.630,0.000,0.068,,,,,4d33ec2,2026-12-26,full_build_1_5.rst
+trial 7: spare cells; balance aimed at the latest leaf with spares (working build),sign-off (slack clocks electrical power),sign-off extraction,0.999,0.000,0.063,,,,,4d33ec2,2026-12-26,full_build_1_5.rst
+trial 8: balance aimed below the last 2% of leaves; spares left out (working build),sign-off (slack clocks electrical power),sign-off extraction,1.013,0.000,0.070,,,,,4d33ec2,2026-12-26,full_build_1_5.rst
+trial 14: decap before routing; aim below the last 0.5%; padding taken out (working build),sign-off (slack clocks electrical power),sign-off extraction,0.997,0.000,0.071,1,,,,bd828c7,2026-12-26,full_build_1_5.rst
+make signoff --record from a clean checkout on bd828c7,sign-off,sign-off extraction,0.997,0.000,0.071,1,0,2652538,56.9,bd828c7,2026-12-27,release_1_5.rst
+release 1.5: make signoff --release from a clean checkout on ba9bfc0,sign-off (release bars),sign-off extraction,0.997,0.000,0.071,1,0,2652538,56.9,ba9bfc0,2026-12-27,release_1_5.rst
