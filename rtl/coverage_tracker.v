@@ -89,17 +89,25 @@ module coverage_tracker (
     localparam SUM_ODD = 6;
     localparam GROUPS = 7;
 
+    // copy of the gate that clocks each group
+    localparam COPIES = 7;
+    localparam [5*GROUPS-1:0] COPY_OF = {5'd6, 5'd5, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
+
+    wire [COPIES-1:0] copy_clk;
     wire [GROUPS-1:0] group_clk;
 
     genvar group;
     generate
-        for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+        for (group = 0; group < COPIES; group = group + 1) begin : g_group
             clock_gate u_clock_gate (
                 .clk(clk),
                 .enable(clock_enable),
                 .test_enable(test_mode),
-                .gated_clk(group_clk[group])
+                .gated_clk(copy_clk[group])
             );
+        end
+        for (group = 0; group < GROUPS; group = group + 1) begin : g_copy
+            assign group_clk[group] = copy_clk[COPY_OF[5*group +: 5]];
         end
     endgenerate
 

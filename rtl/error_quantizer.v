@@ -84,17 +84,26 @@ module error_quantizer (
     localparam WORD_GATES = 20;
     localparam GROUPS = 23;
 
+    // copy of the gate that clocks each group, groups sharing a copy where their
+    // registers lie within 180 um of each other in every lane
+    localparam COPIES = 21;
+    localparam [5*GROUPS-1:0] COPY_OF = {5'd20, 5'd20, 5'd16, 5'd19, 5'd18, 5'd17, 5'd16, 5'd15, 5'd14, 5'd13, 5'd12, 5'd11, 5'd10, 5'd9, 5'd8, 5'd7, 5'd6, 5'd5, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
+
+    wire [COPIES-1:0] copy_clk;
     wire [GROUPS-1:0] group_clk;
 
     genvar group;
     generate
-        for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+        for (group = 0; group < COPIES; group = group + 1) begin : g_group
             clock_gate u_clock_gate (
                 .clk(clk),
                 .enable(clock_enable),
                 .test_enable(test_mode),
-                .gated_clk(group_clk[group])
+                .gated_clk(copy_clk[group])
             );
+        end
+        for (group = 0; group < GROUPS; group = group + 1) begin : g_copy
+            assign group_clk[group] = copy_clk[COPY_OF[5*group +: 5]];
         end
     endgenerate
 

@@ -57,26 +57,35 @@ module halftone_lane #(
     reg [23:0] page_thresholds;
     reg [23:0] page_levels;
 
-    // The lane's gate has a copy for each unit's registers and for each part of the page
-    // configuration, so that no clock net below a gate spans the lane. Each part of the
-    // configuration keeps its own gate below its copy.
+    // The lane's gate has a copy for each unit's registers, so that no clock net below a
+    // gate spans the lane. Each part of the page configuration keeps its own gate below
+    // the copy.
     localparam FIFO = 0;
     localparam GROUPER = 1;
     localparam PAGE = 2;
     localparam PARTS = 5;
     localparam GROUPS = PAGE + PARTS;
 
+    // copy of the gate that clocks each group, groups sharing a copy where their
+    // registers lie within 180 um of each other in every lane
+    localparam COPIES = 5;
+    localparam [5*GROUPS-1:0] COPY_OF = {5'd3, 5'd2, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0};
+
+    wire [COPIES-1:0] copy_clk;
     wire [GROUPS-1:0] group_clk;
 
     genvar group;
     generate
-        for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+        for (group = 0; group < COPIES; group = group + 1) begin : g_group
             clock_gate u_clock_gate (
                 .clk(clk),
                 .enable(clock_enable),
                 .test_enable(test_mode),
-                .gated_clk(group_clk[group])
+                .gated_clk(copy_clk[group])
             );
+        end
+        for (group = 0; group < GROUPS; group = group + 1) begin : g_copy
+            assign group_clk[group] = copy_clk[COPY_OF[5*group +: 5]];
         end
     endgenerate
 

@@ -216,15 +216,22 @@ module plane_packer #(
             m_axis_tvalid <= chosen;
     end
 
-    wire beat_clk;
+    // the output beat lies along the east edge, so its gate has one copy for each
+    // half of the data word
+    wire [1:0] beat_clk;
     wire turn_clk;
 
-    clock_gate u_beat_gate (
-        .clk(gated_clk),
-        .enable((load & chosen) | !rst_n),
-        .test_enable(scan_enable),
-        .gated_clk(beat_clk)
-    );
+    genvar half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : g_beat
+            clock_gate u_beat_gate (
+                .clk(gated_clk),
+                .enable((load & chosen) | !rst_n),
+                .test_enable(scan_enable),
+                .gated_clk(beat_clk[half])
+            );
+        end
+    endgenerate
 
     clock_gate u_turn_gate (
         .clk(gated_clk),
@@ -233,15 +240,23 @@ module plane_packer #(
         .gated_clk(turn_clk)
     );
 
-    always @(posedge beat_clk or negedge rst_n) begin
+    always @(posedge beat_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
-            m_axis_tdata <= 64'd0;
-            m_axis_tlast <= 1'b0;
+            m_axis_tdata[31:0] <= 32'd0;
             m_axis_tuser <= 3'd0;
         end else begin
-            m_axis_tdata <= data_by_ink[64*choice +: 64];
-            m_axis_tlast <= last_by_ink[choice];
+            m_axis_tdata[31:0] <= data_by_ink[64*choice +: 32];
             m_axis_tuser <= first_ink + choice;
+        end
+    end
+
+    always @(posedge beat_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
+            m_axis_tdata[63:32] <= 32'd0;
+            m_axis_tlast <= 1'b0;
+        end else begin
+            m_axis_tdata[63:32] <= data_by_ink[64*choice + 32 +: 32];
+            m_axis_tlast <= last_by_ink[choice];
         end
     end
 

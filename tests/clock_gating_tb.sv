@@ -110,8 +110,8 @@ module clock_gating_tb;
 
   // unit gate copies, every lane's first, then the unpacker's and the packer's; all copies
   // of a unit share its enable, so each is held to the unit's rule
-  localparam int lane_groups = 7;
-  localparam int quantizer_groups = 23;
+  localparam int lane_groups = 5;
+  localparam int quantizer_groups = 21;
   localparam int tracker_groups = 7;
   localparam int lane_copies = lane_groups + quantizer_groups + tracker_groups;
   localparam int unpacker_regions = 4;
@@ -213,7 +213,7 @@ module clock_gating_tb;
   localparam int group_entries = 3;
   localparam int beat_fields = 4;
   localparam int ink_banks = group_entries + beat_fields;
-  localparam int packer_banks = lanes * ink_banks + 2;
+  localparam int packer_banks = lanes * ink_banks + 3;
   localparam int global_registers = 5;
   localparam int ink_registers = 3;
   localparam int ink_gates = ink_registers + 1;
@@ -334,7 +334,7 @@ module clock_gating_tb;
     for (genvar p = 0; p < configuration_parts; p++) begin : g_configuration
       localparam int at = base + configuration_at + p;
       assign bank_clock[at] = `LANE.g_configuration[p].u_configuration_gate.gated_clk;
-      assign bank_load[at] = `LANE.page_start | (core_clearing & `LANE.g_group[2 + p].u_clock_gate.enable);
+      assign bank_load[at] = `LANE.page_start | (core_clearing & `LANE.g_group[2].u_clock_gate.enable);
       initial name_bank(at, lane_configuration, $sformatf("%s.g_configuration[%0d].u_configuration_gate", lane, p));
     end
 
@@ -507,18 +507,18 @@ module clock_gating_tb;
   end
 `undef INK
 
-  localparam int beat_gate = register_base - 2;
+  localparam int beat_gate = register_base - 3;
   localparam int turn_gate = register_base - 1;
   wire beat_load = (dut.u_plane_packer.load & dut.u_plane_packer.chosen) | (core_clearing & dut.u_plane_packer.u_clock_gate.enable);
-  assign bank_clock[beat_gate] = dut.u_plane_packer.u_beat_gate.gated_clk;
-  assign bank_load[beat_gate] = beat_load;
+  for (genvar h = 0; h < 2; h++) begin : g_beat
+    assign bank_clock[beat_gate + h] = dut.u_plane_packer.g_beat[h].u_beat_gate.gated_clk;
+    assign bank_load[beat_gate + h] = beat_load;
+    initial name_bank(beat_gate + h, packer_beat, $sformatf("u_plane_packer.g_beat[%0d].u_beat_gate", h));
+  end
   assign bank_clock[turn_gate] = dut.u_plane_packer.u_turn_gate.gated_clk;
   assign bank_load[turn_gate] = beat_load;
 
-  initial begin
-    name_bank(beat_gate, packer_beat, "u_plane_packer.u_beat_gate");
-    name_bank(turn_gate, packer_beat, "u_plane_packer.u_turn_gate");
-  end
+  initial name_bank(turn_gate, packer_beat, "u_plane_packer.u_turn_gate");
 
   // register file, on clk_axi
 `define REGISTERS dut.u_register_file
