@@ -6,7 +6,7 @@ handoff := build/handoff
 # sources from the design description; RTL=... overrides
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: split-equivalence split-equivalence-case split-equivalence-case-proof power-census worst-slew synth floorplan global-place place cts global-route route clock-balance hold-repair final gds views layout picture signoff signoff-timing density-report \
+.PHONY: spare-leaves split-equivalence split-equivalence-case split-equivalence-case-proof power-census worst-slew synth floorplan global-place place cts global-route route clock-balance hold-repair final gds views layout picture signoff signoff-timing density-report \
   flow-ci flow-checks equivalence early floorplan-check place-check final-check check-cases clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -344,7 +344,18 @@ check-cases: $(build)/3_2_scan_stitch.odb
 	! grep -q '^floorplan check passes' $(cases)/damaged_floorplan.log
 	for finding in 'keeps 10 um clear' 'faces south' 'rows closer to a memory' 'spine gap' 'pins by side' 'scan chain'; do \
 	  grep -q "^FAIL.*$$finding" $(cases)/damaged_floorplan.log || { echo "missed: $$finding"; exit 1; }; done
+	$(LAYOUT) tests/cases/tied_register_clock.tcl > $(cases)/tied_clock.log 2>&1
+	CHECK_DB=$(cases)/tied_clock.odb CHECK_SDC=constraints/func.sdc $(LAYOUT_STRICT) flow/check.tcl > $(cases)/tied_clock_flow.log 2>&1 || true
+	! grep -q '^flow checks pass' $(cases)/tied_clock_flow.log
+	grep -A2 '^FAIL unclocked registers: ' $(cases)/tied_clock_flow.log | grep -q '^  u_register_file\..*/CLK$$'
+	grep -A2 '^FAIL unclocked registers: ' $(cases)/tied_clock_flow.log | grep -q '^  spare_.*/CLK$$'
+	grep -q '^unclocked registers: [1-9][0-9]* spare flip-flops left out' $(cases)/tied_clock_flow.log
 	@echo "every check failed on its bad input"
+
+# the nearest leaf of each clock with room, and below a gate, for each spare group
+spare-leaves: $(build)/6_final.odb
+	LEAVES_DB=$(build)/6_final.odb LEAVES_TABLE=$(build)/spare_leaves.tsv $(LAYOUT) flow/spare_leaves.tcl > $(build)/spare_leaves.log 2>&1 || { tail -5 $(build)/spare_leaves.log; exit 1; }
+	grep '^spare leaves' $(build)/spare_leaves.log
 
 # Release 1.4's RTL is that of the fold's commit. Its synthesis by the same script is
 # proved equal to it, and the synthesized netlist of this tree is proved equal to that

@@ -10,9 +10,66 @@ proc fail {text} {
   incr ::failures
 }
 
-# every endpoint and port constrained
-with_output_to_variable findings { check_setup -verbose }
-if {[string trim $findings] ne ""} { fail "constraints: $findings" }
+# findings of the constraint checks, each with the pins below it
+proc setup_findings {args} {
+  with_output_to_variable report { check_setup -verbose {*}$args }
+  set findings {}
+  foreach line [split $report \n] {
+    if {[string trim $line] eq ""} continue
+    if {[string match "  *" $line] && [llength $findings]} {
+      lset findings end end+1 [string trim $line]
+    } else {
+      lappend findings [list $line]
+    }
+  }
+  return $findings
+}
+
+# A spare flip-flop has its clock tied low until a metal fix joins it to a
+# leaf, so it is left out of the unclocked registers while its clock and every
+# other input are still on tie cells (drivers without inputs), and any other
+# unclocked register fails. This runs first because the full check below stops
+# a strict session on the data pins that such a register leaves untimed.
+proc on_tie {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal]} { return 0 }
+    }
+    return 1
+  }
+  return 0
+}
+proc idle_spare {pin} {
+  if {![string match spare_*/* $pin]} { return 0 }
+  set inst [$::block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![on_tie $iterm]} { return 0 }
+  }
+  return 1
+}
+set spares 0
+set unclocked {}
+foreach finding [setup_findings -no_clock] {
+  lappend unclocked [lindex $finding 0]
+  set others {}
+  foreach pin [lrange $finding 1 end] {
+    if {[idle_spare $pin]} { incr spares } else { lappend others $pin }
+  }
+  if {[llength $others] || [llength $finding] == 1} {
+    fail "unclocked registers: [join [list "[lindex $finding 0] [llength $others] besides the spare flip-flops:" {*}$others] "\n  "]"
+  }
+}
+puts "unclocked registers: $spares spare flip-flops left out, with the clock and every other input on tie cells until a metal fix uses them"
+
+# every endpoint and port constrained, the unclocked registers judged above
+foreach finding [setup_findings] {
+  if {[lindex $finding 0] in $unclocked} continue
+  fail "constraints: [join $finding "\n  "]"
+}
 
 # memories: placed, fixed, inside the core, on the grids, apart
 set dbu [$block getDbUnitsPerMicron]

@@ -7,7 +7,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # one group in three rows, each input on a tie of its own group; no tie
-# takes more than 8 loads, the fanout limit of the libraries
+# takes more than 8 loads, the fanout limit of the libraries. The flops'
+# clocks are tied low too, so they draw no clock power, and the flow check
+# leaves them out of the unclocked registers while every input is on a tie.
 set spare_rows {
   {flop_0 sg13g2_sdfrbp_1 nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 tielo_0 sg13g2_tielo}
   {flop_1 sg13g2_sdfrbp_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1 tielo_1 sg13g2_tielo}
@@ -15,8 +17,8 @@ set spare_rows {
    mux2_0 sg13g2_mux2_1 buf4_0 sg13g2_buf_4 tielo_2 sg13g2_tielo tiehi_0 sg13g2_tiehi}
 }
 set spare_ties {
-  tielo_0/L_LO {flop_0/D flop_0/SCD flop_0/SCE nand2_0/A nand2_0/B nand2_1/A nand2_1/B}
-  tielo_1/L_LO {flop_1/D flop_1/SCD flop_1/SCE nor2_0/A nor2_0/B nor2_1/A nor2_1/B}
+  tielo_0/L_LO {flop_0/CLK flop_0/D flop_0/SCD flop_0/SCE nand2_0/A nand2_0/B nand2_1/A nand2_1/B}
+  tielo_1/L_LO {flop_1/CLK flop_1/D flop_1/SCD flop_1/SCE nor2_0/A nor2_0/B nor2_1/A nor2_1/B}
   tielo_2/L_LO {inv_0/A inv_1/A xor2_0/A xor2_0/B aoi21_0/A1 aoi21_0/A2 aoi21_0/B1 mux2_0/A0}
   tiehi_0/L_HI {flop_0/RESET_B flop_1/RESET_B mux2_0/A1 mux2_0/S buf4_0/A}
 }
@@ -240,18 +242,9 @@ foreach group $groups {
 }
 global_connect
 
-# spare flops hang on the ungated clk_core net, so that the tree builder gives
-# each the nearest leaf, because the flow check fails on a register without a clock
-set clock_net [[$block findBTerm clk_core] getNet]
-foreach group $groups {
-  foreach kind {flop_0 flop_1} { [[$block findInst [lindex $group 0]_$kind] findITerm CLK] connect $clock_net }
-}
-
-# kept from repair and from the tie split, which would give every input a tie of its own;
-# the flops stay open to the tree builder, which moves their clock pins onto a leaf
+# kept from repair and from the tie split, which would give every input a tie of its own
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
-  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1"} continue
   $inst setDoNotTouch 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -113,9 +113,17 @@ report_worst_slack -max
 
 proc is_memory {cell} { expr {[get_property $cell is_memory] || [get_property $cell is_macro]} }
 
-# clock network by clock, from its port through buffers, inverters, gates and muxes
+# clock network by clock, from its port through buffers, inverters, gates and muxes;
+# a spare flip-flop keeps its clock tied low until a metal fix joins it to a leaf
 set register_pins {}
-foreach pin [all_registers -clock_pins] { dict set register_pins [get_full_name $pin] 1 }
+set idle_spares 0
+foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]] && ![llength [get_property $pin clocks]]} {
+    incr idle_spares
+    continue
+  }
+  dict set register_pins [get_full_name $pin] 1
+}
 set register_cells {}
 foreach cell [all_registers -cells] { dict set register_cells [get_full_name $cell] 1 }
 set sinks {}
@@ -185,6 +193,7 @@ dict for {name pins} $tree_pins {
 set reached 0
 dict for {name pins} $sinks { incr reached [llength $pins] }
 figure clock_sinks $reached
+if {$idle_spares} { puts "NOTE $idle_spares spare flip-flop clock pins without a clock are left out" }
 if {$reached != [dict size $register_pins]} {
   fail "the trees reach $reached of [dict size $register_pins] register and memory clock pins"
 }
