@@ -2,7 +2,13 @@
 # Every clock net that reaches no register clock pin (from the roots through the
 # gates down to the buffers that drive registers) takes the rule; the nets into
 # register clock pins are short and many, and keep the default.
-create_ndr -name clock_trunk -width {Metal3 *2 Metal4 *2} -spacing {Metal3 *2 Metal4 *2}
+# The global router prices a rule's wire by its width and spacing on each layer,
+# so a rule on Metal3 and Metal4 alone sent the trunks to Metal2 and Metal5. Those
+# two layers are made dearer still. The clock layer range holds the trunks that
+# feed no gate; a net into a gate is taken for a leaf and routed by the rule alone.
+create_ndr -name clock_trunk \
+  -width {Metal2 *3 Metal3 *2 Metal4 *2 Metal5 *3} -spacing {Metal2 *3 Metal3 *2 Metal4 *2 Metal5 *3}
+set_routing_layers -clock Metal3-Metal4
 set trunk_nets 0
 set leaf_nets 0
 foreach net [[ord::get_db_block] getNets] {

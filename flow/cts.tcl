@@ -23,7 +23,10 @@ source flow/gate_placement.tcl
 
 # the libraries allow a fanout of 8, on clocks too. A leaf cluster spans at
 # most 100 um, and no gate is copied, since a copy is a latch that the RTL lacks.
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 100 -no_gate_clones \
+# No two cells of the tree stand over 800 um apart: without that limit a trial
+# tree had one first-level net of 2,291 um across the die, whose far loads saw
+# 0.18 ns of slew at the typical corner.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 800 -no_gate_clones \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 estimate_parasitics -placement
 

@@ -29,7 +29,10 @@ global_route -start_incremental
 # the slow corner with 12% more wire capacitance again, so loads keep 35% in hand
 repair_design -cap_margin 35 -slew_margin 15
 
-repair_timing -setup -setup_margin 0.02
+# The lane recurrence is repaired toward 0.9 ns here. The routed stages keep
+# what this estimate gives it, within about 0.1 ns either way, and release 1.6
+# holds 0.80 ns at sign-off.
+repair_timing -setup -setup_margin 0.9
 detailed_placement
 global_route -end_incremental
 
