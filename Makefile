@@ -95,7 +95,7 @@ $(build)/5_2_route.odb: $(build)/5_2_route.sha | $(build)/5_1_global_route.odb
 	grep -E 'DRT-0199' $(build)/5_2_route.log | tail -1
 
 # the routed tree balanced on extracted wires, then hold repaired on them
-$(build)/5_3_clock_balance.sha: $(build)/5_2_route.sha flow/clock_balance.tcl FORCE
+$(build)/5_3_clock_balance.sha: $(build)/5_2_route.sha flow/clock_balance.tcl flow/routed_rc.tcl flow/corners.tcl constraints/func.sdc FORCE
 	$(content)
 $(build)/5_3_clock_balance.odb: $(build)/5_3_clock_balance.sha | $(build)/5_2_route.odb
 	$(call lay_out,flow/clock_balance.tcl,$(build)/5_3_clock_balance.log)

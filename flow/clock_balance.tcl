@@ -24,31 +24,20 @@ proc sta_pin {iterm} {
 }
 proc sta_inst {inst} { get_cells [string map {\\ {}} [$inst getName]] }
 
-# The timer takes extracted wires only through a SPEF. Sign-off reads the
-# slow corner with 12% more wire capacitance than the nominal rules give, so
-# the balance reads its arrivals on a copy of the SPEF scaled likewise.
+# The layout tool's own extraction reads the clock nets with 12 to 14% more
+# capacitance than sign-off's extractor, and the trunk rule's double-width
+# Metal3 and Metal4 at half the resistance, where the kit's rules hold one
+# width a layer. On release 1.5 that moved register pairs up to 37 ps from
+# sign-off's reading, either way. The arrivals are therefore read on the routed
+# DEF as sign-off extracts it, with the slow corner's 12% more capacitance.
 set slow_capacitance 1.12
 proc extract {name} {
-  set path build/flow/5_3_clock_balance.$name.spef
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $path.nominal
-  set in [open $path.nominal]
-  set out [open $path w]
-  set section ""
-  while {[gets $in line] >= 0} {
-    if {[string match {\*D_NET *} $line]} {
-      set line "[lrange $line 0 end-1] [expr {[lindex $line end] * $::slow_capacitance}]"
-    } elseif {[string match {\**} $line]} {
-      set section [lindex $line 0]
-    } elseif {$section eq "*CAP" && [llength $line] >= 3} {
-      set line "[lrange $line 0 end-1] [expr {[lindex $line end] * $::slow_capacitance}]"
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-  file delete $path.nominal
-  read_spef $path
+  set path build/flow/5_3_clock_balance.$name
+  write_def $path.def
+  exec env RC_DEF=$path.def RC_SPEF=$path.spef RC_FACTOR=$::slow_capacitance \
+    openroad -exit -no_splash -threads 1 flow/routed_rc.tcl >& $path.rc.log
+  file delete $path.def
+  read_spef $path.spef
 }
 
 # leaves of both trees: tree buffers that drive register clock pins (the
@@ -78,23 +67,6 @@ proc leaves {} {
     }
   }
   return $found
-}
-# The leaves are slowed toward the latest but for the last one in two hundred, so
-# that a few late branches (far gate copies, the edges of the die) do not pull
-# every other leaf after them; the pairs below take up what stays late.
-set latest_share 0.995
-proc aim_of {leaves} {
-  set highs {}
-  dict for {name entry} $leaves {
-    lassign $entry inst low high launch clock
-    dict lappend highs $clock $high
-  }
-  set aim {}
-  dict for {clock values} $highs {
-    set sorted [lsort -real $values]
-    dict set aim $clock [lindex $sorted [expr {int($::latest_share * ([llength $sorted] - 1))}]]
-  }
-  return $aim
 }
 proc latest_of {leaves} {
   set latest {}
@@ -239,66 +211,15 @@ for {set round 1} {$round <= 2} {incr round} {
   extract root$round
 }
 
-# Each early leaf is slowed in two passes on extracted wires. A leaf whose
-# earliest register is more than balance_window ahead of the latest register
-# at the slow corner gets a delay cell at its input, aimed at balance_aim
-# ahead of the latest, unless its registers launch paths that would keep
-# less than setup_keep of setup slack. The first pass counts each cell by the delay below,
-# the second by what the first gained. A smaller size of the leaf's own
-# buffer was tried as a finer step and gained nothing, since its smaller
-# input load hastens the net above it.
-set balance_window 0.12
-set balance_aim 0.08
+# Early leaves are not slowed toward the latest registers. That padding cost
+# about 1 mW on the workload and gained no path any slack, since the pairs that
+# a path joins are held by the rounds below. A buffer at a leaf's input is
+# counted at the 0.10 ns that release 1.5's balance measured on its routed
+# tree, and a delay gate at an estimated 0.30 ns.
 set setup_keep 0.85
-set shift {sg13g2_buf_2 0.13 sg13g2_dlygate4sd1_1 0.30}
-foreach pass {1 2} {
-  set before [leaves]
-  set latest_by_clock [aim_of $before]
-  puts "pass $pass: [dict size $before] leaves, registers at slow: [spread_text $before]"
-  set moving {}
-  set changed {}
-  global_route -start_incremental
-  if {$pass > 1} {
-    # what each kind of edit gained in the first pass
-    set gained {}
-    dict for {name edit} $edits {
-      lassign $edit kind low
-      if {[dict exists $before $name]} { dict lappend gained $kind [expr {[lindex [dict get $before $name] 1] - $low}] }
-    }
-    dict for {kind values} $gained {
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      puts [format "pass 1 %s: %d leaves, %.3f ns later on average" $kind [llength $values] $mean]
-      dict set shift $kind $mean
-    }
-  }
-  set edits {}
-  set padded 0
-  dict for {name entry} $before {
-    lassign $entry inst low high launch clock
-    set latest [dict get $latest_by_clock $clock]
-    set short [expr {$latest - $balance_aim - $low}]
-    if {$latest - $low <= $balance_window} continue
-    set cell [expr {$short > ([dict get $shift sg13g2_buf_2] + [dict get $shift sg13g2_dlygate4sd1_1]) / 2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-    if {$short < [dict get $shift $cell] / 2} continue
-    # a leaf whose registers launch paths near the setup goal stays early
-    if {$launch - [dict get $shift $cell] < $setup_keep} continue
-    lassign [$inst getLocation] x y
-    set buffer [insert_buffer -load_pins [list [get_pins [get_full_name [sta_inst $inst]]/A]] -buffer_cell $cell \
-      -buffer_name clock_balance -net_name clock_balance -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-    set pad [$block findInst [get_full_name $buffer]]
-    [[$pad findITerm X] getNet] setSigType CLOCK
-    touched $pad
-    touched $inst
-    dict set edits $name [list $cell $low]
-    incr padded
-  }
-  puts "pass $pass: $padded delay cells"
-  route_edits
-  extract pass$pass
-}
+set shift {sg13g2_buf_2 0.10 sg13g2_dlygate4sd1_1 0.30}
 
-puts "after balance: registers at slow: [spread_text [leaves]]"
-# the delay of each cell as the second pass measured it, for the pairs below
+puts "before the pairs: registers at slow: [spread_text [leaves]]"
 set cell_gain $shift
 
 # Then the clk_axi tree is moved as a whole, by one size change in its root
@@ -408,10 +329,10 @@ puts [format "clk_axi root: %s, %.3f ns earlier, worst pair across the clocks %.
 # where every other pair of the leaf's registers stays within pair_aim and the
 # leaf's launch paths keep setup_keep of setup slack. The pairs are taken as the
 # clock check takes them: the worst setup and the worst hold path of every
-# register endpoint, memories and gates left out. pair_aim leaves room for what
-# hold repair and the sign-off extraction still move them, up to 30 ps on the
-# packer's branches, whose trunks route on the wide rule.
-set pair_aim 0.125
+# register endpoint at the slow corner, without derates, memories and gates
+# left out. pair_aim leaves 10 ps for what hold repair and the final stage
+# still move them, which was at most 4 ps on release 1.5's pairs over 0.120 ns.
+set pair_aim 0.140
 proc tree_leaf {pin} {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} { return "" }
@@ -421,10 +342,16 @@ proc tree_leaf {pin} {
   }
   return ""
 }
+# The check times one corner without derates and its ports differ from these,
+# so at some endpoints its worst path starts at another register, or here at a
+# port. The pairs are therefore listed from register clock pins at the slow
+# corner with the derates taken off, and the constraints' derates are set again.
 proc path_pairs {} {
   set pairs {}
+  unset_timing_derate
   foreach side {max min} {
-    foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -scene $::slow -from [all_registers -clock_pins] -path_delay $side \
+      -group_path_count 10000000 -endpoint_path_count 1] {
       set start [get_property $path startpoint]
       set end [get_property $path endpoint]
       if {[sta::object_type $start] ne "Pin" || [sta::object_type $end] ne "Pin"} continue
@@ -437,6 +364,11 @@ proc path_pairs {} {
       dict set pairs [list [get_full_name $launch] [get_full_name $capture]] 1
     }
   }
+  set constraints [open constraints/func.sdc]
+  foreach line [split [read $constraints] \n] {
+    if {[string match set_timing_derate* $line]} { eval $line }
+  }
+  close $constraints
   return [dict keys $pairs]
 }
 proc pair_skews {pairs} {
