@@ -422,6 +422,22 @@ include tools/sim.mk
 ci:
 	tests/ci.sh
 
+# the registers in the latest 1% of each clock's arrival at the slow corner on
+# sign-off's parasitics, each with its path from the root and its cause
+LATE_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+.PHONY: late-registers power-classes
+late-registers: $(build)/6_final.odb
+	test -f $(LATE_SPEF) || { echo "late registers cannot run: no $(LATE_SPEF)"; exit 1; }
+	LATE_DB=$(build)/6_final.odb LATE_SPEF=$(LATE_SPEF) LATE_OUT=$(build)/late_registers \
+	  $(LAYOUT) flow/late_registers.tcl > $(build)/late_registers.log 2>&1 || { grep -E 'Error|ERROR' $(build)/late_registers.log; exit 1; }
+	grep -E '^(spread|cause|clk_)' $(build)/late_registers.log
+
+# power by class from sign-off's power run on the final layout
+power-classes: $(build)/6_final.odb
+	python3 flow/power_classes.py $(SIGNOFF_OUT)/power/instances.tsv $(build)/6_final.def \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib > $(build)/power_classes.txt
+	cat $(build)/power_classes.txt
+
 # power by unit and class, and each register bank's load duty and gating saving, from a
 # sign-off output folder with a power run (CENSUS_OUT) and the final netlist it timed
 CENSUS_OUT ?= build/signoff
