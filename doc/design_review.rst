@@ -532,3 +532,93 @@ Release 1.5 changes the clock architecture, so its plan was reviewed on the same
      - low
      - No change. Each configuration gate sits behind a copy of its lane's gate as it sat behind the lane gate, so that in reset and in test mode it passes exactly the edges that it passed before. The 30 copies cost about 0.2 mW, which the run record counts.
      - ``make split-equivalence``, ``make clock-gating``, passing
+
+Closure plan of release 1.6
+---------------------------
+
+Release 1.6 changes the clock architecture again, so its plan was reviewed on the same terms. S-1 to S-5 were found before the plan was drawn, four by a reviewer and one by reading release 1.5's README against its own table, and T-1 to T-10 come from a reviewer who had only the requirements and the plan. The states are those of the runs named in the run record of release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S-1
+     - The first draft of the power goal was built up from release 1.4's figure. Worked down from release 1.5's 67.83 mW, which already holds the decap, it came to 66.15 mW before any other change, and 0.36 mW of release 1.5's total had no line.
+     - high
+     - The goal is derived by class from release 1.5's final layout, and the run record gives the table, with decap leakage on a line of its own.
+     - sign-off's power on the final layout against 66.0 mW, with the class table in the run record
+   * - S-2
+     - Closing the global skew by padding took release 1.5 to 0.146 ns with 2,264 delay cells and 2.13 mW more, and no path gained slack.
+     - high
+     - The global skew leaves the goals and stays a figure, the balance's padding toward the latest registers is dropped, and every pair joined by a path is held to 0.150 ns by the clock check. The registers in the latest 1% are listed with their cause.
+     - the clock check's path-skew rule on the final layout, hold at the fast corner in both modes, the hold-buffer count and sign-off's port skew
+   * - S-3
+     - Copies merged on a placement of release 1.5's netlist, where each copy gathers its own registers, inherit the split chosen at weight 1, and a merge that fits at exactly 200 um can end over it.
+     - medium
+     - The copies are chosen from a placement of the per-unit split at weight 16, merged only within 180 um in every lane, and the new netlist's tree is checked on the global-route database before detailed routing.
+     - the clock check on the final layout (no net below a gate over 200 um) and the count of copies against the power goal
+   * - S-4
+     - Leaves are built to eight loads, so the nearest leaf of a spare flip-flop can be full, of the other clock or behind another unit's gate.
+     - medium
+     - The fix rule (a leaf of the same clock and gate with fewer than eight loads, then the block timed again) is in the integration notes, and the run record gives each group's distance to the nearest such leaf of each clock and below a gate.
+     - ``make spare-leaves`` on the final layout; the integration notes
+   * - S-5
+     - The README called releases 1.1 and 1.2 signed off, while its own table gave release 1.2 a tree pin of 0.257 ns and 157 nets below gates over 200 um, the terms that the clock check holds from release 1.3 on.
+     - medium
+     - The README says which checks each release passed as they stood at its release, and which of today's terms it fails or was not run on.
+     - the README's statement, read against its table
+   * - T-1
+     - Release 1.6 raises the power goal from 64.50 to 66.0 mW and drops the global skew goal that release 1.5 missed, which reads as a relaxed target, and the plan's clock-tree budget still gives 0.150 ns over all registers of a clock.
+     - high
+     - Not adopted as a change of goals: both follow S-1 and S-2, the first a goal derived again by class from the measured build and the second replaced by the path-skew rule that the tree actually needs. Release 1.5's misses stay on record against release 1.5 in the README. The clock-tree budget now gives the global spread as a figure from release 1.6 on.
+     - the plan's budget table and the README's table of targets
+   * - T-2
+     - Release 1.5 found that tied spare clocks stopped scan stitching and the balance, and only the flow check is changed.
+     - high
+     - A full flow with tied spares was run before the change was kept: stitching, the tree, the balance, hold repair, the final stage, the flow check in both modes, the scan shift simulation and equivalence all ran, and only the clock check needed to leave idle spares out.
+     - ``make flow-ci`` in CI (the flow check, its cases and the early sign-off run), ``make scan-shift``, the clock check, sign-off on the final layout
+   * - T-3
+     - The classes that the plan keeps come to 64.27 mW with the hold buffers, not 64.08 mW, so the share left to the gates is 1.73 mW, and the saving of the dropped padding is assumed.
+     - medium
+     - Agreed. The plan gives 64.27 mW and 1.73 mW, and the power is measured by class on the final layout with the balance and hold cells apart: the balance places 25 delay cells where release 1.5 placed 875.
+     - ``make power-classes`` on the final layout (65.26 mW)
+   * - T-4
+     - The fix rule for a spare flip-flop connects its clock only, so a used spare keeps its reset inactive and stays out of the scan chains, and the scan checks leave it out by name.
+     - medium
+     - The integration notes' rule also takes the reset and scan enable from the nearest nets of their trees with fewer than eight loads, stitches the flop into the nearest chain of its clock, and renames it out of ``spare_``, so that every check counts it again. The spare-leaf table gives the nearest gated leaf with its gate for each group, not every gate within 200 um.
+     - the integration notes; no metal fix with a spare was run
+   * - T-5
+     - Nothing stops the flow when a gate still spreads over 180 um after the second placement, and the nets are checked only at global route.
+     - medium
+     - No flow stop at 180 um, which is a placement aim and not the rule. The flow prints the gates still over it after the second pass, and the clock check judges every net below a gate on the final layout, after the balance and hold repair.
+     - the clock check on the final layout (longest net below a gate 172.4 um)
+   * - T-6
+     - A weight of 64 pulls registers away from their data logic, and the lane recurrence has little slack.
+     - medium
+     - Measured. On one netlist the placement estimate gave 0.87 ns without the second pass and 0.53 ns with it, but seeds alone moved it from 0.07 to 0.86 ns, and the pass without it left 154 pairs over 0.150 ns and a 424 um net below a gate in the final layout. The setup repair at global route aims at 0.9 ns.
+     - sign-off's setup at the slow corner on the final layout (+1.070 ns)
+   * - T-7
+     - With the padding gone, the registers around each memory arrive earlier and its clock lead shrinks, while the inputs need up to 0.39 ns of hold at the fast corner.
+     - medium
+     - The lead is still set on placement estimates and judged by the clock check between 0.35 and 1.05 ns at the slow corner; hold at the memory inputs is in sign-off's slack at the fast corner in both modes.
+     - the clock check's lead rows and sign-off's hold on the final layout (+0.070 ns)
+   * - T-8
+     - The balance's slew step acts only above 0.165 ns at the slow corner, and the specification's limit is read only at the typical one.
+     - medium
+     - No change to the limit, which is the specification's 150 ps at the typical corner. The clock check reads every pin of both trees at every corner and mode, and fails on any pin over 150 ps at the typical corner.
+     - the clock check on the final layout, passing at every corner and mode
+   * - T-9
+     - Pricing Metal2 and Metal5 at three times the width and spacing crowds the pins of the trunk cells, and moving trunk wire from default-width Metal2 and Metal5 to double-width Metal3 and Metal4 changes the tree's delays.
+     - low
+     - The router finished with no violation, and DRC with the kit's extra rules judges the final layout. The delays are read on the extracted tree, not on sheet resistance: mean ``clk_core`` insertion 1.72 ns against release 1.5's 1.70 ns.
+     - the router's report, sign-off's DRC and the clock check on the final layout, and the wire by rule and layer in the run record
+   * - T-10
+     - The balance's wire model is calibrated on the five pairs of release 1.5, which the dropped padding may no longer make critical.
+     - low
+     - The readings were compared over all 3,818 clock nets and all 25,970 pairs of release 1.5's routed tree, not only the five, and agree to 0.01 ps once the balance extracts as sign-off does.
+     - the balance trial in the run record, and the clock check on the final layout

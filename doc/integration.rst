@@ -3,6 +3,21 @@ Integration notes
 
 The block is delivered as one hard macro, ``halftone_engine``, for IHP SG13G2. It is 2,652.48 by 1,772.82 um, holds ten SRAM macros of the kit and is signed off at 8.333 ns for ``clk_core`` at the slow corner (1.08 V, 125 C). Signals use Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new build with release 1.5's function. The outline, the memory places, the supply straps, the spare groups and every pin rectangle of the abstract LEF are release 1.5's (the DEF's pin section is identical), so a chip floorplan built for releases 1.1 to 1.5 takes it unchanged. The clock trees are new: the block holds 635 clock gates against release 1.5's 658 (215 copies of unit gates and 420 bank gates), and the mean insertion delays below move by up to 0.05 ns. The timing views carry them.
+
+The spare flip-flops now have their clock pins tied low with their data pins, and draw no power. A fix in the metal layers that uses a spare flip-flop follows these rules, and the block is then timed again in both modes at the slow and fast corners, path skew between registers included, before the fix is released:
+
+- its clock pin moves from the group's tie-low cell to a leaf buffer of the same clock and behind the same clock gate as the registers it works with (the ungated tree where they are ungated), and only to a leaf that drives fewer than eight clock pins;
+- its reset moves from the tie-high cell to the nearest net of the same reset tree with fewer than eight loads, and its scan enable to the nearest net of the scan-enable tree with fewer than eight loads;
+- it joins the nearest scan chain of its clock, ahead of that chain's nearest flip-flop, and is renamed out of ``spare_``, so that the scan checks count it again.
+
+The run record of release 1.6 lists, for each group, the nearest leaf with fewer than eight loads of each clock and below a gate, with its distance. The median distance to a ``clk_core`` leaf is 77.8 um, but the ``clk_axi`` leaves lie near the register file, up to 1,984 um from a group, so a ``clk_axi`` fix far from the west gap needs a leaf added to that tree.
+
+The block holds 22,269 decap cells (14,269 ``sg13g2_decap_8`` and 8,000 ``sg13g2_decap_4``), about 650 pF between ``VDD`` and ``VSS``.
+
 Release 1.5
 -----------
 
@@ -92,27 +107,35 @@ Clocks
 
 ``clk_core`` runs at 120 MHz. ``clk_axi`` runs at 60 MHz and must be divided from the same source, with its rising edges aligned to every second edge of ``clk_core``, because the block times every path between the two clocks as synchronous, with one core period. The two clock ports must see their edges within 100 ps of each other, on-chip variation included. The block's paths between the clocks are signed off with that much added setup and hold uncertainty, and a larger skew at the ports is not covered.
 
-The clock trees inside the block are balanced to each other. The mean insertion delay from the port to the registers in release 1.5 is given below, from the clock check on its final layout, with release 1.3's, which release 1.4 kept. Release 1.2 had 2.17 ns for both clocks at the slow corner and release 1.1 1.69 and 1.71 ns. The timing views carry these delays, so the chip's tree needs no allowance beyond the views, but a chip tree balanced to release 1.4's figures must be balanced again.
+The clock trees inside the block are balanced to each other. The mean insertion delay from the port to the registers in releases 1.6 and 1.5 is given below, from the clock check on each final layout, with release 1.3's, which release 1.4 kept. Release 1.2 had 2.17 ns for both clocks at the slow corner and release 1.1 1.69 and 1.71 ns. The timing views carry these delays, so the chip's tree needs no allowance beyond the views, but a chip tree balanced to an earlier release's figures must be balanced again.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
+     - ``clk_core``, release 1.6
+     - ``clk_axi``, release 1.6
      - ``clk_core``, release 1.5
      - ``clk_axi``, release 1.5
      - ``clk_core``, release 1.3 and 1.4
      - ``clk_axi``, release 1.3 and 1.4
    * - slow_1p08V_125C
+     - 1.72 ns
+     - 1.69 ns
      - 1.70 ns
      - 1.64 ns
      - 1.93 ns
      - 1.91 ns
    * - typ_1p20V_25C
+     - 1.11 ns
+     - 1.08 ns
      - 1.09 ns
      - 1.04 ns
      - 1.25 ns
      - 1.21 ns
    * - fast_1p32V_m40C
+     - 0.76 ns
+     - 0.74 ns
      - 0.74 ns
      - 0.71 ns
      - 0.85 ns
@@ -192,7 +215,7 @@ The DMA neighbor must therefore be able to hold a page's input while the head fo
 Test
 ----
 
-Scan is full, in eight chains of muxed-D flip-flops, with only the spare flip-flops left out. ``scan_en`` at 1 shifts ``scan_in[k]`` to ``scan_out[k]`` and opens the 419 register-bank clock gates, and ``test_mode`` at 1 opens the 239 copies of the lane, unpacker and packer gates and takes each reset straight from its port. In capture, with ``scan_en`` at 0, each bank gate follows its functional enable. Both are tied to 0 in functional mode.
+Scan is full, in eight chains of muxed-D flip-flops, with only the spare flip-flops left out. ``scan_en`` at 1 shifts ``scan_in[k]`` to ``scan_out[k]`` and opens the 420 register-bank clock gates, and ``test_mode`` at 1 opens the 215 copies of the lane, unpacker and packer gates and takes each reset straight from its port. In capture, with ``scan_en`` at 0, each bank gate follows its functional enable. Both are tied to 0 in functional mode.
 
 .. list-table::
    :header-rows: 1
