@@ -600,7 +600,7 @@ Release 1.6 changes the clock architecture again, so its plan was reviewed on th
    * - T-6
      - A weight of 64 pulls registers away from their data logic, and the lane recurrence has little slack.
      - medium
-     - Measured. On one netlist the placement estimate gave 0.87 ns without the second pass and 0.53 ns with it, but seeds alone moved it from 0.07 to 0.86 ns, and the pass without it left 154 pairs over 0.150 ns and a 424 um net below a gate in the final layout. The setup repair at global route aims at 0.9 ns.
+     - Measured. On one netlist the placement estimate gave 0.87 ns without the second pass and 0.53 ns with it, but seeds alone moved it from 0.07 to 0.86 ns, and the flow without it left over 160 pairs over 0.150 ns and a 424 um net below a gate in the final layout. The setup repair at global route aims at 0.9 ns.
      - sign-off's setup at the slow corner on the final layout (+1.070 ns)
    * - T-7
      - With the padding gone, the registers around each memory arrive earlier and its clock lead shrinks, while the inputs need up to 0.39 ns of hold at the fast corner.

@@ -48,3 +48,12 @@ trial 8: balance aimed below the last 2% of leaves; spares left out (working bui
 trial 14: decap before routing; aim below the last 0.5%; padding taken out (working build),sign-off (slack clocks electrical power),sign-off extraction,0.997,0.000,0.071,1,,,,bd828c7,2026-12-26,full_build_1_5.rst
 make signoff --record from a clean checkout on bd828c7,sign-off,sign-off extraction,0.997,0.000,0.071,1,0,2652538,56.9,bd828c7,2026-12-27,release_1_5.rst
 release 1.5: make signoff --release from a clean checkout on ba9bfc0,sign-off (release bars),sign-off extraction,0.997,0.000,0.071,1,0,2652538,56.9,ba9bfc0,2026-12-27,release_1_5.rst
+per-unit split of the lane gate (copy choice trial),placement,placement estimate,0.742,0.000,,,,,,1066118+,2026-12-27,closure_1_6.rst
+chosen copies: one placement pass,placement,placement estimate,0.870,0.000,,,,,,1066118+,2026-12-27,closure_1_6.rst
+chosen copies: second pass at weight 64 for gates over 180 um,placement,placement estimate,0.532,0.000,,,,,,1066118+,2026-12-27,closure_1_6.rst
+chosen copies: second pass at weight 32,placement,placement estimate,0.429,0.000,,,,,,1066118+,2026-12-27,closure_1_6.rst
+trial A: chosen copies; two placement passes; release 1.5's balance,final,flow extraction,0.635,0.000,0.049,,0,,,1066118+,2026-12-27,closure_1_6.rst
+trial B: A with one placement pass,final,flow extraction,0.998,0.000,0.037,,0,,,1066118+,2026-12-27,closure_1_6.rst
+trial C: A with setup repair toward 0.9 ns at global route,final,flow extraction,1.115,0.000,0.052,,0,,,1066118+,2026-12-27,closure_1_6.rst
+trial D: C with the long tree net split between two drivers; balance on sign-off's extraction,final,flow extraction,1.146,0.000,0.059,,0,,,1066118+,2026-12-27,closure_1_6.rst
+trial F: C with tree cells within 800 um; balance on sign-off's extraction without padding (working build),sign-off (slack power clocks goals),sign-off extraction,1.070,0.000,0.070,,0,,,a6529b9,2026-12-27,closure_1_6.rst
