@@ -33,6 +33,53 @@ repair_design -cap_margin 35 -slew_margin 15
 # what this estimate gives it, within about 0.1 ns either way, and release 1.6
 # holds 0.80 ns at sign-off.
 repair_timing -setup -setup_margin 0.9
+
+# test_mode and scan_en are held by case analysis in both modes, and the repair
+# passes over a constant net: a trial left an inv_1 of the test_mode tree on a
+# 1.2 mm net, at 1.28 ns of slew at the slow corner. Their trees are repaired
+# with the case taken off, as sign-off judges every net's slew.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -cap_margin 35 -slew_margin 15
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# The reset ties of flip-flops without a reset reach their pins through inverters
+# that the repairs put on them. A tied net holds a constant, so it is not timed and
+# no repair sizes its drivers, while sign-off judges its slew: a trial had an inv_1
+# on 1.2 mm of such a net at 1.15 ns. Every inverter or buffer below size 4 that a
+# tie feeds, and whose net spans over 150 um, takes size 4.
+proc tie_fed {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} { return 1 }
+    if {![regexp {^sg13g2_(inv|buf)_} $master]} { return 0 }
+    set inst $driver
+  }
+  return 0
+}
+set sized_ties 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^sg13g2_(inv|buf)_(1|2)$} [[$inst getMaster] getName] -> kind size]} continue
+  set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+  if {[$output getNet] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= 150.0 || ![tie_fed $inst]} continue
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_4]
+  incr sized_ties
+}
+puts "tied nets: $sized_ties drivers sized to 4"
 detailed_placement
 global_route -end_incremental
 
