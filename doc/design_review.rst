@@ -586,7 +586,7 @@ Release 1.6 changes the clock architecture again, so its plan was reviewed on th
      - The classes that the plan keeps come to 64.27 mW with the hold buffers, not 64.08 mW, so the share left to the gates is 1.73 mW, and the saving of the dropped padding is assumed.
      - medium
      - Agreed. The plan gives 64.27 mW and 1.73 mW, and the power is measured by class on the final layout with the balance and hold cells apart: the balance places 25 delay cells where release 1.5 placed 875.
-     - ``make power-classes`` on the final layout (65.26 mW)
+     - ``make power-classes`` on the final layout (65.24 mW)
    * - T-4
      - The fix rule for a spare flip-flop connects its clock only, so a used spare keeps its reset inactive and stays out of the scan chains, and the scan checks leave it out by name.
      - medium
@@ -601,12 +601,12 @@ Release 1.6 changes the clock architecture again, so its plan was reviewed on th
      - A weight of 64 pulls registers away from their data logic, and the lane recurrence has little slack.
      - medium
      - Measured. On one netlist the placement estimate gave 0.87 ns without the second pass and 0.53 ns with it, but seeds alone moved it from 0.07 to 0.86 ns, and the flow without it left over 160 pairs over 0.150 ns and a 424 um net below a gate in the final layout. The setup repair at global route aims at 0.9 ns.
-     - sign-off's setup at the slow corner on the final layout (+1.070 ns)
+     - sign-off's setup at the slow corner on the final layout (+1.058 ns)
    * - T-7
      - With the padding gone, the registers around each memory arrive earlier and its clock lead shrinks, while the inputs need up to 0.39 ns of hold at the fast corner.
      - medium
      - The lead is still set on placement estimates and judged by the clock check between 0.35 and 1.05 ns at the slow corner; hold at the memory inputs is in sign-off's slack at the fast corner in both modes.
-     - the clock check's lead rows and sign-off's hold on the final layout (+0.070 ns)
+     - the clock check's lead rows and sign-off's hold on the final layout (+0.071 ns)
    * - T-8
      - The balance's slew step acts only above 0.165 ns at the slow corner, and the specification's limit is read only at the typical one.
      - medium

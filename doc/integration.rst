@@ -16,7 +16,7 @@ The spare flip-flops now have their clock pins tied low with their data pins, an
 
 The run record of release 1.6 lists, for each group, the nearest leaf with fewer than eight loads of each clock and below a gate, with its distance. The median distance to a ``clk_core`` leaf is 77.8 um, but the ``clk_axi`` leaves lie near the register file, up to 1,984 um from a group, so a ``clk_axi`` fix far from the west gap needs a leaf added to that tree.
 
-The block holds 22,269 decap cells (14,269 ``sg13g2_decap_8`` and 8,000 ``sg13g2_decap_4``), about 650 pF between ``VDD`` and ``VSS``.
+The block holds 22,176 decap cells (14,214 ``sg13g2_decap_8`` and 7,962 ``sg13g2_decap_4``), about 647 pF between ``VDD`` and ``VSS``.
 
 Release 1.5
 -----------
@@ -127,7 +127,7 @@ The clock trees inside the block are balanced to each other. The mean insertion 
      - 1.93 ns
      - 1.91 ns
    * - typ_1p20V_25C
-     - 1.11 ns
+     - 1.12 ns
      - 1.08 ns
      - 1.09 ns
      - 1.04 ns

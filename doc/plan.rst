@@ -620,7 +620,7 @@ The pairs are listed as the clock check lists them, from register clock pins at 
 Tree and setup
 ~~~~~~~~~~~~~~
 
-The tree builder is told that no two cells of the tree may stand more than 800 um apart. Without that limit, a trial tree of the new netlist had one first-level net of 2,291 um across the die, whose far loads saw 0.18 ns of slew at the typical corner; with it, the upper nets stay under 1,000 um. The setup repair at global route aims at 0.9 ns on the global-route estimate, since the lane recurrence came out at 0.64 ns in a trial that repaired only to 0.02 ns.
+The tree builder is told that no two cells of the tree may stand more than 800 um apart. Without that limit, a trial tree of the new netlist had one first-level net of 2,291 um across the die, whose far loads saw 0.18 ns of slew at the typical corner; with it, the upper nets stay under 1,000 um. The setup repair at global route aims at 0.9 ns on the global-route estimate, since the lane recurrence came out at 0.64 ns in a trial that repaired only to 0.02 ns. The repairs pass over nets that case analysis or a tie holds constant, while sign-off judges every net's slew, so after the setup repair the global-route stage repairs the ``test_mode`` and ``scan_en`` trees with the case analysis taken off, and gives size 4 to every inverter or buffer of a tie's tree whose net spans over 150 um.
 
 Trunk layers
 ~~~~~~~~~~~~

@@ -118,12 +118,12 @@ Trunk-rule wire by layer in the routed DEF (``make clock-wires``), with the 874 
      - 32,881
      - 141,624
    * - ``clock_trunk``, release 1.6
-     - 1,030
-     - 4,304
-     - 63,468
-     - 58,597
-     - 246
-     - 126,751
+     - 1,026
+     - 4,351
+     - 63,434
+     - 58,546
+     - 220
+     - 126,676
 
 The rule widened only Metal3 and Metal4, and the global router prices a rule's wire by its width and spacing on each layer, so it found those two layers the dearest for the trunks: release 1.5's global routes held 84.0 mm of trunk wire on Metal2 and 82.3 mm on Metal5 against 1.3 mm on Metal3 and Metal4. On a copy of release 1.5's global route, OpenROAD's clock layer range alone held the 763 trunks that feed no gate but not the 220 nets into gates, whose clock pin the router takes for a register's; a per-net layer setting had no effect; the range with Metal2 and Metal5 priced at three times the rule's width and spacing left 0.0 mm on Metal2 and 1.0 mm on Metal5 at 21.6% use against 20.1%, with every over-full edge still holding free tracks. The release 1.6 figures are of its final layout. The Metal2 left is the reach from the cells' Metal1 pins.
 
@@ -208,7 +208,7 @@ The balance now writes the routed DEF and extracts it with OpenROAD's extractor 
 
 With sign-off's extraction the balance's figures equal sign-off's to 0.01 ps over all 25,970 pairs, so no margin is kept for the extraction. The 10 ps between the aim and the check's 0.150 ns is for the hold repair and the final stage, which moved release 1.5's pairs over 0.120 ns by -3.4 to +4.0 ps. The pairs are now listed from register clock pins at the slow corner without derates, as the clock check lists them, which found 769 pairs that the balance's old list missed (up to 0.171 ns).
 
-On release 1.6, with the padding toward the latest registers dropped, the balance placed 25 delay cells (release 1.5: 875), the pairs stood 0.195 ns apart at worst before it and 0.140 ns after it, and the clock check on the final layout with the hand-off parasitics passes at every corner and mode (pairs -0.139 to +0.140 ns at the slow corner).
+On release 1.6, with the padding toward the latest registers dropped, the balance placed 21 delay cells (release 1.5: 875), the pairs stood 0.196 ns apart at worst before it and 0.145 ns after it in its own reading, and the clock check on the final layout with the hand-off parasitics passes at every corner and mode (pairs -0.141 to +0.141 ns at the slow corner).
 
 Trials on the way
 -----------------
@@ -242,7 +242,11 @@ Trials on the way
      - no
    * - F
      - C with tree cells at most 800 um apart, the balance on sign-off's extraction without padding
-     - setup +1.070 ns, hold +0.070 ns, 65.26 mW in sign-off; clock check passes at every corner and mode
+     - setup +1.070 ns, hold +0.070 ns, 65.26 mW in sign-off; clock check passes at every corner and mode; the record run then failed sign-off's electrical check on 25 pins at up to 1.285 ns
+     - yes
+   * - H
+     - F with the test-mode, scan-enable and tied nets repaired for slew at global route (below)
+     - setup +1.058 ns, hold +0.071 ns, 65.24 mW, the electrical check passes; clock check passes at every corner and mode
      - yes, the final layout
    * - G
      - a second placement pass at weight 32 in place of 64
@@ -267,13 +271,13 @@ Release 1.6's power by class on its final layout (``runs/power_classes_1_6.txt``
      - 7.275
    * - flip-flops and latches, functional
      - 34.230
-     - 34.209
+     - 34.198
    * - spare flip-flops
      - 1.025
      - 0.000
    * - clock-tree buffers
      - 11.940
-     - 11.330
+     - 11.331
    * - copies of unit gates
      - 1.399
      - 1.303
@@ -282,21 +286,25 @@ Release 1.6's power by class on its final layout (``runs/power_classes_1_6.txt``
      - 1.136
    * - delay cells of the balance
      - 1.015
-     - 0.046
+     - 0.041
    * - hold buffers
      - 0.112
-     - 0.131
+     - 0.130
    * - decap, leakage at typical
      - 0.015
-     - 0.015
+     - 0.014
    * - other logic
      - 9.681
-     - 9.813
+     - 9.811
    * - total
      - 67.831
-     - 65.258
+     - 65.240
 
-The gates take 2.44 mW against the plan's share of 1.73 mW, and the dropped padding and the spares repay it. The registers' clock spread at the slow corner is 0.206 ns for ``clk_core`` and 0.187 ns for ``clk_axi`` (sign-off's clock skew 0.206 ns), with no goal. Its latest 1% (``runs/late_registers_1_6.tsv``) sit on leaves with an extra level (56 registers), on long trunks (23), on a slow branch (14) and behind a gate behind a gate (4) for ``clk_core``, and for ``clk_axi`` behind the balance's one delay cell (4) and an extra level (2). The mean insertion at the slow corner is 1.724 ns for ``clk_core`` and 1.688 ns for ``clk_axi``.
+The gates take 2.44 mW against the plan's share of 1.73 mW, and the dropped padding and the spares repay it. The registers' clock spread at the slow corner is 0.229 ns for ``clk_core`` and 0.192 ns for ``clk_axi`` (sign-off's clock skew 0.229 ns), with no goal. Its latest 1% (``runs/late_registers_1_6.tsv``) sit for ``clk_core`` on leaves with an extra level (59 registers), on long trunks (22), behind a gate behind a gate (9) and on a slow branch (7), and for ``clk_axi`` behind the balance's one delay cell there (4) and an extra level (2). The mean insertion at the slow corner is 1.724 ns for ``clk_core`` and 1.686 ns for ``clk_axi``.
+
+The record run of the layout of trial F failed sign-off's electrical check on 25 pins at the slow corner, all behind constant nets that no repair had sized: first the SCE pins of lane 3's gate copies at up to 1.285 ns, behind an inv_1 of the ``test_mode`` tree on a 1.2 mm net, and once that tree was repaired, RESET_B pins of flip-flops without a reset at up to 1.152 ns, behind an inv_1 on 1.2 mm of their tie-high tree, 21 inverters from the tie. The repairs pass over nets that case analysis or a tie holds constant, while sign-off judges the slew of every net. The global-route stage now repairs the ``test_mode`` and ``scan_en`` trees with the case analysis taken off, and gives size 4 to every inverter or buffer that a tie feeds and whose net spans over 150 um (88 drivers). The electrical check then passes, and the worst data transition at the slow corner is 0.887 ns, at a gate copy's SCE pin (``make worst-slew``).
+
+The enable budget was read at every gate, the farthest copies first (``make enable-budget``): the least slack over the 635 gates is 1.575 ns, at the unpacker's limit gate, and lane 0's code-grouper copy, 2,212 um from the FIFO register that launches its enable, keeps 2.857 ns. The streams of the routed netlist equal those of the sky130 reference netlist synthesized from the same RTL on all twelve runs (``make compare-streams``).
 
 Not checked
 -----------
