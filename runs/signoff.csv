@@ -1,18 +1,18 @@
 name,figure,value
 halftone_engine,bench_page_rate_mpix_s,119.63
-halftone_engine,cell_area_um2,1.20844e+06
+halftone_engine,cell_area_um2,1.20912e+06
 halftone_engine,core_area_um2,4.66537e+06
 halftone_engine,die_area_um2,4.70237e+06
-halftone_engine,excepted_endpoints,9154
+halftone_engine,excepted_endpoints,9156
 halftone_engine,exceptions,12
-halftone_engine,hold_slack_ns,0.070643
+halftone_engine,hold_slack_ns,0.070924
 halftone_engine,max_delays_ns,28.333
 halftone_engine,period_ns,8.333
-halftone_engine,power_mw,67.8314
-halftone_engine,setup_slack_ns,0.997321
-halftone_engine,synth_cells,48734
-halftone_engine,timed_endpoints,52662
-halftone_engine,wire_length_um,3.73402e+06
+halftone_engine,power_mw,65.2395
+halftone_engine,setup_slack_ns,1.05817
+halftone_engine,synth_cells,48671
+halftone_engine,timed_endpoints,52616
+halftone_engine,wire_length_um,3.83699e+06
 halftone_engine_eco,bench_page_rate_mpix_s,119.63
 halftone_engine_eco,cell_area_um2,1.17343e+06
 halftone_engine_eco,core_area_um2,4.66537e+06
