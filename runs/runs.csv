@@ -58,3 +58,5 @@ trial C: A with setup repair toward 0.9 ns at global route,final,flow extraction
 trial D: C with the long tree net split between two drivers; balance on sign-off's extraction,final,flow extraction,1.146,0.000,0.059,,0,,,1066118+,2026-12-27,closure_1_6.rst
 trial F: C with tree cells within 800 um; balance on sign-off's extraction without padding (working build),sign-off (slack power clocks goals),sign-off extraction,1.070,0.000,0.070,,0,,,a6529b9,2026-12-27,closure_1_6.rst
 trial H: F with the constant nets repaired for slew at global route (working build),sign-off (slack power clocks electrical goals),sign-off extraction,1.058,0.000,0.071,,0,,,0443bfd,2026-12-27,closure_1_6.rst
+make signoff --record from a clean checkout on 0443bfd,sign-off,sign-off extraction,1.058,0.000,0.071,0,0,2653226,56.9,0443bfd,2026-12-27,release_1_6.rst
+release 1.6: make signoff --release from a fresh clone on a29f32f,sign-off (release bars),sign-off extraction,1.058,0.000,0.071,0,0,2653226,56.9,a29f32f,2026-12-27,release_1_6.rst
