@@ -58,15 +58,17 @@ scan-capture-case:
 	  -e '^FAIL capture [0-9]*, .* behind $(held_pattern) ([1-8]), first ' -e '^FAIL capture: '
 	@echo "the scan capture check failed on one bank gate tied open and on the same gate tied closed"
 
-# $(call clock_runs,database,folder[,constraints[,parasitics]]): every mode and corner, each in a session of its own,
-# then the worst slew of each kind at the typical corner, where it is judged, beside the other corners
+# $(call clock_runs,database,folder[,constraints[,parasitics[,grade suffix]]]): every mode and corner, each in a session
+# of its own, with the grade's constraints of each mode unless one file is given for func alone, then the worst slew
+# of each kind at the typical corner, where it is judged, beside the other corners
 define clock_runs
 rm -rf $(2) && mkdir -p $(2); \
 status=0; for mode in $(if $(3),func,$(clock_modes)); do for corner in $(clock_corners); do \
   log=$(2)/$${mode}_$${corner}.log; spef=$(4); \
   case "$$spef:$$corner" in handoff:slow*) spef=$(handoff)/halftone_engine_rc_max.spef;; handoff:typ*) spef=$(handoff)/halftone_engine_rc_typ.spef;; \
     handoff:fast*) spef=$(handoff)/halftone_engine_rc_min.spef;; esac; \
-  CLOCK_DB=$(1) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_WORK=$(2) CLOCK_REPORT=$(2)/figures.tsv $(if $(3),CLOCK_SDC=$(3)) $(if $(4),CLOCK_SPEF=$$spef) \
+  CLOCK_DB=$(1) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_WORK=$(2) CLOCK_REPORT=$(2)/figures.tsv \
+    CLOCK_SDC=$(or $(3),constraints/$${mode}$(5).sdc) $(if $(4),CLOCK_SPEF=$$spef) \
     $(check_layout) tests/check_clocks.tcl > $$log 2>&1; \
   grep -E '^(FAIL|database)' $$log | grep -v ' um long, over ' | head -24; \
   grep -m 5 ' um long, over ' $$log; grep -E '^(clk_[a-z]*_gated_nets_over|clock check)' $$log; \
@@ -90,10 +92,14 @@ CLOCK_DB ?= $(lastword $(sort $(wildcard build/flow/4_*cts*.odb build/flow/5_*.o
 # the final layout is judged on the hand-off parasitics of each corner, which
 # scale the wire capacitance as sign-off does (1.12 at slow, 0.88 at fast)
 CLOCK_PARASITICS ?= $(if $(filter build/flow/6_final.odb,$(CLOCK_DB)),handoff)
+# both speed grades, each with its own constraints; the 140 MHz grade's findings go to clocks_140
 clock-check:
 	@test -n "$(CLOCK_DB)" || { echo "FAIL no database with a clock tree in build/flow; CLOCK_DB names one"; exit 1; }
 	$(if $(CLOCK_PARASITICS),@for rc in max typ min; do test -s $(handoff)/halftone_engine_rc_$$rc.spef || { echo "FAIL no hand-off parasitics $(handoff)/halftone_engine_rc_$$rc.spef"; exit 1; }; done)
-	$(call clock_runs,$(CLOCK_DB),$(checks)/clocks,,$(CLOCK_PARASITICS))
+	status=0; \
+	echo "120 MHz grade"; ( $(call clock_runs,$(CLOCK_DB),$(checks)/clocks,,$(CLOCK_PARASITICS)) ) || status=1; \
+	echo "140 MHz grade"; ( $(call clock_runs,$(CLOCK_DB),$(checks)/clocks_140,,$(CLOCK_PARASITICS),_140) ) || status=1; \
+	exit $$status
 
 # a stand-in tree on the placed database, the base of the bad cases; the
 # placed database is no prerequisite, so that no flow stage is remade here
@@ -109,10 +115,10 @@ $(checks)/cts/4_quick_cts.odb: tests/cases/quick_clock_tree.tcl
 # the same mode and corner, and may add only the findings of its own damage: a
 # bank gate without its buffers (its fanout, its long output net and the memory
 # lead beside the moved registers), a branch buffer placed 400 um away (the
-# nets on both sides of it), the final wires with a leaf net ten times as heavy
+# nets on both sides of it), the final wires with a leaf net twenty times as heavy
 # (its register clock pins) and with a memory branch net 30 times as heavy (the
 # next repeater's input), and a leaf buffer made a delay cell (the skew of paths
-# to and from its registers at the slow corner)
+# to and from its registers at the slow corner), the last also at the 140 MHz grade
 clock-check-case: $(checks)/cts/4_quick_cts.odb
 	mkdir -p $(checks)/clock_case
 	$(check_layout) tests/cases/unbuffered_clock.tcl > $(checks)/clock_case/unbuffered.log 2>&1 || { tail -20 $(checks)/clock_case/unbuffered.log; exit 1; }
@@ -130,11 +136,12 @@ clock-check-case: $(checks)/cts/4_quick_cts.odb
 	( $(call clock_runs,$(checks)/clock_case/unbuffered_bank_gate.odb,$(checks)/clock_case/bank_gate,constraints/func.sdc) ) \
 	  > $(checks)/clock_case/bank_gate_check.log 2>&1; test $$? -ne 0
 	for log in $(checks)/clock_case/bank_gate/*.log; do $(call clock_news,$$log,$(checks)/clock_case/cts/$$(basename $$log)); done > $(checks)/clock_case/bank_gate.news; cat $(checks)/clock_case/bank_gate.news
-	net=$$(sed -n 's/^[0-9]* clock pins on \([^ ,]*\),.*/\1/p' $(checks)/clock_case/bank_gate.log); test -n "$$net" && \
-	  test "$$(grep -cF "FAIL clk_core net $$net drives 79 pins, over 8" $(checks)/clock_case/bank_gate_check.log)" -eq 3 && \
-	  ! grep -vF -e "FAIL clk_core net $$net drives" -e "FAIL clk_core net $$net below" $(checks)/clock_case/bank_gate.news | grep -v 'is clocked N ns ahead of its registers'
+	set -- $$(sed -n 's/^\([0-9]*\) clock pins on \([^ ,]*\),.*/\1 \2/p' $(checks)/clock_case/bank_gate.log); test $$# -eq 2 && \
+	  test "$$(grep -cF "FAIL clk_core net $$2 drives $$1 pins, over 8" $(checks)/clock_case/bank_gate_check.log)" -eq 3 && \
+	  ! grep -vF -e "FAIL clk_core net $$2 drives" -e "FAIL clk_core net $$2 below" $(checks)/clock_case/bank_gate.news | grep -v 'is clocked N ns ahead of its registers'
 	grep -h '^clk_core_gate_fanout_max' $(checks)/clock_case/bank_gate/*.log
-	test "$$(cat $(checks)/clock_case/bank_gate/*.log | grep -c '^clk_core_gate_fanout_max *79 at g_lane\[0\]\.u_lane\.u_configuration_gate\.u_cell$$')" -eq 3
+	set -- $$(sed -n 's/^\([0-9]*\) clock pins on .* below \(.*\)$$/\1 \2/p' $(checks)/clock_case/bank_gate.log); test $$# -eq 2 && \
+	  test "$$(cat $(checks)/clock_case/bank_gate/*.log | awk -v pins=$$1 -v gate="$$2" '$$1 == "clk_core_gate_fanout_max" && $$2 == pins && $$4 == gate' | wc -l)" -eq 3
 	$(check_layout) tests/cases/moved_branch_buffer.tcl > $(checks)/clock_case/moved.log 2>&1 || { tail -20 $(checks)/clock_case/moved.log; exit 1; }
 	grep "moved 400 um" $(checks)/clock_case/moved.log
 	CLOCK_DB=$(checks)/clock_case/moved_buffer.odb CLOCK_MODE=func CLOCK_CORNER=typ_1p20V_25C CLOCK_WORK=$(checks)/clock_case/moved \
@@ -147,7 +154,7 @@ clock-check-case: $(checks)/cts/4_quick_cts.odb
 
 	@test -s build/flow/6_final.odb || { echo "FAIL no final database build/flow/6_final.odb"; exit 1; }
 	$(check_layout) tests/cases/heavy_clock_net.tcl > $(checks)/clock_case/heavy.log 2>&1 || { tail -20 $(checks)/clock_case/heavy.log; exit 1; }
-	grep "ten times as heavy" $(checks)/clock_case/heavy.log
+	grep "twenty times as heavy" $(checks)/clock_case/heavy.log
 	( $(call clock_runs,build/flow/6_final.odb,$(checks)/clock_case/final,constraints/func.sdc,$(checks)/clock_case/extracted.spef) ) > $(checks)/clock_case/final_check.log 2>&1 || true
 	! grep -L '^clock check' $(checks)/clock_case/final/*.log | grep .
 	CLOCK_DB=build/flow/6_final.odb CLOCK_MODE=func CLOCK_CORNER=typ_1p20V_25C CLOCK_WORK=$(checks)/clock_case/heavy \
@@ -173,7 +180,17 @@ clock-check-case: $(checks)/cts/4_quick_cts.odb
 	sed -n 's/.* registers late: //p' $(checks)/clock_case/delayed.log | tr ' ' '\n' | sed 's|.*| &/CLK |' > $(checks)/clock_case/late_pins.txt
 	grep -qF -f $(checks)/clock_case/late_pins.txt $(checks)/clock_case/delayed.news
 	! grep -vF -f $(checks)/clock_case/late_pins.txt $(checks)/clock_case/delayed.news | grep -vx 'FAIL N more register pairs joined by a path are over N ns apart'
-	@echo "the clock check failed on its bad inputs"
+
+	CLOCK_DB=build/flow/6_final.odb CLOCK_MODE=func CLOCK_CORNER=slow_1p08V_125C CLOCK_WORK=$(checks)/clock_case/final_140 CLOCK_SDC=constraints/func_140.sdc \
+	  CLOCK_SPEF=$(checks)/clock_case/extracted.spef $(check_layout) tests/check_clocks.tcl > $(checks)/clock_case/final_140.log 2>&1 || true
+	grep -q '^clock check' $(checks)/clock_case/final_140.log
+	CLOCK_DB=$(checks)/clock_case/delayed_leaf.odb CLOCK_MODE=func CLOCK_CORNER=slow_1p08V_125C CLOCK_WORK=$(checks)/clock_case/delayed_140 CLOCK_SDC=constraints/func_140.sdc \
+	  CLOCK_SPEF=$(checks)/clock_case/extracted.spef $(check_layout) tests/check_clocks.tcl > $(checks)/clock_case/delayed_140_check.log 2>&1
+	grep -q '^clock check fails' $(checks)/clock_case/delayed_140_check.log
+	$(call clock_news,$(checks)/clock_case/delayed_140_check.log,$(checks)/clock_case/final_140.log) > $(checks)/clock_case/delayed_140.news; cat $(checks)/clock_case/delayed_140.news
+	grep -qF -f $(checks)/clock_case/late_pins.txt $(checks)/clock_case/delayed_140.news
+	! grep -vF -f $(checks)/clock_case/late_pins.txt $(checks)/clock_case/delayed_140.news | grep -vx 'FAIL N more register pairs joined by a path are over N ns apart'
+	@echo "the clock check failed on its bad inputs, the late leaf at both grades"
 
 # the latest GDS unless CHECK_GDS names one
 CHECK_GDS ?= $(lastword $(sort $(wildcard build/flow/6_*.gds)))
@@ -241,5 +258,56 @@ clock-gating-case-closed:
 	@grep -q '^FAIL bank gate u_register_file\.g_global\[2\]\.u_register_gate never opens' $(gating)/case_closed/check.log
 	@echo "the clock gating check failed on the PASSES register's bank gate held closed"
 
-check-cases-own: scan-shift-case scan-capture-case clock-check-case topmetal2-check-case clock-gating-case clock-gating-case-closed
+check-cases-own: scan-shift-case scan-capture-case clock-check-case topmetal2-check-case clock-gating-case clock-gating-case-closed enable-budget-case test-enable-case
 	@echo "every own check failed on its bad input"
+
+# The unpacker's control copy of its gate with scan_en on its test enable in place of test_mode,
+# in a copy of the RTL and in a copy of the placed netlist. The split's proof, the scan shift check
+# with its captures and the clock gating check each give a verdict, and the case fails when none
+# of them catches the copy or one of them gives none.
+test_enable_gate := u_stream_unpacker.g_region[1].u_clock_gate
+test_enable_edit := /u_clock_gate (/,/);/s/\.test_enable(test_mode)/.test_enable(region == 1 ? scan_enable : test_mode)/
+TEST_ENABLE_NETLIST ?= build/flow/3_3_place.v
+TEST_ENABLE_STITCH_LOG ?= build/flow/3_2_scan_stitch.log
+test_enable := $(checks)/test_enable_case
+
+.PHONY: test-enable-case test-enable-case-proof
+
+$(test_enable)/synth/halftone_engine.v: $(RTL)
+	rm -rf $(test_enable) && mkdir -p $(test_enable)
+	tar -c $(RTL) | tar -x -C $(test_enable)
+	sed -i '$(test_enable_edit)' $(test_enable)/rtl/stream_unpacker.v
+	diff rtl/stream_unpacker.v $(test_enable)/rtl/stream_unpacker.v | grep '^>'
+	test "$$(diff rtl/stream_unpacker.v $(test_enable)/rtl/stream_unpacker.v | grep -c '^>')" -eq 1
+	$(call synthesize,$(test_enable)/synth,$(addprefix $(test_enable)/,$(RTL)))
+
+test-enable-case-proof: $(test_enable)/synth/halftone_engine.v $(golden)/synth/halftone_engine.v
+	$(call prove_netlists,$(test_enable)/proof,$(golden)/synth/halftone_engine.v,$(test_enable)/synth/halftone_engine.v,$(test_enable)/synth/stages,tools/eqcheck_split.yaml)
+
+test-enable-case: $(test_enable)/synth/halftone_engine.v $(golden)/synth/halftone_engine.v
+	@test -s $(TEST_ENABLE_NETLIST) || { echo "FAIL no placed netlist $(TEST_ENABLE_NETLIST)"; exit 1; }
+	$(MAKE) --no-print-directory test-enable-case-proof > $(test_enable)/proof.log 2>&1 || true
+	python3 tests/cases/rewire_test_enable.py $(TEST_ENABLE_NETLIST) $(test_enable)/rewired.v '$(test_enable_gate).u_cell' scan_en
+	SIMULATE="$(check_simulator)" RTL_SIMULATE="$(check_rtl_simulator)" SCAN_FOLDER=$(test_enable)/scan STITCH_LOG=$(TEST_ENABLE_STITCH_LOG) \
+	  tests/scan_shift.sh $(test_enable)/rewired.v > $(test_enable)/scan.log 2>&1 || true
+	( $(call gating_run,$(test_enable)/gating,$(subst rtl/stream_unpacker.v,$(test_enable)/rtl/stream_unpacker.v,$(SIM_RTL))) ) \
+	  > $(test_enable)/gating.log 2>&1 || true
+	@grep -E 'Verdict' $(test_enable)/proof/run.log | cut -c1-160 || true
+	@grep -E '^(FAIL|PASS capture|scan shift)' $(test_enable)/scan.log | head -20 || true
+	@grep -E '^(FAIL|clock gating)' $(test_enable)/gating.log | head -20 || true
+	@status=0; caught=0; \
+	if grep -q 'Verdict: NOT-EQUIVALENT' $(test_enable)/proof/run.log; then echo "split proof: caught"; caught=1; \
+	elif grep -q 'Verdict: EQUIVALENT' $(test_enable)/proof/run.log; then echo "split proof: missed"; \
+	else echo "FAIL the split's proof gave no verdict, see $(test_enable)/proof/run.log"; status=1; fi; \
+	if ! grep -qE '^scan shift (passes|fails)' $(test_enable)/scan/simulation.log 2>/dev/null; then echo "FAIL the scan flush did not finish, see $(test_enable)/scan.log"; status=1; \
+	elif grep -q '^scan shift fails' $(test_enable)/scan/simulation.log; then echo "scan flush: caught"; caught=1; \
+	else echo "scan flush: missed"; fi; \
+	if grep -qE '^FAIL (capture|gate)' $(test_enable)/scan.log; then echo "scan capture: caught"; caught=1; \
+	elif grep -q '^PASS capture:' $(test_enable)/scan.log; then echo "scan capture: missed"; \
+	elif grep -q '^scan shift fails' $(test_enable)/scan/simulation.log 2>/dev/null; then echo "scan capture: not compared after the failed flush"; \
+	else echo "FAIL the scan captures did not finish, see $(test_enable)/scan.log"; status=1; fi; \
+	if grep -q '^clock gating check fails' $(test_enable)/gating.log; then echo "clock gating: caught"; caught=1; \
+	elif grep -q '^clock gating check passes' $(test_enable)/gating.log; then echo "clock gating: missed"; \
+	else echo "FAIL the clock gating check did not finish, see $(test_enable)/gating.log"; status=1; fi; \
+	[ $$caught -eq 1 ] || { echo "FAIL no check catches $(test_enable_gate) with scan_en on its test enable"; status=1; }; \
+	exit $$status

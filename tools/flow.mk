@@ -75,7 +75,7 @@ report_runs := func:slow_1p08V_125C func:fast_1p32V_m40C func:typ_1p20V_25C shif
 define report_stage
 for run in $(report_runs); do \
   mode=$${run%%:*}; corner=$${run#*:}; \
-  REPORT_DB=$(build)/$(1).odb REPORT_SDC=constraints/$$mode.sdc REPORT_CORNER=$$corner \
+  REPORT_DB=$(build)/$(1).odb REPORT_SDC=constraints/$${mode}_140.sdc REPORT_CORNER=$$corner \
     laypnr -exit -no_splash -threads 1 flow/report.tcl > $(build)/$(1).$$corner.$$mode.rpt 2>&1 & \
 done; wait
 for run in $(report_runs); do \
@@ -86,25 +86,27 @@ done
 grep -h -E '^(clock pin slew|cells)' $(build)/$(1).typ_1p20V_25C.func.rpt
 endef
 
-# $(call write_views,folder,hand-off folder): one session for each mode and corner, since a session
-# that loads several corners gives every view the slow delays, from the hand-off constraints
-# without the driving cells, which the timing model would otherwise count into every arc
+# $(call write_views,folder,hand-off folder[,grade suffix]): one session for each mode and corner, since a
+# session that loads several corners gives every view the slow delays, from the grade's hand-off
+# constraints without the driving cells, which the timing model would otherwise count into every arc.
+# The views are written beside the folder.
 define write_views
 mkdir -p $(1)
 for mode in $(handoff_modes); do \
-  grep -v '^set_driving_cell' $(2)/halftone_engine_$$mode.sdc > $(1)/$$mode.sdc; \
+  grep -v '^set_driving_cell' $(2)/halftone_engine$(3)_$$mode.sdc > $(1)/$$mode.sdc; \
   for corner in $(handoff_corners); do \
-    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(1)/$$mode.$$corner.log 2>&1 || { grep -E 'Error|ERROR' $(1)/$$mode.$$corner.log; exit 1; }; \
+    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_FOLDER=$(1) VIEW_NAME=halftone_engine$(3) \
+      $(LAYOUT) flow/views.tcl > $(1)/$$mode.$$corner.log 2>&1 || { grep -E 'Error|ERROR' $(1)/$$mode.$$corner.log; exit 1; }; \
   done; \
 done
 endef
 
-# $(call port_paths,folder,hand-off folder): the timer's paths at every port, one session for each
-# mode and corner, with the constraints that the views are written from
+# $(call port_paths,folder,hand-off folder[,grade suffix]): the timer's paths at every port, one session
+# for each mode and corner, with the constraints that the grade's views are written from
 define port_paths
 rm -rf $(1) && mkdir -p $(1)
 for mode in $(handoff_modes); do \
-  grep -v '^set_driving_cell' $(2)/halftone_engine_$$mode.sdc > $(1)/$$mode.sdc; \
+  grep -v '^set_driving_cell' $(2)/halftone_engine$(3)_$$mode.sdc > $(1)/$$mode.sdc; \
   for corner in $(handoff_corners); do \
     PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SDC=$(1)/$$mode.sdc PATHS_OUT=$(1)/$$mode.$$corner.tsv \
       $(LAYOUT) tests/port_paths.tcl > $(1)/$$mode.$$corner.log 2>&1 || { grep -E 'Error|ERROR' $(1)/$$mode.$$corner.log; exit 1; }; \
