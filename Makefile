@@ -40,7 +40,18 @@ $(build)/synth.sha: $(RTL) tools/synth.tcl constraints/func.sdc FORCE
 $(build)/synth/halftone_engine.v: $(build)/synth.sha
 	$(call synthesize,$(build)/synth,$(RTL))
 
-layout_setup := flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOKS)
+# The 140 MHz grade's design description is design.json with that grade's clocks and
+# constraints, generated here and committed, since sign-off's bench takes its period
+# from the first clock of the file.
+design_140.json: design.json
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["clocks"] = [{"port": "clk_core", "period_ns": 7.143, "target_ns": 7.143}, {"port": "clk_axi", "period_ns": 14.286, "target_ns": 14.286}]; \
+	  d["flow"]["sdc"] = ["constraints/func_140.sdc"]; sys.stdout.write(json.dumps(d, indent=2) + "\n")' > $@.new
+	mv $@.new $@
+
+# the layout is built and repaired with the 140 MHz grade's constraints
+flow_constraints := constraints/func_140.sdc constraints/shift_140.sdc
+layout_setup := flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(flow_constraints)
 
 $(build)/2_1_floorplan.sha: $(build)/synth.sha $(layout_setup) flow/floorplan.tcl flow/pins.tcl FORCE
 	$(content)
@@ -95,7 +106,7 @@ $(build)/5_2_route.odb: $(build)/5_2_route.sha | $(build)/5_1_global_route.odb
 	grep -E 'DRT-0199' $(build)/5_2_route.log | tail -1
 
 # the routed tree balanced on extracted wires, then hold repaired on them
-$(build)/5_3_clock_balance.sha: $(build)/5_2_route.sha flow/clock_balance.tcl flow/routed_rc.tcl flow/corners.tcl constraints/func.sdc FORCE
+$(build)/5_3_clock_balance.sha: $(build)/5_2_route.sha flow/clock_balance.tcl flow/routed_rc.tcl flow/corners.tcl FORCE
 	$(content)
 $(build)/5_3_clock_balance.odb: $(build)/5_3_clock_balance.sha | $(build)/5_2_route.odb
 	$(call lay_out,flow/clock_balance.tcl,$(build)/5_3_clock_balance.log)
@@ -128,23 +139,35 @@ $(build)/halftone_engine_slow_1p08V_125C.lib: $(build)/views.sha | $(build)/6_fi
 # hand-off views
 handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 handoff_modes := func shift
-# each view with its corner or mode and the stage that writes it
-handoff_views := halftone_engine.gds:all:gds halftone_engine.lef:all:abstract halftone_engine.v:all:final \
-  $(foreach corner,$(handoff_corners),halftone_engine_$(corner).lib:$(corner):views) \
-  $(foreach corner,$(handoff_corners),halftone_engine_shift_$(corner).lib:shift_$(corner):views) \
-  $(foreach rc,max typ min,halftone_engine_rc_$(rc).spef:rc_$(rc):extraction) \
-  $(foreach mode,$(handoff_modes),halftone_engine_$(mode).sdc:$(mode):constraints)
+
+# speed grades, signed off on one layout; each grade's constraints, views and sign-off folder
+# carry its suffix, and the 120 MHz grade keeps the names of release 1.6
+grades := 120 140
+suffix_120 :=
+suffix_140 := _140
+
+# each grade's Liberty views and constraints, with corner or mode, stage and grade
+grade_libraries = $(foreach corner,$(handoff_corners),halftone_engine$(suffix_$(1))_$(corner).lib:$(corner):views:$(1)) \
+  $(foreach corner,$(handoff_corners),halftone_engine$(suffix_$(1))_shift_$(corner).lib:shift_$(corner):views:$(1))
+grade_constraints = $(foreach mode,$(handoff_modes),halftone_engine$(suffix_$(1))_$(mode).sdc:$(mode):constraints:$(1))
+handoff_libraries = $(addprefix $(handoff)/,$(filter %.lib,$(subst :, ,$(call grade_libraries,$(1)))))
+# each view with its corner or mode, the stage that writes it and its grade
+handoff_views := halftone_engine.gds:all:gds:both halftone_engine.lef:all:abstract:both halftone_engine.v:all:final:both \
+  $(call grade_libraries,120) \
+  $(foreach rc,max typ min,halftone_engine_rc_$(rc).spef:rc_$(rc):extraction:both) \
+  $(call grade_constraints,120) $(call grade_libraries,140) $(call grade_constraints,140)
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_OUT_140 ?= build/signoff_140
 
 .PHONY: handoff handoff-timing handoff-check handoff-check-case handoff-timing-case views-arc-limit
 
 handoff: $(handoff)/manifest.csv
 
 $(handoff)/manifest.csv: $(foreach view,$(handoff_views),$(handoff)/$(firstword $(subst :, ,$(view))))
-	echo "file,size,sha256,corner_or_mode,stage" > $@.new
+	echo "file,size,sha256,corner_or_mode,stage,grade" > $@.new
 	for view in $(handoff_views); do \
-	  file=$${view%%:*}; rest=$${view#*:}; \
-	  echo "$$file,$$(stat -c %s $(handoff)/$$file),$$(sha256sum < $(handoff)/$$file | cut -d' ' -f1),$${rest%%:*},$${rest#*:}" >> $@.new; \
+	  file=$${view%%:*}; rest=$${view#*:}; condition=$${rest%%:*}; rest=$${rest#*:}; \
+	  echo "$$file,$$(stat -c %s $(handoff)/$$file),$$(sha256sum < $(handoff)/$$file | cut -d' ' -f1),$$condition,$${rest%%:*},$${rest#*:}" >> $@.new; \
 	done
 	mv $@.new $@
 	cat $@
@@ -155,8 +178,8 @@ $(handoff)/halftone_engine.gds: $(build)/6_final.gds
 $(handoff)/halftone_engine.v: $(build)/6_final.odb
 	mkdir -p $(@D)
 	cp $(build)/6_final.v $@
-$(handoff)/halftone_engine_%.lib: $(build)/halftone_engine_slow_1p08V_125C.lib
-	cp $(build)/halftone_engine_$*.lib $@
+$(call handoff_libraries,120): $(handoff)/%: $(build)/halftone_engine_slow_1p08V_125C.lib
+	cp $(build)/$* $@
 
 $(handoff)/abstract.sha: $(build)/6_final.sha flow/abstract.tcl FORCE
 	$(content)
@@ -172,44 +195,81 @@ $(handoff)/halftone_engine_rc_max.spef: $(handoff)/extract.sha | $(build)/6_fina
 	grep -E 'RCX-0045' $(handoff)/extract.log
 $(handoff)/halftone_engine_rc_typ.spef $(handoff)/halftone_engine_rc_min.spef: $(handoff)/halftone_engine_rc_max.spef
 
-# each mode's constraints with the reference registers of its port delays written out
+# $(call handoff_constraints,grade): each mode's constraints of the grade with the reference
+# registers of its port delays written out
+define handoff_constraints
+for mode in $(handoff_modes); do \
+  HANDOFF_SOURCE=constraints/$${mode}$(suffix_$(1)).sdc HANDOFF_SDC=$(handoff)/halftone_engine$(suffix_$(1))_$$mode.sdc \
+    sta -no_splash -exit flow/constraints.tcl > $(handoff)/constraints$(suffix_$(1))_$$mode.log 2>&1 & \
+done; wait
+for mode in $(handoff_modes); do \
+  log=$(handoff)/constraints$(suffix_$(1))_$$mode.log; \
+  grep -q 'clk_axi reference pin' $$log || { grep -E 'Error|Warning' $$log | head; exit 1; }; \
+  grep -h 'reference pin' $$log; \
+done
+endef
+
 $(handoff)/constraints.sha: $(handoff)/extract.sha flow/constraints.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(content)
 $(handoff)/halftone_engine_func.sdc: $(handoff)/constraints.sha | $(handoff)/halftone_engine.v $(handoff)/halftone_engine_rc_max.spef
-	for mode in $(handoff_modes); do \
-	  HANDOFF_MODE=$$mode sta -no_splash -exit flow/constraints.tcl > $(handoff)/constraints_$$mode.log 2>&1 & \
-	done; wait
-	for mode in $(handoff_modes); do \
-	  grep -q 'clk_axi reference pin' $(handoff)/constraints_$$mode.log || { grep -E 'Error|Warning' $(handoff)/constraints_$$mode.log | head; exit 1; }; \
-	  grep -h 'reference pin' $(handoff)/constraints_$$mode.log; \
-	done
+	$(call handoff_constraints,120)
 $(handoff)/halftone_engine_shift.sdc: $(handoff)/halftone_engine_func.sdc
 
-# the hand-off views alone in a fresh timer session for each corner and mode, set beside sign-off
+$(handoff)/constraints_140.sha: $(handoff)/extract.sha flow/constraints.tcl constraints/func_140.sdc constraints/shift_140.sdc FORCE
+	$(content)
+$(handoff)/halftone_engine_140_func.sdc: $(handoff)/constraints_140.sha | $(handoff)/halftone_engine.v $(handoff)/halftone_engine_rc_max.spef
+	$(call handoff_constraints,140)
+$(handoff)/halftone_engine_140_shift.sdc: $(handoff)/halftone_engine_140_func.sdc
+
+# the 120 MHz grade's views are written with the layout, the 140 MHz grade's here, the same way
+$(handoff)/views_140.sha: $(handoff)/constraints_140.sha flow/views.tcl FORCE
+	$(content)
+$(handoff)/halftone_engine_140_slow_1p08V_125C.lib: $(handoff)/views_140.sha | $(build)/6_final.odb $(handoff)/halftone_engine_140_func.sdc $(handoff)/halftone_engine_140_shift.sdc
+	$(call write_views,$(handoff)/views_140,$(handoff),$(suffix_140))
+$(filter-out $(handoff)/halftone_engine_140_slow_1p08V_125C.lib,$(call handoff_libraries,140)): $(handoff)/halftone_engine_140_slow_1p08V_125C.lib
+
+# $(call handoff_timing,grade): the grade's hand-off views alone in a fresh timer session for each
+# corner and mode, set beside that grade's sign-off within 2% of its own period
+define handoff_timing
+folder=$(handoff)/timing$(suffix_$(1)); rm -rf $$folder && mkdir -p $$folder; \
+for mode in $(handoff_modes); do \
+  for corner in $(handoff_corners); do \
+    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(handoff)/halftone_engine$(suffix_$(1))_$$mode.sdc HANDOFF_TIMING=$$folder \
+      sta -no_splash -exit tests/handoff_timing.tcl > $$folder/$$mode.$$corner.log 2>&1 & \
+  done; wait; \
+done; \
+grep -h 'Error' $$folder/*.log; \
+echo "$(1) MHz grade against $(SIGNOFF_OUT$(suffix_$(1)))"; \
+tclsh tests/handoff_table.tcl $(SIGNOFF_OUT$(suffix_$(1))) $$folder > $$folder/table.txt; result=$$?; cat $$folder/table.txt; test $$result -eq 0
+endef
+
 handoff-timing: handoff
-	rm -rf $(handoff)/timing && mkdir -p $(handoff)/timing
-	for mode in $(handoff_modes); do \
-	  for corner in $(handoff_corners); do \
-	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner sta -no_splash -exit tests/handoff_timing.tcl > $(handoff)/timing/$$mode.$$corner.log 2>&1 & \
-	  done; wait; \
-	done
-	grep -h 'Error' $(handoff)/timing/*.log || true
-	tclsh tests/handoff_table.tcl $(SIGNOFF_OUT) $(handoff)/timing > $(handoff)/timing/table.txt; status=$$?; cat $(handoff)/timing/table.txt; exit $$status
+	status=0; \
+	$(foreach grade,$(grades),( $(call handoff_timing,$(grade)) ) || status=1; ) \
+	exit $$status
 
 # the timer's own paths at the ports, in each mode at each corner, on the final layout
 $(handoff)/ports.sha: $(build)/views.sha tests/port_paths.tcl FORCE
 	$(content)
 $(handoff)/ports/func.slow_1p08V_125C.tsv: $(handoff)/ports.sha | $(build)/halftone_engine_slow_1p08V_125C.lib
 	$(call port_paths,$(handoff)/ports,$(handoff))
+$(handoff)/ports_140.sha: $(handoff)/views_140.sha tests/port_paths.tcl FORCE
+	$(content)
+$(handoff)/ports_140/func.slow_1p08V_125C.tsv: $(handoff)/ports_140.sha | $(handoff)/halftone_engine_140_slow_1p08V_125C.lib
+	$(call port_paths,$(handoff)/ports_140,$(handoff),$(suffix_140))
 
-# pins, labels and ports of the views against each other, and each mode's and corner's Liberty
-# against the timer's port paths
-handoff-check: handoff $(handoff)/ports/func.slow_1p08V_125C.tsv
-	$(check_python) tests/check_views.py $(handoff) $(handoff)/ports
+# pins, labels and ports of the views against each other, and each grade's Liberty of each mode
+# and corner against the timer's port paths under that grade's constraints
+handoff-check: handoff $(foreach grade,$(grades),$(handoff)/ports$(suffix_$(grade))/func.slow_1p08V_125C.tsv)
+	status=0; \
+	$(foreach grade,$(grades),echo "$(grade) MHz grade"; \
+	  $(check_python) tests/check_views.py $(handoff) $(handoff)/ports$(suffix_$(grade)) halftone_engine$(suffix_$(grade)) || status=1; ) \
+	exit $$status
 
 # damaged copies of the views: each damage must show, in either mode, a missing view must stop
-# the check, and slow arcs in the fast view must fail the fast comparison and nothing else
-handoff-check-case: handoff $(handoff)/ports/func.slow_1p08V_125C.tsv
+# the check, and slow arcs in the fast view must fail the fast comparison and nothing else, the
+# last also at the 140 MHz grade
+handoff-check-case: handoff $(handoff)/ports/func.slow_1p08V_125C.tsv $(handoff)/ports_140/func.slow_1p08V_125C.tsv
 	rm -rf $(handoff)/cases && mkdir -p $(handoff)/cases
 	$(check_python) tests/cases/damage_views.py $(handoff) $(handoff)/cases
 	$(check_python) tests/check_views.py $(handoff)/cases/damaged $(handoff)/ports \
@@ -230,17 +290,26 @@ handoff-check-case: handoff $(handoff)/ports/func.slow_1p08V_125C.tsv
 	grep -q '^views check fails: [0-9]* findings' $(handoff)/cases/slow_as_fast.log
 	grep -q '^FAIL func fast_1p32V_m40C: the Liberty early arc of m_axis_tdata\[0\]' $(handoff)/cases/slow_as_fast.log
 	! grep '^FAIL' $(handoff)/cases/slow_as_fast.log | grep -v '^FAIL func fast_1p32V_m40C: '
-	@echo "the views check failed on each damaged view and on the missing one"
+	rm -rf $(handoff)/cases_140 && mkdir -p $(handoff)/cases_140
+	$(check_python) tests/cases/damage_views.py $(handoff) $(handoff)/cases_140 halftone_engine_140
+	$(check_python) tests/check_views.py $(handoff)/cases_140/slow_as_fast $(handoff)/ports_140 halftone_engine_140 \
+	  > $(handoff)/cases_140/slow_as_fast.log 2>&1 || true
+	grep '^FAIL' $(handoff)/cases_140/slow_as_fast.log | head -3
+	grep -q '^views check fails: [0-9]* findings' $(handoff)/cases_140/slow_as_fast.log
+	grep -q '^FAIL func fast_1p32V_m40C: the Liberty early arc of m_axis_tdata\[0\]' $(handoff)/cases_140/slow_as_fast.log
+	! grep '^FAIL' $(handoff)/cases_140/slow_as_fast.log | grep -v '^FAIL func fast_1p32V_m40C: '
+	@echo "the views check failed on each damaged view and on the missing one, and on the slow arcs at both grades"
 
-# a hand-off slack moved beyond the tolerance must fail the comparison
+# a hand-off slack moved beyond the tolerance must fail the comparison at either grade
 handoff-timing-case: handoff-timing
-	rm -rf $(handoff)/cases/timing && mkdir -p $(handoff)/cases/timing
-	cp $(handoff)/timing/*.log $(handoff)/cases/timing/
-	awk '/^setup wns/ { $$3 = sprintf("%.4f", $$3 + 0.5) } 1' $(handoff)/timing/func.slow_1p08V_125C.log \
-	  > $(handoff)/cases/timing/func.slow_1p08V_125C.log
-	! tclsh tests/handoff_table.tcl $(SIGNOFF_OUT) $(handoff)/cases/timing > $(handoff)/cases/timing/table.txt
-	grep -E -q '^func +slow_1p08V_125C +setup .*FAIL$$' $(handoff)/cases/timing/table.txt
-	@echo "the timing comparison failed on the moved slack"
+	for grade in $(foreach grade,$(grades),$(suffix_$(grade)):$(SIGNOFF_OUT$(suffix_$(grade)))); do \
+	  suffix=$${grade%%:*}; signoff=$${grade#*:}; cases=$(handoff)/cases/timing$$suffix; \
+	  rm -rf $$cases && mkdir -p $$cases && cp $(handoff)/timing$$suffix/*.log $$cases/ || exit 1; \
+	  awk '/^setup wns/ { $$3 = sprintf("%.4f", $$3 + 0.5) } 1' $(handoff)/timing$$suffix/func.slow_1p08V_125C.log > $$cases/func.slow_1p08V_125C.log; \
+	  ! tclsh tests/handoff_table.tcl $$signoff $$cases > $$cases/table.txt || exit 1; \
+	  grep -E '^func +slow_1p08V_125C +setup .*FAIL$$' $$cases/table.txt || exit 1; \
+	done
+	@echo "the timing comparison failed on the moved slack at both grades"
 
 # one run on the cause found for the views check's s_axi_rready arc in the shift views:
 # each corner's shift view written under the library's slew limit, as release 1.4's
@@ -256,13 +325,38 @@ views-arc-limit: $(handoff)/ports/func.slow_1p08V_125C.tsv
 clock-wires: $(build)/6_final.odb
 	python3 flow/clock_wires.py $(build)/6_final.def | tee $(build)/clock_wires.tsv
 
-# the gating check of every clock gate's enable at the slow corner on the final layout,
-# the gates farthest from the register that launches their enable first
-.PHONY: enable-budget
+# the gating check of every clock gate's enable at the slow corner on the final layout, at each
+# grade's period, the gates farthest from the register that launches their enable first; a gate
+# whose enable misses the setup of its gate cell fails
+define enable_budget
+ENABLE_SDC=constraints/func$(suffix_$(1)).sdc ENABLE_REPORT=$(checks)/enable_budget$(suffix_$(1)).rpt \
+  $(LAYOUT) flow/enable_budget.tcl > $(checks)/enable_budget$(suffix_$(1)).log 2>&1 || tail -5 $(checks)/enable_budget$(suffix_$(1)).log; \
+grep '^FAIL' $(checks)/enable_budget$(suffix_$(1)).log | head -10; grep '^enable budget' $(checks)/enable_budget$(suffix_$(1)).log; \
+head -6 $(checks)/enable_budget$(suffix_$(1)).rpt; \
+grep -q '^enable budget passes' $(checks)/enable_budget$(suffix_$(1)).log
+endef
+
+.PHONY: enable-budget enable-budget-case
 enable-budget: $(handoff)/halftone_engine_rc_max.spef
-	$(LAYOUT) flow/enable_budget.tcl > $(build)/enable_budget.log 2>&1 || { tail -5 $(build)/enable_budget.log; exit 1; }
-	grep '^enable budget' $(build)/enable_budget.log
-	head -12 $(build)/enable_budget.rpt
+	mkdir -p $(checks)
+	status=0; \
+	$(foreach grade,$(grades),echo "$(grade) MHz grade"; { $(call enable_budget,$(grade)); } || status=1; ) \
+	exit $$status
+
+# clk_core 3 ns faster than at the 140 MHz grade, and clk_axi at twice its period: the gate with
+# that grade's least slack must fail
+enable-budget-case: enable-budget
+	mkdir -p $(checks)/enable_case
+	sed -e 's/-period 7.143 /-period 4.143 /' -e 's/-period 14.286 /-period 8.286 /' constraints/func_140.sdc > $(checks)/enable_case/faster.sdc
+	test "$$(diff constraints/func_140.sdc $(checks)/enable_case/faster.sdc | grep -c '^>')" -eq 2
+	ENABLE_SDC=$(checks)/enable_case/faster.sdc ENABLE_REPORT=$(checks)/enable_case/faster.rpt \
+	  $(LAYOUT) flow/enable_budget.tcl > $(checks)/enable_case/faster.log 2>&1 || true
+	grep '^FAIL' $(checks)/enable_case/faster.log | head -3
+	grep '^enable budget' $(checks)/enable_case/faster.log
+	grep -q '^enable budget fails: [1-9][0-9]* gates' $(checks)/enable_case/faster.log
+	gate=$$(sed -n 's/^enable budget with .* the least slack -*[0-9.]* ns at \(.*\)$$/\1/p' $(checks)/enable_budget_140.log); \
+	  test -n "$$gate" && grep -qF "FAIL $$gate: enable slack -" $(checks)/enable_case/faster.log
+	@echo "the enable budget failed with clk_core 3 ns faster"
 
 # the picture for the README, drawn from the DEF and cut to 32 colours to stay small
 runs/halftone_engine.png: $(build)/6_final.def flow/picture.tcl
@@ -270,15 +364,22 @@ runs/halftone_engine.png: $(build)/6_final.def flow/picture.tcl
 	  openroad -exit -no_splash -threads 1 flow/picture.tcl > $(build)/picture.log 2>&1 || { tail -5 $(build)/picture.log; exit 1; }
 	convert $(build)/picture.png -colors 32 png8:$@
 
-# sign-off, then the project's own checks; every part runs, and any failure fails
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars)
+# sign-off of both grades' levels on the same build, side by side on half of the machine's cores
+# each, then the project's own checks, those that read the constraints at both grades. Every part
+# runs, and any failure fails. SIGNOFF_ARGS=--release applies the release bars, and
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, where each run writes its own level's rows under
+# a file lock.
 SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= $(shell echo $$(( $$(nproc) / 2 )))
+signoff_level = signoff run signoff/halftone_engine$(suffix_$(1)).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+  --out $(SIGNOFF_OUT$(suffix_$(1))) > $(SIGNOFF_OUT$(suffix_$(1))).log 2>&1
 signoff: layout handoff signoff/feed.toml
 	status=0; \
-	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff > build/signoff.log 2>&1 || status=1; \
-	tail -40 build/signoff.log; \
+	{ $(call signoff_level,120); } & level=$$!; { $(call signoff_level,140); } & level_140=$$!; \
+	wait $$level || status=1; wait $$level_140 || status=1; \
+	tail -40 $(SIGNOFF_OUT).log; tail -40 $(SIGNOFF_OUT_140).log; \
 	tests/check_kit_cells.sh || status=1; \
-	for check in final-check scan-shift clock-check topmetal2-check xcheck clock-gating handoff-check handoff-timing; do \
+	for check in final-check scan-shift clock-check enable-budget topmetal2-check xcheck clock-gating handoff-check handoff-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory compare-streams IHP_NETLIST=$(build)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory split-equivalence || status=1; \
@@ -299,14 +400,15 @@ density-report: $(build)/6_final.gds
 	grep -h 'Density % =' build/density/*density.log | sed 's/.*: //' | tee build/density/table.txt
 	test $$(wc -l < build/density/table.txt) -ge 9
 
-# the worst data transitions of a sign-off run's layout at the slow corner
+# the worst data transitions of a sign-off run's layout at the slow corner, GRADE=140 for that grade's run
+GRADE ?= 120
 worst-slew:
-	SLEW_OUT=$(SIGNOFF_OUT) openroad -exit -no_splash -threads 4 flow/worst_slew.tcl
+	SLEW_OUT=$(SIGNOFF_OUT$(suffix_$(GRADE))) SLEW_SDC=constraints/func$(suffix_$(GRADE)).sdc openroad -exit -no_splash -threads 4 flow/worst_slew.tcl
 
-# timing groups only, while the layout changes
+# timing groups only, while the layout changes, at one grade (GRADE=140 for the faster)
 signoff-timing: layout
-	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) --only slack,electrical,clocks --out build/signoff_timing \
-	  > build/signoff_timing.log 2>&1; status=$$?; tail -30 build/signoff_timing.log; exit $$status
+	signoff run signoff/halftone_engine$(suffix_$(GRADE)).toml -j $(FLOW_THREADS) --only slack,electrical,clocks --out build/signoff_timing$(suffix_$(GRADE)) \
+	  > build/signoff_timing$(suffix_$(GRADE)).log 2>&1; status=$$?; tail -30 build/signoff_timing$(suffix_$(GRADE)).log; exit $$status
 
 final-check: $(build)/6_final.odb
 	$(call own_check,$(build)/6_final.odb,$(build)/final_check.log,placed)
@@ -392,12 +494,69 @@ split-equivalence-case: $(split_case)/synth/halftone_engine.v $(golden)/synth/ha
 	grep -E 'Verdict: NOT-EQUIVALENT' $(split_case)/proof/run.log | cut -c1-200
 	@echo "the split's proof failed on a capture slice given the delayed answer's enable"
 
+# both levels' constraints and taps on the placed layout, side by side on half of the threads each
+early_level = signoff run signoff/halftone_engine$(suffix_$(1)).toml -j $(shell echo $$(( ($(FLOW_THREADS) + 1) / 2 ))) \
+  --early $(build)/3_2_scan_stitch.def --out build/signoff_early$(suffix_$(1)) > build/signoff_early$(suffix_$(1)).log 2>&1
+# The lane gate's copies were chosen on a global placement of the per-unit split, with one
+# copy of the quantizer's and the coverage tracker's gate and three of the lane's (FIFO,
+# grouper and page configuration), in one pass at gate net weight 16. It is rebuilt in a tree
+# of its own from the commit that made the choice, with release 1.5's packer, because the
+# output beat's gate was split after the choice. Release 1.5's netlist, with a copy for every
+# group, names the groups.
+copy_choice := build/copy_choice
+copy_choice_tree := $(copy_choice)/tree
+copy_choice_commit := 3f0601a
+release_1_5 := ba9bfc0
+unit_split_edit := -e 's/localparam COPIES = [0-9]*;/localparam COPIES = 1;/' -e "s/COPY_OF = {[^}]*};/COPY_OF = {GROUPS{5'd0}};/"
+lane_split_edit := -e 's/localparam COPIES = [0-9]*;/localparam COPIES = 3;/' -e "s/COPY_OF = {[^}]*};/COPY_OF = {{PARTS{5'd2}}, 5'd1, 5'd0};/"
+
+.PHONY: copy-choice
+copy-choice: $(copy_choice)/copy_choice.txt
+
+$(copy_choice_tree)/build/flow/synth/halftone_engine.v:
+	rm -rf $(copy_choice_tree) && mkdir -p $(copy_choice_tree)/release_1_5
+	git archive $(copy_choice_commit) rtl flow tools constraints | tar -x -C $(copy_choice_tree)
+	git archive $(release_1_5) rtl | tar -x -C $(copy_choice_tree)/release_1_5
+	git show $(release_1_5):rtl/plane_packer.v > $(copy_choice_tree)/rtl/plane_packer.v
+	sed -i $(unit_split_edit) $(copy_choice_tree)/rtl/error_quantizer.v $(copy_choice_tree)/rtl/coverage_tracker.v
+	sed -i $(lane_split_edit) $(copy_choice_tree)/rtl/halftone_lane.v
+	grep -H -E 'localparam (COPIES|\[5\*GROUPS-1:0\] COPY_OF) = ' $(addprefix $(copy_choice_tree)/rtl/,error_quantizer.v coverage_tracker.v halftone_lane.v)
+	test "$$(grep -c -E "COPIES = 1;|COPY_OF = \{GROUPS\{5'd0\}\};" $(addprefix $(copy_choice_tree)/rtl/,error_quantizer.v coverage_tracker.v) | grep -c ':2$$')" -eq 2
+	test "$$(grep -c -E "COPIES = 3;|COPY_OF = \{\{PARTS\{5'd2\}\}, 5'd1, 5'd0\}" $(copy_choice_tree)/rtl/halftone_lane.v)" -eq 2
+	mkdir -p $(copy_choice_tree)/release_1_5/synth $(copy_choice_tree)/build/flow/synth
+	cd $(copy_choice_tree) && $(SYNTHESIS) tools/synth.tcl release_1_5/synth $(addprefix release_1_5/,$(RTL)) \
+	  > release_1_5/synth/synth.log 2>&1 || { tail -30 release_1_5/synth/synth.log; exit 1; }
+	cd $(copy_choice_tree) && $(SYNTHESIS) tools/synth.tcl build/flow/synth $(RTL) \
+	  > build/flow/synth/synth.log 2>&1 || { tail -30 build/flow/synth/synth.log; exit 1; }
+	grep -h '^Note: \[FLOW-040\]' $(copy_choice_tree)/release_1_5/synth/synth.log $(copy_choice_tree)/build/flow/synth/synth.log
+
+$(copy_choice_tree)/build/flow/3_1_global_place.def: $(copy_choice_tree)/build/flow/synth/halftone_engine.v
+	cd $(copy_choice_tree) && $(call lay_out,flow/floorplan.tcl,build/flow/2_1_floorplan.log)
+	cd $(copy_choice_tree) && $(call lay_out,flow/scan_swap.tcl,build/flow/2_2_scan_swap.log)
+	cd $(copy_choice_tree) && $(call lay_out,flow/pdn.tcl,build/flow/2_3_pdn.log)
+	cd $(copy_choice_tree) && $(call lay_out,flow/global_place.tcl,build/flow/3_1_global_place.log)
+	grep '^gate nets weighted' $(copy_choice_tree)/build/flow/3_1_global_place.log
+
+# the copy table, and the spread of every gate's loads in the per-unit placement
+$(copy_choice)/copy_choice.txt: $(copy_choice_tree)/build/flow/3_1_global_place.def
+	cd $(copy_choice_tree) && python3 flow/choose_copies.py --groups release_1_5/synth/halftone_engine.v \
+	  --placed build/flow/3_1_global_place.def --limit 180 --report $(abspath $@).new
+	mv $@.new $@
+	cd $(copy_choice_tree) && python3 flow/gate_spread.py --netlist build/flow/synth/halftone_engine.v \
+	  --placed build/flow/3_1_global_place.def > $(abspath $(copy_choice))/gate_spread.txt
+	head -5 $(copy_choice)/gate_spread.txt
+	grep -E '^([a-z]+: [0-9]+ groups|    localparam)' runs/copy_choice_1_6.txt > $(copy_choice)/recorded.txt
+	grep -E '^([a-z]+: [0-9]+ groups|    localparam)' $@ | diff $(copy_choice)/recorded.txt -
+	@echo "copy tables as recorded for release 1.6"
+
 early: $(build)/3_2_scan_stitch.odb
-	signoff run signoff/halftone_engine.toml -j $(FLOW_THREADS) --early $(build)/3_2_scan_stitch.def \
-	  --out build/signoff_early > build/signoff_early.log 2>&1; status=$$?; tail -15 build/signoff_early.log; exit $$status
+	status=0; \
+	{ $(call early_level,120); } & level=$$!; { $(call early_level,140); } & level_140=$$!; \
+	wait $$level || status=1; wait $$level_140 || status=1; \
+	tail -15 build/signoff_early.log; tail -15 build/signoff_early_140.log; exit $$status
 
 clean-flow:
-	rm -rf $(build) build/signoff_early build/signoff_early.log
+	rm -rf $(build) build/signoff_early build/signoff_early.log build/signoff_early_140 build/signoff_early_140.log
 
 # The wrap of PAGE_COUNT: from a count of 65,534 written into the register by a bench around
 # the main one, and the full wrap of 65,536 pages from the ports. Neither runs in sign-off,

@@ -1,7 +1,12 @@
 Integration notes
 =================
 
-The block is delivered as one hard macro, ``halftone_engine``, for IHP SG13G2. It is 2,652.48 by 1,772.82 um, holds ten SRAM macros of the kit and is signed off at 8.333 ns for ``clk_core`` at the slow corner (1.08 V, 125 C). Signals use Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
+The block is delivered as one hard macro, ``halftone_engine``, for IHP SG13G2. It is 2,652.48 by 1,772.82 um, holds ten SRAM macros of the kit and is signed off at 8.333 ns for ``clk_core`` at the slow corner (1.08 V, 125 C). From release 1.7 the same layout is also delivered at a faster speed grade, with ``clk_core`` at 7.143 ns. Signals use Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
+
+Release 1.7
+-----------
+
+Release 1.7 is one layout at two speed grades, 120 MHz and 140 MHz, each with a sign-off level of its own. The 120 MHz grade keeps the constraints and file names of earlier releases. The 140 MHz grade has its own constraints and timing views on the same GDS, LEF, netlist and parasitics, as the sections Views and Clocks list. The outline, the memory places, the pins and every pin rectangle of the abstract LEF are release 1.6's, so a chip floorplan built for release 1.6 takes it unchanged.
 
 Release 1.6
 -----------
@@ -80,7 +85,7 @@ The interface specification, section Status bits, gives the edges at which the b
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout of the release commit, through synthesis, layout and extraction, into ``build/handoff``. It also writes ``build/handoff/manifest.csv`` with each file's size, SHA-256, corner or mode, and the flow stage that wrote it. No view is kept in the repository.
+``make handoff`` builds every view from a clean checkout of the release commit, through synthesis, layout and extraction, into ``build/handoff``. It also writes ``build/handoff/manifest.csv`` with each file's size, SHA-256, corner or mode, the flow stage that wrote it, and its grade (``120``, ``140`` or ``both``). No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -100,12 +105,42 @@ Views
    * - constraints
      - one SDC for each mode, ``func`` and ``shift``
 
-The repository's constraint files take each port budget from the mean clock arrival at the port registers, through a procedure of the sign-off installation. The hand-off SDC is written from them on the final layout, with that procedure's choice of reference register written out, so it stands alone. It gives the same setup and hold slack as the sign-off run when the hand-off netlist and SPEF are timed with it, and the release record lists both.
+The layout, abstract, netlist and parasitics serve both speed grades. The constraints and timing views belong to one grade each, and the 140 MHz grade's carry ``_140`` after the block's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Files
+   * - both
+     - ``halftone_engine.gds``, ``halftone_engine.lef``, ``halftone_engine.v``, ``halftone_engine_rc_max.spef``, ``halftone_engine_rc_typ.spef``, ``halftone_engine_rc_min.spef``
+   * - 120 MHz
+     - ``halftone_engine_func.sdc``, ``halftone_engine_shift.sdc``, ``halftone_engine_CORNER.lib``, ``halftone_engine_shift_CORNER.lib``
+   * - 140 MHz
+     - ``halftone_engine_140_func.sdc``, ``halftone_engine_140_shift.sdc``, ``halftone_engine_140_CORNER.lib``, ``halftone_engine_140_shift_CORNER.lib``
+
+The repository's constraint files take each port budget from the mean clock arrival at the port registers, through a procedure of the sign-off installation. The hand-off SDC is written from them on the final layout, with that procedure's choice of reference register written out, so it stands alone. It gives the same setup and hold slack as the sign-off run of its grade when the hand-off netlist and SPEF are timed with it, and the release record lists both.
 
 Clocks
 ------
 
-``clk_core`` runs at 120 MHz. ``clk_axi`` runs at 60 MHz and must be divided from the same source, with its rising edges aligned to every second edge of ``clk_core``, because the block times every path between the two clocks as synchronous, with one core period. The two clock ports must see their edges within 100 ps of each other, on-chip variation included. The block's paths between the clocks are signed off with that much added setup and hold uncertainty, and a larger skew at the ports is not covered.
+``clk_core`` runs at 120 MHz, or at 140 MHz in the faster grade. ``clk_axi`` runs at half that rate and must be divided from the same source, with its rising edges aligned to every second edge of ``clk_core``, because the block times every path between the two clocks as synchronous, with one core period. The two clock ports must see their edges within 100 ps of each other, on-chip variation included. The block's paths between the clocks are signed off with that much added setup and hold uncertainty, and a larger skew at the ports is not covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock period
+     - 120 MHz grade
+     - 140 MHz grade
+   * - ``clk_core`` in ``func``
+     - 8.333 ns
+     - 7.143 ns
+   * - ``clk_axi`` in ``func``
+     - 16.666 ns
+     - 14.286 ns
+   * - both clocks in ``shift``
+     - 40 ns
+     - 40 ns
 
 The clock trees inside the block are balanced to each other. The mean insertion delay from the port to the registers in releases 1.6 and 1.5 is given below, from the clock check on each final layout, with release 1.3's, which release 1.4 kept. Release 1.2 had 2.17 ns for both clocks at the slow corner and release 1.1 1.69 and 1.71 ns. The timing views carry these delays, so the chip's tree needs no allowance beyond the views, but a chip tree balanced to an earlier release's figures must be balanced again.
 
@@ -141,8 +176,6 @@ The clock trees inside the block are balanced to each other. The mean insertion 
      - 0.85 ns
      - 0.82 ns
 
-In ``shift`` mode both clocks run at 25 MHz.
-
 Resets
 ------
 
@@ -151,7 +184,7 @@ Resets
 Ports
 -----
 
-Each budget below is the delay outside the block, measured from the clock edge at the block's port registers. Every input is assumed to be driven by an ``sg13g2_buf_4`` and every output to drive at most 10 fF.
+Each budget below is the delay outside the block, measured from the clock edge at the block's port registers. The budgets are the same in ns at both speed grades. Every input is assumed to be driven by an ``sg13g2_buf_4`` and every output to drive at most 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -164,18 +197,18 @@ Each budget below is the delay outside the block, measured from the clock edge a
    * - ``s_axis_*`` (contone input)
      - west
      - ``clk_core``
-     - 3.3 ns of 8.333 ns
+     - 3.3 ns
      - 3.3 ns (``s_axis_tready``)
    * - ``m_axis_*`` (drop output)
      - east
      - ``clk_core``
      - 4.2 ns (``m_axis_tready``)
-     - 4.2 ns of 8.333 ns
+     - 4.2 ns
    * - ``s_axi_*`` (register file)
      - west
      - ``clk_axi``
-     - 7.5 ns of 16.666 ns
-     - 7.5 ns of 16.666 ns
+     - 7.5 ns
+     - 7.5 ns
    * - ``scan_in``, ``scan_out``
      - south
      - ``clk_core``, ``scan_out[7]`` on ``clk_axi``

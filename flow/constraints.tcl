@@ -1,5 +1,6 @@
 source flow/corners.tcl
-set mode $::env(HANDOFF_MODE)
+set source_sdc $::env(HANDOFF_SOURCE)
+set handoff_sdc $::env(HANDOFF_SDC)
 
 # every corner at once, so that one reference pin serves them all
 define_corners {*}[dict keys $timing_corners]
@@ -11,7 +12,7 @@ link_design halftone_engine
 foreach corner [dict keys $timing_corners] { read_spef -corner $corner [corner_parasitics $corner] }
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $source_sdc
 
 # the register that at_mean_arrival chose for each clock
 foreach key [array names ::clock_arrival::chosen] {
@@ -19,12 +20,12 @@ foreach key [array names ::clock_arrival::chosen] {
   dict set reference $clock $::clock_arrival::chosen($key)
 }
 
-set source [open constraints/$mode.sdc]
-set lines [split [read -nonewline $source] \n]
-close $source
+set file [open $source_sdc]
+set lines [split [read -nonewline $file] \n]
+close $file
 
-set sdc [open build/handoff/halftone_engine_$mode.sdc w]
-puts $sdc "# constraints/$mode.sdc for the routed block, with its port delays' reference pins written out"
+set sdc [open $handoff_sdc w]
+puts $sdc "# $source_sdc for the routed block, with its port delays' reference pins written out"
 foreach line $lines {
   if {[regexp {^source\s+\S*sdc\.tcl\s*$} $line]} {
     puts $sdc "# timed as signed off, with on-chip variation and the built clock trees"
@@ -52,10 +53,10 @@ foreach line $lines {
 close $sdc
 
 # nothing may be left that needs the sign-off procedures
-set written [open build/handoff/halftone_engine_$mode.sdc]
+set written [open $handoff_sdc]
 set text [read $written]
 close $written
 foreach word {source at_mean_arrival mean_clock_arrival clock_tree_built} {
-  if {[regexp -line "^\[^#\]*\\m$word\\M" $text]} { error "halftone_engine_$mode.sdc still holds $word" }
+  if {[regexp -line "^\[^#\]*\\m$word\\M" $text]} { error "[file tail $handoff_sdc] still holds $word" }
 }
 dict for {clock pin} $reference { puts "$clock reference pin [get_full_name $pin]" }

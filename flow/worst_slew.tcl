@@ -1,5 +1,6 @@
 # worst data transitions of a signed-off layout at one corner, from sign-off's
-# database and parasitics; SLEW_OUT is the sign-off output folder
+# database and parasitics; SLEW_OUT is the sign-off output folder, and SLEW_SDC
+# the functional constraints of its grade
 set out $::env(SLEW_OUT)
 set corner [expr {[info exists ::env(SLEW_CORNER)] ? $::env(SLEW_CORNER) : "slow_1p08V_125C"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -12,7 +13,7 @@ read_db $out/layout/final.odb
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $out/parasitics/$corner.spef] 1]
 read_spef $out/parasitics/$corner.spef
 sta::set_path_divider /
-read_sdc constraints/func.sdc
+read_sdc $::env(SLEW_SDC)
 set_propagated_clock [all_clocks]
 
 # a limit below every slew ranks all pins by their transition

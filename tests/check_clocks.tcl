@@ -17,7 +17,8 @@ set max_fanout 8
 set input_slew 0.150
 set input_slew_corner typ_1p20V_25C
 set port_spread 0.300
-set memory_lead {0.35 1.05}
+# the floor is the lead that the memory reads need at the 140 MHz grade's period
+set memory_lead {0.60 1.05}
 # the lead is set against the memories' slow read and hold times, so it is
 # judged at the slow corner and only reported at the others
 set memory_lead_corner slow_1p08V_125C

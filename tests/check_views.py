@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: check_views.py VIEWS PORT_PATHS
+# usage: check_views.py VIEWS PORT_PATHS [NAME]
 import bisect
 import os
 import re
@@ -8,8 +8,9 @@ import sys
 import klayout.db as db
 
 TOP = 'halftone_engine'
-# each mode's Liberty view of a corner, held to the timer's own port paths of that mode and corner
-VIEWS = {'func': 'halftone_engine_%s.lib', 'shift': 'halftone_engine_shift_%s.lib'}
+# each mode's Liberty view of a corner, held to the timer's own port paths of that mode and corner;
+# a speed grade's views carry its NAME in place of the top's
+VIEWS = {'func': '%s_%s.lib', 'shift': '%s_shift_%s.lib'}
 CORNERS = ['slow_1p08V_125C', 'typ_1p20V_25C', 'fast_1p32V_m40C']
 PATHS = '%s.%s.tsv'
 # the tables hold the setup and hold arcs to 0.01 ps; the clock-to-output arcs are interpolated
@@ -413,9 +414,10 @@ def compare(liberty, timer, derates, load, cases, mode, corner, fail):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit('usage: check_views.py VIEWS PORT_PATHS')
-    views, port_paths = sys.argv[1:]
+    if len(sys.argv) not in (3, 4):
+        sys.exit('usage: check_views.py VIEWS PORT_PATHS [NAME]')
+    views, port_paths = sys.argv[1:3]
+    base = sys.argv[3] if len(sys.argv) == 4 else TOP
     failures = []
 
     def fail(message):
@@ -474,16 +476,17 @@ def main():
     summary = []
     for mode in VIEWS:
         for corner in CORNERS:
-            liberty = Liberty(os.path.join(views, VIEWS[mode] % corner))
+            view = VIEWS[mode] % (base, corner)
+            liberty = Liberty(os.path.join(views, view))
             # the arcs of the two modes hardly differ, so the library name and conditions tell the views apart
-            name = (VIEWS[mode] % corner)[:-len('.lib')]
+            name = view[:-len('.lib')]
             voltage, below, temperature = re.search(r'_(\d+p\d+)V_(m?)(\d+)C$', corner).groups()
             conditions = (float(voltage.replace('p', '.')), float(temperature) * (-1 if below else 1))
             header = liberty.library['attributes']
             stated = (float(header.get('nom_voltage', 'nan')), float(header.get('nom_temperature', 'nan')))
             if liberty.library['args'] != [name] or stated != conditions:
                 fail('%s is library %s at %s V and %s C, not %s at %.2f V and %.0f C'
-                     % (VIEWS[mode] % corner, ' '.join(liberty.library['args']), header.get('nom_voltage'),
+                     % (view, ' '.join(liberty.library['args']), header.get('nom_voltage'),
                         header.get('nom_temperature'), name, conditions[0], conditions[1]))
             timer = read_paths(os.path.join(port_paths, PATHS % (mode, corner)))
             if (timer['mode'], timer['corner']) != (mode, corner):

@@ -23,6 +23,7 @@ step() {
 
 step kit-cells bash tests/check_kit_cells.sh
 step kit-cells-case bash -c '! bash tests/check_kit_cells.sh tests/cases/kit_cell_outside_wrapper.v'
+step design-140 bash -c 'touch design.json && make -s design_140.json && git diff --exit-code design_140.json'
 step signoff-function bash -c 'signoff run signoff/halftone_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci | tee build/ci/signoff_function.out; tail -1 build/ci/signoff_function.out | grep -q "^SIGNOFF PARTIAL"'
 step four-state make xcheck
 step flow make flow-ci

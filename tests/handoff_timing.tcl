@@ -1,13 +1,13 @@
 source flow/corners.tcl
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
-set folder build/handoff/timing
+set folder $::env(HANDOFF_TIMING)
 
-# the hand-off views alone
+# the hand-off views alone, with the grade's constraints
 foreach library [corner_libraries $corner] { read_liberty $library }
 read_verilog build/handoff/halftone_engine.v
 link_design halftone_engine
-read_sdc build/handoff/halftone_engine_$mode.sdc
+read_sdc $::env(HANDOFF_SDC)
 read_spef [corner_parasitics $corner]
 
 # a port of each interface must count from its reference register, or the constraints lost it

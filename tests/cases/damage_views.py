@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-# usage: damage_views.py VIEWS CASES
+# usage: damage_views.py VIEWS CASES [NAME]
 # writes three bad sets of hand-off views under CASES: damaged/, with a renamed LEF pin,
 # a GDS label moved to the far edge, a Liberty setup arc 0.5 ns longer and a shift-mode
 # clock-to-output arc 50 ps longer, missing/, without its slow Liberty view, and
-# slow_as_fast/, whose fast view holds the slow arcs
+# slow_as_fast/, whose fast view holds the slow arcs; the Liberty views are those of the
+# speed grade that NAME names
 import os
 import re
 import shutil
@@ -12,11 +13,12 @@ import sys
 import klayout.db as db
 
 TOP = 'halftone_engine'
-LIBERTY = 'halftone_engine_slow_1p08V_125C.lib'
-TYPICAL = 'halftone_engine_typ_1p20V_25C.lib'
-FAST = 'halftone_engine_fast_1p32V_m40C.lib'
-SHIFT = ['halftone_engine_shift_%s.lib' % corner for corner in ('slow_1p08V_125C', 'typ_1p20V_25C', 'fast_1p32V_m40C')]
-SHIFTED = 'halftone_engine_shift_typ_1p20V_25C.lib'
+GRADE = sys.argv[3] if len(sys.argv) > 3 else TOP
+LIBERTY = GRADE + '_slow_1p08V_125C.lib'
+TYPICAL = GRADE + '_typ_1p20V_25C.lib'
+FAST = GRADE + '_fast_1p32V_m40C.lib'
+SHIFT = [GRADE + '_shift_%s.lib' % corner for corner in ('slow_1p08V_125C', 'typ_1p20V_25C', 'fast_1p32V_m40C')]
+SHIFTED = GRADE + '_shift_typ_1p20V_25C.lib'
 RENAMED = 'm_axis_tlast'
 MOVED = 's_axi_bvalid'
 LONGER = 's_axis_tdata[0]'

@@ -1,24 +1,34 @@
 read_db build/flow/6_final.odb
 
-# the net between the last two repeaters of the mask store's branch, whose
-# only load is the last repeater's input
+# the net between the last two repeaters of a memory's clock branch, whose only
+# load is the last repeater's input: the mask store's branch where it has two
+# repeaters in a row, else the first such branch of the memories by name
 set block [ord::get_db_block]
-set macro [$block findInst u_mask_reader.u_store.u_macro]
-if {$macro eq "NULL"} { error "no mask store macro" }
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   error "[$net getName] has no driver"
 }
-set repeater [driver [[$macro findITerm A_CLK] getNet]]
-set heavy [[$repeater findITerm A] getNet]
-set loads [lmap iterm [$heavy getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[driver $heavy] getMaster] getName]]} {
-  error "[$heavy getName] is not a branch net between two repeaters"
+set memories {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm A_CLK] ne "NULL"} { lappend memories [list [string map {\\ ""} [$inst getName]] $inst] }
 }
-set heavy [$heavy getName]
-set load [$repeater getName]/A
+set memories [lsort -index 0 $memories]
+set first [lsearch -index 0 -exact $memories u_mask_reader.u_store.u_macro]
+if {$first < 0} { error "no mask store macro" }
+set heavy ""
+foreach entry [linsert [lreplace $memories $first $first] 0 [lindex $memories $first]] {
+  set repeater [driver [[[lindex $entry 1] findITerm A_CLK] getNet]]
+  set net [[$repeater findITerm A] getNet]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[driver $net] getMaster] getName]]} {
+    set heavy [$net getName]
+    set load [$repeater getName]/A
+    break
+  }
+}
+if {$heavy eq ""} { error "no memory clock branch has two repeaters in a row" }
 
 # ground capacitance of that net 30 times over, on the extraction that
 # heavy_clock_net.tcl writes

@@ -14,8 +14,8 @@ foreach inst [$block getInsts] {
 if {$heavy eq "" || $heavy eq "NULL"} { error "no clock net at the mask reader's slot counter" }
 set heavy [string map {\\ ""} [$heavy getName]]
 
-# ground capacitance of that net ten times over, coupling left as extracted
-set factor 10
+# ground capacitance of that net twenty times over, coupling left as extracted
+set factor 20
 set in [open build/checks/clock_case/extracted.spef]
 set out [open build/checks/clock_case/heavy.spef w]
 set index $heavy
@@ -42,4 +42,4 @@ while {[gets $in line] >= 0} {
 close $in
 close $out
 if {!$scaled} { error "no capacitance of $heavy in the extracted wires" }
-puts "$heavy ten times as heavy: $scaled capacitances scaled"
+puts "$heavy twenty times as heavy: $scaled capacitances scaled"
