@@ -405,6 +405,21 @@ GRADE ?= 120
 worst-slew:
 	SLEW_OUT=$(SIGNOFF_OUT$(suffix_$(GRADE))) SLEW_SDC=constraints/func$(suffix_$(GRADE)).sdc openroad -exit -no_splash -threads 4 flow/worst_slew.tcl
 
+# setup paths by class at one grade's constraints, on a layout and sign-off's slow parasitics
+# of it, with the worst paths of each class and each memory's clock lead, read and input slack
+# (GRADE=140 for the faster; DIAGNOSIS_DB and DIAGNOSIS_SPEF name another layout)
+DIAGNOSIS_DB ?= $(build)/6_final.odb
+DIAGNOSIS_SPEF ?= $(SIGNOFF_OUT$(suffix_$(GRADE)))/parasitics/slow_1p08V_125C.spef
+.PHONY: grade-diagnosis
+grade-diagnosis:
+	test -f $(DIAGNOSIS_SPEF) || { echo "grade diagnosis cannot run: no $(DIAGNOSIS_SPEF)"; exit 1; }
+	mkdir -p build/diagnosis
+	GRADE_DB=$(DIAGNOSIS_DB) GRADE_SPEF=$(DIAGNOSIS_SPEF) GRADE_SDC=constraints/func$(suffix_$(GRADE)).sdc \
+	  GRADE_OUT=build/diagnosis/grade_$(GRADE) $(LAYOUT) flow/grade_diagnosis.tcl > build/diagnosis/grade_$(GRADE).log 2>&1 \
+	  || { grep -E 'Error|ERROR' build/diagnosis/grade_$(GRADE).log; exit 1; }
+	grep -q '^grade diagnosis written' build/diagnosis/grade_$(GRADE).log
+	column -t -s "$$(printf '\t')" build/diagnosis/grade_$(GRADE).classes.tsv
+
 # timing groups only, while the layout changes, at one grade (GRADE=140 for the faster)
 signoff-timing: layout
 	signoff run signoff/halftone_engine$(suffix_$(GRADE)).toml -j $(FLOW_THREADS) --only slack,electrical,clocks --out build/signoff_timing$(suffix_$(GRADE)) \
