@@ -2,7 +2,7 @@ set corners {slow_1p08V_125C fast_1p32V_m40C}
 source flow/setup.tcl
 read_db build/flow/5_2_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [dict get $flow_constraints func]
 source flow/settings.tcl
 source flow/cut_resistance.tcl
 set_propagated_clock [all_clocks]
@@ -164,6 +164,47 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock slew: $upsized tree buffers upsized"
+
+# A buffer of the largest size whose loads still see a slow edge drives a net
+# too long for it: a trial's clk_axi tree had one buf_16 on 1,650 um toward
+# five buffers, at 0.173 ns at the typical corner. Its loads are split in two
+# along the net's longer side, each half behind a buffer of its own at its
+# centre, so that every load gains the same stage.
+proc load_centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $::dbu}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $::dbu}]
+}
+set split 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [lindex $sizes end]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  if {[worst_load_slew $inst] <= $slew_limit} continue
+  set loads {}
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+  if {[llength $loads] < 2} continue
+  set places [lmap iterm $loads { lrange [$iterm getAvgXY] 1 2 }]
+  set xs [lmap place $places { lindex $place 0 }]
+  set ys [lmap place $places { lindex $place 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -real -indices [lmap place $places { lindex $place $axis }]]
+  set half [expr {[llength $loads] / 2}]
+  foreach group [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] {
+    set iterms [lmap index $group { lindex $loads $index }]
+    set buffer [insert_buffer -load_pins [lmap iterm $iterms { sta_pin $iterm }] -buffer_cell [lindex $sizes end] \
+      -buffer_name clock_split -net_name clock_split -location [load_centre $iterms]]
+    touched [$block findInst [get_full_name $buffer]]
+  }
+  touched $inst
+  incr split
+}
+puts "clock slew: $split nets of the largest buffers split"
 route_edits
 extract slew
 
@@ -215,8 +256,9 @@ for {set round 1} {$round <= 2} {incr round} {
 # about 1 mW on the workload and gained no path any slack, since the pairs that
 # a path joins are held by the rounds below. A buffer at a leaf's input is
 # counted at the 0.10 ns that release 1.5's balance measured on its routed
-# tree, and a delay gate at an estimated 0.30 ns.
-set setup_keep 0.85
+# tree, and a delay gate at an estimated 0.30 ns. A delay keeps 0.3 ns of setup
+# at 140 MHz, twice the goal.
+set setup_keep 0.3
 set shift {sg13g2_buf_2 0.10 sg13g2_dlygate4sd1_1 0.30}
 
 puts "before the pairs: registers at slow: [spread_text [leaves]]"
@@ -364,7 +406,7 @@ proc path_pairs {} {
       dict set pairs [list [get_full_name $launch] [get_full_name $capture]] 1
     }
   }
-  set constraints [open constraints/func.sdc]
+  set constraints [open [dict get $::flow_constraints func]]
   foreach line [split [read $constraints] \n] {
     if {[string match set_timing_derate* $line]} { eval $line }
   }
@@ -386,6 +428,23 @@ proc worst_pair_text {pairs skews} {
     if {abs([lindex $skews $k]) > abs([lindex $skews $worst])} { set worst $k }
   }
   format "%+.3f ns from %s to %s" [lindex $skews $worst] {*}[lindex $pairs $worst]
+}
+# the register clock pins below a tree net, through buffers and gates
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $::sizes $master] >= 0 || [string match sg13g2_slgcp* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[registers_below [$output getNet]] }
+      }
+    } elseif {[is_sink $iterm]} {
+      lappend found [get_full_name [sta_pin $iterm]]
+    }
+  }
+  return $found
 }
 set pairs [path_pairs]
 set skews [pair_skews $pairs]
@@ -412,9 +471,27 @@ for {set round 1} {$round <= 3} {incr round} {
   dict for {leaf worst} $early {
     set inst [$block findInst $leaf]
     set launch [launch_slack [[$inst findITerm X] getNet]]
+    # The leaf buffer one size smaller comes first, timed in place on the
+    # extracted wires: its few tens of picoseconds fit a register whose pairs
+    # span nearly the aim both ways, such as the core reset synchronizer's
+    # last stage, whose recovery paths reach registers across the whole tree.
+    set steps {}
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $sizes $master]
+    if {$index > 0} {
+      set sink [lindex [registers_below [[$inst findITerm X] getNet]] 0]
+      if {$sink ne ""} {
+        set before [clock_arrival [get_pins $sink]]
+        replace_cell [sta_inst $inst] [lindex $sizes [expr {$index - 1}]]
+        set gain [expr {[clock_arrival [get_pins $sink]] - $before}]
+        set sharp [expr {[worst_load_slew $inst] <= $slew_limit}]
+        replace_cell [sta_inst $inst] $master
+        if {$sharp && $gain > 0} { lappend steps smaller $gain }
+      }
+    }
+    foreach cell {sg13g2_buf_2 sg13g2_dlygate4sd1_1} { lappend steps $cell [dict get $cell_gain $cell] }
     set chosen ""
-    foreach cell {sg13g2_buf_2 sg13g2_dlygate4sd1_1} {
-      set step [dict get $cell_gain $cell]
+    foreach {cell step} $steps {
       if {$worst - $step > $pair_aim || $launch - $step < $setup_keep} continue
       # a delay at the leaf lowers the skew of the pairs its registers launch and raises those they capture
       set after 0.0
@@ -438,6 +515,11 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   dict for {leaf cell} $chosen_cells {
     set inst [$block findInst $leaf]
+    if {$cell eq "smaller"} {
+      replace_cell [sta_inst $inst] [lindex $sizes [expr {[lsearch -exact $sizes [[$inst getMaster] getName]] - 1}]]
+      touched $inst
+      continue
+    }
     lassign [$inst getLocation] x y
     set buffer [insert_buffer -load_pins [list [get_pins $leaf/A]] -buffer_cell $cell \
       -buffer_name pair_balance -net_name pair_balance -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
@@ -454,23 +536,18 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # A pair still over the aim whose early register cannot be slowed may have a late
 # register behind a chain of tree buffers that each drive one buffer, which the
-# tree builder adds to hold a nested gate back. One buffer of that chain is taken
+# tree builder adds to hold a nested gate back, or behind a buffer that is a
+# gate's only load and drives two registers beside it. One such buffer is taken
 # out where every pair of the registers below it then stays within pair_aim.
-proc registers_below {net} {
-  set found {}
+proc net_span {net} {
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[lsearch -exact $::sizes $master] >= 0 || [string match sg13g2_slgcp* $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[registers_below [$output getNet]] }
-      }
-    } elseif {[is_sink $iterm]} {
-      lappend found [get_full_name [sta_pin $iterm]]
-    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
   }
-  return $found
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}
 }
 proc padding_above {pin} {
   set net [[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] findITerm [get_property [get_pins $pin] lib_pin_name]] getNet]
@@ -484,6 +561,12 @@ proc padding_above {pin} {
     set above [[$driver findITerm $input] getNet]
     if {[lsearch -exact $::sizes $master] >= 0 && [llength [$net getITerms]] == 2 && [llength [$above getITerms]] == 2} {
       foreach iterm [$above getITerms] { if {[$iterm isOutputSignal] && [lsearch -exact $::sizes [[[$iterm getInst] getMaster] getName]] >= 0} { return $driver } }
+    }
+    # a gate's only load, a buffer that drives at most two registers close by,
+    # which the gate can drive itself
+    if {[lsearch -exact $::sizes $master] >= 0 && [llength [$net getITerms]] <= 3 && [llength [$above getITerms]] == 2
+        && [net_span $net] <= 60.0 && [llength [registers_below $net]] == [llength [$net getITerms]] - 1} {
+      foreach iterm [$above getITerms] { if {[$iterm isOutputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} { return $driver } }
     }
     set net $above
   }

@@ -1,7 +1,7 @@
 set corners {slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C}
 source flow/setup.tcl
 read_db build/flow/3_3_place.odb
-read_sdc constraints/func.sdc
+read_sdc [dict get $flow_constraints func]
 source flow/settings.tcl
 source flow/cut_resistance.tcl
 
@@ -87,17 +87,18 @@ proc neighbour_mean {inst} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-# each memory's clock pin about 0.8 ns ahead of its registers, from a branch
-# of its own on the ungated tree. The macros ask up to 0.39 ns of input hold
-# at the fast corner, where the lead shrinks to about half, and their inputs
-# have over 1.2 ns of setup to spare at the slow one, so the lead is set for
-# hold and gives the read path the same time. The routed tree reaches the
-# registers up to 0.2 ns later than this estimate, against a ceiling of
+# Each memory's clock pin is hung about 0.8 ns ahead of its registers, from a
+# branch of its own on the ungated tree. At 140 MHz the read path needs a lead
+# of 0.6 ns at slow on the routed tree (a clock-to-output of 6.6 ns at slow),
+# and the inputs keep over 3 ns of setup slack at that period. The routed tree
+# reads the lead 0.03 to 0.07 ns above this estimate, against a ceiling of
 # 1.05 ns. Each tree net above the neighbours is tried, timed with the branch
-# in place, and the one nearest the aim is kept.
+# in place, and the one nearest the aim is kept. Repeaters stand 400 um apart:
+# at 200 um the branch from an upper net cost more than the net's earlier edge
+# gained, and three error lines stayed at about 0.5 ns of lead.
 set memory_lead 0.8
 set branch_cell [$db findMaster sg13g2_buf_8]
-set repeater_reach 200.0
+set repeater_reach 400.0
 
 # a buffer beside the tree net's driver, so that the tree's own wire stays as
 # it was, and repeaters every 200 um on the way to the memory's clock pin
@@ -220,7 +221,7 @@ puts [format "clk_axi root delayed by %d buffers: mean arrival %.3f against clk_
 detailed_placement
 
 # port budgets now count from the trees' mean arrival
-read_sdc constraints/func.sdc
+read_sdc [dict get $flow_constraints func]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -corner $slow > build/flow/4_1_cts.latency.rpt

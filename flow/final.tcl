@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_db build/flow/5_4_hold_repair.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [dict get $flow_constraints func]
 source flow/settings.tcl
 source flow/cut_resistance.tcl
 set_propagated_clock [all_clocks]

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_verilog build/flow/synth/halftone_engine.v
 link_design halftone_engine
-read_sdc constraints/func.sdc
+read_sdc [dict get $flow_constraints func]
 
 set db [ord::get_db]
 set block [ord::get_db_block]

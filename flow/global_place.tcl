@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db build/flow/2_3_pdn.odb
-read_sdc constraints/func.sdc
+read_sdc [dict get $flow_constraints func]
 source flow/settings.tcl
 
 # The net below each clock gate weighs more than a data net, so that the placer keeps

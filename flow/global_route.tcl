@@ -2,7 +2,7 @@ set corners {slow_1p08V_125C fast_1p32V_m40C}
 source flow/setup.tcl
 read_db build/flow/4_1_cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [dict get $flow_constraints func]
 source flow/settings.tcl
 source flow/cut_resistance.tcl
 set_propagated_clock [all_clocks]
@@ -29,10 +29,10 @@ global_route -start_incremental
 # the slow corner with 12% more wire capacitance again, so loads keep 35% in hand
 repair_design -cap_margin 35 -slew_margin 15
 
-# The lane recurrence is repaired toward 0.9 ns here. The routed stages keep
-# what this estimate gives it, within about 0.1 ns either way, and release 1.6
-# holds 0.80 ns at sign-off.
-repair_timing -setup -setup_margin 0.9
+# The lane recurrence is repaired here toward 0.3 ns at 140 MHz. In release 1.6
+# the routed stages kept what this estimate gave, within about 0.1 ns either
+# way, and the 140 MHz grade holds 0.15 ns at sign-off.
+repair_timing -setup -setup_margin 0.3
 
 # test_mode and scan_en are held by case analysis in both modes, and the repair
 # passes over a constant net: a trial left an inv_1 of the test_mode tree on a

@@ -68,12 +68,13 @@ proc hold_round {} {
 # extracts and routes round by round. The rounds above, in OpenROAD's commands,
 # stand in for it and asked for about four times as many cells.
 # Repairs here see the nominal extraction, which sign-off's slow corner reads
-# with 12% more wire capacitance, so data transitions keep 15% in hand: a
-# port buffer made smaller for hold reached 1.086 ns there against the 1.0 ns limit.
+# with 12% more wire capacitance, so data transitions keep 15% in hand of the
+# 140 MHz grade's 0.89 ns: a port buffer made smaller for hold reached 1.086 ns
+# there against the 120 MHz grade's 1.0 ns limit.
 foreach mode {shift func} {
-  read_sdc constraints/$mode.sdc
+  read_sdc [dict get $flow_constraints $mode]
   set_propagated_clock [all_clocks]
-  set_max_transition 0.85 [current_design]
+  set_max_transition 0.76 [current_design]
   if {[llength [info procs routed_hold_repair]]} {
     routed_hold_repair $hold_margin
   } else {
@@ -87,47 +88,38 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
 }
 
-# Last, the endpoints that the repair left nearest the goal are read with
-# sign-off's extraction corners: the nominal extraction with 12% more wire
-# capacitance at the slow corner and 12% less at the fast one. The nominal
-# reading above was 29 ps kinder to a path into a memory's data input than
-# sign-off's fast corner, and this reading 4 ps kinder (12 ps on a trial of
-# release 1.5, whose memory clocks lead by less). Each endpoint under
-# touch_margin, the fast-corner hold goal of 0.064 ns with 16 ps in hand, gets
-# one cell at its input: a buffer where it lacks a few
-# picoseconds and a delay cell where it lacks more, if its setup slack at the
-# slow corner keeps touch_setup. A round of OpenROAD's repair on these
-# parasitics added 2,658 cells for five endpoints under its margin.
+# Last, the endpoints that the repair left nearest the goal are read as
+# sign-off reads them: its extractor on the routed DEF, with 12% more wire
+# capacitance at the slow corner and 12% less at the fast one. The layout
+# tool's own extraction, scaled so, was 4 to 12 ps kinder to memory data inputs
+# than sign-off's fast corner in releases 1.5 and 1.6, and 30 ps kinder at lane
+# 0's error line once that memory's clock came from the root through 400 um
+# repeater spans. Each endpoint under touch_margin, the fast-corner hold goal
+# of 0.064 ns with 16 ps in hand, gets one cell at its input: a buffer where it
+# lacks a few picoseconds and a delay cell where it lacks more, if its setup
+# slack at the slow corner keeps touch_setup at 140 MHz. A round of OpenROAD's
+# repair on these parasitics added 2,658 cells for five endpoints under its
+# margin.
 set touch_margin 0.080
-set touch_setup 1.0
-# a copy of a SPEF with every capacitance, to ground and coupling, scaled
-proc scaled_spef {from to factor} {
-  set in [open $from]
-  set out [open $to w]
-  set section ""
-  while {[gets $in line] >= 0} {
-    if {[string match {\*D_NET *} $line]} {
-      set line "[lrange $line 0 end-1] [expr {[lindex $line end] * $factor}]"
-    } elseif {[string match {\**} $line]} {
-      set section [lindex $line 0]
-    } elseif {$section eq "*CAP" && [llength $line] >= 3} {
-      set line "[lrange $line 0 end-1] [expr {[lindex $line end] * $factor}]"
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-}
+set touch_setup 0.5
+
 proc signoff_extract {} {
-  extract
-  scaled_spef build/flow/5_4_hold_repair.spef build/flow/5_4_hold_repair.max.spef 1.12
-  scaled_spef build/flow/5_4_hold_repair.spef build/flow/5_4_hold_repair.min.spef 0.88
-  read_spef -corner slow_1p08V_125C build/flow/5_4_hold_repair.max.spef
-  read_spef -corner fast_1p32V_m40C build/flow/5_4_hold_repair.min.spef
+  set path build/flow/5_4_hold_repair
+  write_def $path.touch.def
+  file delete $path.max.spef $path.min.spef
+  exec sh -c "RC_DEF=$path.touch.def RC_SPEF=$path.max.spef RC_FACTOR=1.12 openroad -exit -no_splash -threads 1 flow/routed_rc.tcl > $path.max.rc.log 2>&1 &
+    RC_DEF=$path.touch.def RC_SPEF=$path.min.spef RC_FACTOR=0.88 openroad -exit -no_splash -threads 1 flow/routed_rc.tcl > $path.min.rc.log 2>&1 &
+    wait"
+  foreach rc {max min} {
+    if {![file exists $path.$rc.spef]} { error "no $rc extraction, see $path.$rc.rc.log" }
+  }
+  file delete $path.touch.def
+  read_spef -corner slow_1p08V_125C $path.max.spef
+  read_spef -corner fast_1p32V_m40C $path.min.spef
 }
 set dbu [$block getDbUnitsPerMicron]
 foreach mode {shift func} {
-  read_sdc constraints/$mode.sdc
+  read_sdc [dict get $flow_constraints $mode]
   set_propagated_clock [all_clocks]
   signoff_extract
   set ends {}

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db build/flow/3_2_scan_stitch.odb
-read_sdc constraints/func.sdc
+read_sdc [dict get $flow_constraints func]
 source flow/settings.tcl
 
 # ports, ties and fan-out

@@ -2,7 +2,7 @@ set corners {slow_1p08V_125C fast_1p32V_m40C}
 source flow/setup.tcl
 read_db build/flow/5_1_global_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [dict get $flow_constraints func]
 source flow/settings.tcl
 source flow/cut_resistance.tcl
 set_propagated_clock [all_clocks]

@@ -2,6 +2,10 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memory_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
+# The one layout serves both speed grades. It is built and repaired with the
+# 140 MHz grade's constraints, and the 120 MHz grade is judged on it.
+set flow_constraints [dict create func constraints/func_140.sdc shift constraints/shift_140.sdc]
+
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach memory $memories { read_lef $platform/lef/$memory.lef }
