@@ -570,13 +570,13 @@ Release 1.6 changes the clock architecture again, so its plan was reviewed on th
    * - S-5
      - The README called releases 1.1 and 1.2 signed off, while its own table gave release 1.2 a tree pin of 0.257 ns and 157 nets below gates over 200 um, the terms that the clock check holds from release 1.3 on.
      - medium
-     - The README says which checks each release passed as they stood at its release, and which of today's terms it fails or was not run on.
-     - the README's statement, read against its table
+     - The README says which checks each release passed as they stood at its release, and which of today's terms it fails or was not run on. From release 1.7 the release notes hold that statement (section Checks against today's terms).
+     - the release notes' statement, read against their table
    * - T-1
      - Release 1.6 raises the power goal from 64.50 to 66.0 mW and drops the global skew goal that release 1.5 missed, which reads as a relaxed target, and the plan's clock-tree budget still gives 0.150 ns over all registers of a clock.
      - high
-     - Not adopted as a change of goals: both follow S-1 and S-2, the first a goal derived again by class from the measured build and the second replaced by the path-skew rule that the tree actually needs. Release 1.5's misses stay on record against release 1.5 in the README. The clock-tree budget now gives the global spread as a figure from release 1.6 on.
-     - the plan's budget table and the README's table of targets
+     - Not adopted as a change of goals: both follow S-1 and S-2, the first a goal derived again by class from the measured build and the second replaced by the path-skew rule that the tree actually needs. Release 1.5's misses stay on record against release 1.5 in the README, and from release 1.7 in the release notes. The clock-tree budget now gives the global spread as a figure from release 1.6 on.
+     - the plan's budget table, the README's table of targets and the release notes' results by release
    * - T-2
      - Release 1.5 found that tied spare clocks stopped scan stitching and the balance, and only the flow check is changed.
      - high
@@ -622,3 +622,83 @@ Release 1.6 changes the clock architecture again, so its plan was reviewed on th
      - low
      - The readings were compared over all 3,818 clock nets and all 25,970 pairs of release 1.5's routed tree, not only the five, and agree to 0.01 ps once the balance extracts as sign-off does.
      - the balance trial in the run record, and the clock check on the final layout
+
+Speed grade plan of release 1.7
+-------------------------------
+
+Release 1.7 signs off a 140 MHz grade on the same layout as the 120 MHz grade, which changes every budget and constraint that the period sets, so its plan was reviewed on the same terms. One reviewer who had only the requirements and the plan read it, hunting the budgets and the definitions of the modes and limits at the 140 MHz grade. G-1 to G-4 are that reviewer's findings, and G-5 to G-7 come from its lesser points, which the plan took in. The plan with those fixes then went to a second reviewer on the same terms, whose findings are SG-1 to SG-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G-1
+     - The record check lets a figure move by 2% of the period, 0.143 ns at 7.143 ns. With a setup target of +0.10 ns, a record run at +0.12 ns and a rebuild 0.13 ns lower read -0.01 ns, which the record check passes and sign-off's setup goal fails. No record gives 0.10 ns as a spread.
+     - high
+     - The 140 MHz setup target is +0.15 ns, the tolerance rounded up. Release 1.6's worst path would keep -0.132 ns at 7.143 ns, so the layout must gain about 0.28 ns on it.
+     - sign-off's setup goal on the 140 MHz level and the record check on a clean rebuild (run: +0.334 ns)
+   * - G-2
+     - The RTL fallback for the recurrence offered no option that meets its own conditions. The compares already run against threshold gaps formed in stage A (``a_gaps``), the carry needs all of its 9 signed bits (-224 to +223), and a one-hot pass index changes a register, which the proof that pairs registers by name cannot show equal to release 1.6.
+     - high
+     - Layout fixes come first: sizing, the placement of stage C, and slow nets such as release 1.1's ``xor2_1`` on 109 fF with a 1.40 ns transition. An RTL change may add or re-encode registers inside a lane with no added latency and no change at a port, a register-file field or a port cycle. It is proved by a sequential equivalence that does not pair registers, or with a register map that the proof states, and then runs the full testbench, mutants, coverage and the sky130 reference.
+     - sign-off of both levels (run); sizing closed the recurrence, so no RTL change and no such equivalence was made
+   * - G-3
+     - At 7.143 ns a read of a 512x64 macro (6.6 ns clock to output at the slow corner, 6.93 ns with OCV, 0.25 ns of uncertainty and about 0.3 ns of flip-flop setup) keeps about -0.34 ns with no clock lead. A lead of 0.35 ns, which the clock check accepted, leaves about -0.02 ns after the early derate on the capture branch, and a lead of about 0.45 ns about +0.08 ns, under the setup target.
+     - high
+     - The plan gives the read path at both periods and a floor of about 0.6 ns of lead at the slow corner on the routed tree at every macro, and the clock check's lead row holds that floor. The diagnosis gives each macro's lead with its read and input slack, since the lead shortens the address and write-data paths by as much.
+     - sign-off's setup at the 140 MHz grade, the clock check's lead row and the diagnosis (run: leads 0.677 to 0.928 ns, reads +0.339 ns at least)
+   * - G-4
+     - The draft said that each port path's share shrinks by the core period's 1.19 ns. AXI4-Lite and every path inside ``clk_axi`` lose 2.38 ns (8.92 to 6.54 ns at the AXI4-Lite ports), and paths between the clocks carry 0.35 ns of uncertainty in the constraints, not 0.25 ns (7.98 to 6.79 ns). The estimate of about 137 MHz holds for ``clk_core`` alone.
+     - minor
+     - The plan gives the budget inside the block of each path class at both periods, and the diagnosis judges the ``clk_axi`` classes at 2.38 ns less.
+     - the diagnosis and sign-off's timing at the 140 MHz grade (run)
+   * - G-5
+     - An eighth of 7.143 ns is 0.89 ns, against release 1.6's worst data transition of 0.887 ns. The reset ports' bound of one core period and the scan ports' budget in ``func`` of a quarter of the period (2.1 ns against 1.79 ns) were written for 8.333 ns, and the least clock-gate enable slack falls from 1.575 ns to about 0.39 ns.
+     - low
+     - Every constraint derived from the period is derived again for the 140 MHz grade (0.89 ns, 7.143 ns and 1.79 ns), the repairs keep transitions 15% inside the limit, at 0.76 ns, and clock-gate enables are a class of the diagnosis.
+     - sign-off's electrical and timing checks at the 140 MHz grade, and the enable budget read at every gate with the 140 MHz constraints (run: worst transition 0.765 ns, least enable slack 0.862 ns)
+   * - G-6
+     - On one layout the power scales with the clock, since leakage is 0.03 mW, so the 140 MHz power is 1.167 times the 120 MHz power. A goal derived by class adds nothing, and every cell added for speed must fit in release 1.6's 0.76 mW of headroom at 120 MHz.
+     - low
+     - The 140 MHz goal is 77.0 mW and the 120 MHz goal of 66.0 mW stands. Where the two conflict, the 120 MHz goal wins and the 140 MHz grade's miss is listed as pending.
+     - sign-off's power goal on both levels, with the bench at each grade's period (run: 65.88 and 76.85 mW)
+   * - G-7
+     - Sign-off hands the bench its period from the design file's first clock, so with the 120 MHz grade's design file the page rate reads 119.63 Mpixel/s against the 140 MHz goal of 138.6 Mpixel/s.
+     - low
+     - The 140 MHz level has its own design file with clocks of 7.143 and 14.286 ns, the views check holds each grade's views to 2% of that grade's period, and both levels' records are renewed.
+     - the page-rate goal on the 140 MHz level (run: 139.55 Mpixel/s)
+   * - SG-1
+     - The clock check's lead ceiling of 1.05 ns was not derived again. Taking the macros' inputs at "over 1.2 ns" of setup at 120 MHz, they keep 0.91 - L ns at 140 MHz for a lead L, so L may not pass 0.76 ns, and a lead of 1.05 ns would leave -0.14 ns while the check passes.
+     - high
+     - The figure of 1.2 ns was stale. The diagnosis of release 1.6 at 140 MHz reads the memory inputs at +4.48 to +5.14 ns for leads of 0.49 to 0.83 ns, so a lead of 1.05 ns leaves them over 4 ns. The ceiling stays, and the plan gives the measured input slack.
+     - the diagnosis (run), sign-off's setup at 140 MHz on the final layout (inputs +4.50 ns at least)
+   * - SG-2
+     - The setup guards of the routed balance (0.85 ns) and of the last hold cells (1.0 ns) were set against the 120 MHz target. Read on the 140 MHz constraints they would withhold a hold cell from an endpoint at 0.51 ns of setup, leaving hold at 0.060 ns, and a delay cell from a pair at 0.160 ns, on the one layout of both grades.
+     - high
+     - The guards are set at 140 MHz, 0.3 ns for a delay cell of the balance and 0.5 ns for a hold cell, twice or more the 140 MHz target.
+     - hold at fast in both modes and the clock check at both grades on the final layout (run: +0.080 ns, pairs within 0.136 ns)
+   * - SG-3
+     - Static IR drop scales with the power, 1.167 times at 140 MHz on the same grid, so the 3% limit holds at 140 MHz only for a drop of at most 2.57% at 120 MHz.
+     - medium
+     - Release 1.6's drop was 0.067% per rail, about 0.078% at 140 MHz. Sign-off's IR check runs on the 140 MHz level with that grade's bench.
+     - sign-off's IR check on both levels in the record run
+   * - SG-4
+     - The plan asks the recurrence for about 5% of the period after placement, 0.357 ns at 140 MHz, so it must gain 0.49 ns, not 0.28 ns, and synthesis at 120 MHz leaves the whole gain to the layout.
+     - medium
+     - The 5% margin after placement was a sizing rule of the 120 MHz plan, and the layout's margin is now held against the sign-off target. The repair at global route aims at 0.3 ns at 140 MHz, and sizing alone closed the recurrence at +0.333 ns at sign-off, so synthesis stays at 120 MHz and no RTL change was made. The placement estimate at 140 MHz read -0.198 ns.
+     - sign-off's setup at 140 MHz on the final layout (run: +0.334 ns)
+   * - SG-5
+     - The lead floor leaves out the late derate on the macro's own branch, 5% of a branch of up to 1 ns, so a lead of 0.62 ns could read about 0.12 ns of read slack while the clock check passes.
+     - low
+     - The diagnosis measures the read slack at a lead L as about L - 0.29 to L - 0.33 ns on release 1.6's layout, so the floor of 0.6 ns leaves at least 0.27 ns. Sign-off's setup judges the reads.
+     - the diagnosis on release 1.6 and on the final layout (run: read slack +0.339 ns at the least lead, 0.681 ns)
+   * - SG-6
+     - The figure of about 137 MHz and the two classes named as setting the grade rest on the single worst path. A ``clk_axi`` path with 1.80 ns at 120 MHz would keep -0.58 ns at 140 MHz.
+     - low
+     - The diagnosis gives every class's worst slack at 140 MHz. Inside ``clk_axi`` the least is +5.996 ns, at the AXI4-Lite ports +4.936 ns and between the clocks +0.814 ns, and only the recurrence failed.
+     - the diagnosis (run)

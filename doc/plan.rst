@@ -1,7 +1,7 @@
 Design plan
 ===========
 
-The halftone engine is one flat level, ``halftone_engine``, on IHP SG13G2 at 120 MHz at the slow corner (1.08 V, 125 C). Six lanes, one per ink, each take one pixel per core cycle, so a six-ink page streams at 120 Mpixel/s. The ports, registers and arithmetic are specified in the interface document. This document gives the architecture, the memories, the floorplan, the clocks and the budgets behind them. The same RTL with sky130 wrappers is synthesized on sky130_fd_sc_hd at 85 MHz as the reference netlist.
+The halftone engine is one flat level, ``halftone_engine``, on IHP SG13G2 at 120 MHz at the slow corner (1.08 V, 125 C). From release 1.7 a 140 MHz speed grade, ``halftone_engine_140``, is signed off on the same layout (section Speed grade of release 1.7). Six lanes, one per ink, each take one pixel per core cycle, so a six-ink page streams at 120 Mpixel/s, or 140 Mpixel/s at the faster grade. The ports, registers and arithmetic are specified in the interface document. This document gives the architecture, the memories, the floorplan, the clocks and the budgets behind them. The same RTL with sky130 wrappers is synthesized on sky130_fd_sc_hd at 85 MHz as the reference netlist.
 
 Data flow
 ---------
@@ -44,7 +44,7 @@ Memories
 
 The error line is updated in place. A word is read before its columns are processed and written back with the next line's errors once the loop has passed it. At the end of a line the last word written is the first one read on the next line, so it is forwarded from the write register. Coverage words follow the same scheme and are halved when first read in a new line. The mask port runs a fixed schedule of eight slots, one for each lane and two for the register file, so each lane gets twice the reads that it needs and can prefetch the first word of its next line.
 
-Every SRAM output goes straight into a capture register, loaded only in the cycle after a read. The 512x64 macro's clock-to-output is up to 6.6 ns at the slow corner, which leaves about 1.1 ns of the 8.333 ns period for the wire and setup after 5% OCV and 250 ps of uncertainty, so the capture registers are placed at the macro pins.
+Every SRAM output goes straight into a capture register, loaded only in the cycle after a read. The 512x64 macro's clock-to-output is up to 6.6 ns at the slow corner, which leaves about 1.1 ns of the 8.333 ns period for the wire and setup after 5% OCV and 250 ps of uncertainty, so the capture registers are placed at the macro pins. The 140 MHz grade's 7.143 ns leaves none, and its reads rest on the macros' clock lead (section Speed grade of release 1.7).
 
 Size
 ----
@@ -95,7 +95,7 @@ Power enters on TopMetal1 straps, which are the block's supply pins (3.28 um wid
 Clocks, resets and scan
 -----------------------
 
-``clk_core`` enters from the south and drives one tree for the lanes, the unpacker, the packer, the mask reader and all ten macros. ``clk_axi`` enters from the south and drives the register file alone. The two clocks are timed together, and every path between them has one core period. Each lane has its own clock gate, open while the lane is enabled and has work, and the unpacker and packer are gated by page activity. A coverage store's clock is not gated. The trees are balanced to each other, the registers on each port interface are held within 300 ps of the mean arrival, and each macro's clock pin is reached about 0.9 ns before the registers around it at the slow corner. The section Clock tree gives the tree's construction and budget.
+``clk_core`` enters from the south and drives one tree for the lanes, the unpacker, the packer, the mask reader and all ten macros. ``clk_axi`` enters from the south and drives the register file alone. The two clocks are timed together, and every path between them has one core period. Each lane has its own clock gate, open while the lane is enabled and has work, and the unpacker and packer are gated by page activity. A coverage store's clock is not gated. The trees are balanced to each other, the registers on each port interface are held within 300 ps of the mean arrival, and each macro's clock pin is reached 0.6 to 1.05 ns before the registers around it at the slow corner. The section Clock tree gives the tree's construction and budget.
 
 A gate passes a rising edge of ``clk_core`` when its enable is 1 in the low phase before that edge. ``test_mode`` opens the lane, unpacker and packer gates, and ``scan_en`` opens the bank gates of the power section below. In functional mode the enables of the lane, unpacker and packer gates are the following. Registers that must see every delivery run on the ungated clock or on a bank gate whose enable is the delivery itself, among them the unpacker's input register and handshake, the write side of each pixel FIFO, the mask word buffer, the SRAM capture registers and the credit counters.
 
@@ -139,11 +139,11 @@ The kit's only scan clock gate, ``sg13g2_slgcp_1``, has the drive of a size-1 ce
 
 The tree builder balances every gated branch against the ungated sinks, counting the gate and the buffers behind it, and a bank gate behind a unit gate as a second stage. In release 1.2's routed tree a gate took 0.21 to 0.24 ns on average at the slow corner and 0.09 to 0.10 ns at the fast one, and a gate with its first buffer 0.39 to 0.43 ns and 0.16 to 0.17 ns. Gates and buffers both slowed about 2.3 to 2.4 times from the fast corner to the slow one there, but a branch with more gates in series still arrived earlier at the fast corner (0.978 ns behind two gates against 1.011 ns with none), so the skew is reported at the fast corner as well as judged at the slow one.
 
-The ten macro clock pins are taken off the tree while it is built and then hung on it, each from a branch of its own with repeaters every 200 um, tapped from the ungated tree net that brings the pin nearest 0.9 ns ahead of its neighbouring registers at the slow corner. The macros ask up to 0.39 ns of input hold at the fast corner, where the lead shrinks to about half, and their inputs have over 1.2 ns of setup slack at the slow corner, so the lead is set by hold, and the read path gains the same time. Lane 0's error line lies far from the upper tree nets, and its branch reaches about 0.45 ns of lead. ``clk_axi`` drives 552 sinks against 9,642, so its root is delayed by buffers until the two mean arrivals agree within 50 ps at the slow corner.
+The ten macro clock pins are taken off the tree while it is built and then hung on it, each from a branch of its own with repeaters every 200 um (400 um from release 1.7), tapped from the ungated tree net that brings the pin nearest 0.8 ns ahead of its neighbouring registers at the slow corner on the placement estimates. The macros ask up to 0.39 ns of input hold at the fast corner, where the lead shrinks to about half, and their inputs keep over 5.6 ns of setup slack at the slow corner at 120 MHz (4.48 ns at 140 MHz on release 1.6's layout), so through release 1.6 the lead was set by hold, and the read path gained the same time. From release 1.7 the read path at 140 MHz also sets a floor of about 0.6 ns at the slow corner on the routed tree (section Speed grade of release 1.7). Lane 0's error line lies far from the upper tree nets, and its branch reached about 0.45 ns of lead in release 1.2, which that floor no longer allows. ``clk_axi`` drives 552 sinks against 9,642, so its root is delayed by buffers until the two mean arrivals agree within 50 ps at the slow corner.
 
 From the clock tree on, the flow gives every cut the technology LEF's resistance, which sign-off's extraction uses and which the platform's wire settings set ten times lower. Placement keeps the platform's values, so that it stays release 1.2's placement.
 
-After routing, the tree is balanced once more on extracted wires at the slow corner, with the wire capacitance raised by 12% as sign-off reads that corner. A tree buffer whose loads see an edge over 0.165 ns (about 0.145 ns at typical) takes the next size. ``clk_axi``'s root delay is matched again to ``clk_core``'s mean arrival, since the placement estimates read the ``clk_core`` tree later than its routes. Every leaf whose earliest register is more than 0.12 ns ahead of its clock's latest register then gets one delay cell at its input (the leaves of memories and clock gates are left out, since their lead is set on purpose and judged by the macro-lead row and the enable budget), aimed at 0.08 ns ahead of the latest, unless its registers launch a path that would keep less than 0.85 ns of setup slack. Two passes are made, the second counting each cell by what the first gained. Last, the ``clk_axi`` tree is moved as a whole by up to two size changes in its root buffers, chosen by timing each, so that the register pairs joined across the two clocks sit as evenly as they can about zero skew, and only where the two mean arrivals stay within 50 ps. A size change moves the tree by about 0.09 ns, which can leave a few pairs over, so every register pair joined by a path that is still more than 0.135 ns apart then gets a delay cell at the leaf of its early register (the launch register where the capture register is later, the capture register otherwise), provided that every other pair of that leaf's registers stays within 0.135 ns and its launch paths keep 0.85 ns of setup slack. A delay cell lightens the net above its leaf and so hastens the neighbouring leaves, so the pairs are read again after each round, for up to three rounds. The pairs are those of the clock check, the worst setup and the worst hold path of every register endpoint, with the paths from and to memories and clock gates left out for the same reason as above. Hold is repaired after that, on extracted wires in both modes with 0.09 ns in hand, and not before routing, because the placement and global-route estimates read the tree's spread as 0.30 to 0.34 ns where the routed tree has 0.21 ns, and asked for hold buffers that the routed design does not need. The nominal extraction reads some paths into memory data inputs up to 30 ps kinder than sign-off's fast corner, so the endpoints are then read again with sign-off's extraction corners, the nominal capacitance raised by 12% at the slow corner and lowered by 12% at the fast one, and each endpoint under 0.075 ns of hold in either mode gets one buffer or delay cell beside its pin, provided that its setup slack at the slow corner keeps 1.0 ns. The repairs after routing keep data transitions under 0.85 ns, 15% inside the 1.0 ns limit, for the capacitance that sign-off adds at the slow corner.
+After routing, the tree is balanced once more on extracted wires at the slow corner, with the wire capacitance raised by 12% as sign-off reads that corner. A tree buffer whose loads see an edge over 0.165 ns (about 0.145 ns at typical) takes the next size. ``clk_axi``'s root delay is matched again to ``clk_core``'s mean arrival, since the placement estimates read the ``clk_core`` tree later than its routes. Every leaf whose earliest register is more than 0.12 ns ahead of its clock's latest register then gets one delay cell at its input (the leaves of memories and clock gates are left out, since their lead is set on purpose and judged by the macro-lead row and the enable budget), aimed at 0.08 ns ahead of the latest, unless its registers launch a path that would keep less than 0.85 ns of setup slack. Two passes are made, the second counting each cell by what the first gained. Last, the ``clk_axi`` tree is moved as a whole by up to two size changes in its root buffers, chosen by timing each, so that the register pairs joined across the two clocks sit as evenly as they can about zero skew, and only where the two mean arrivals stay within 50 ps. A size change moves the tree by about 0.09 ns, which can leave a few pairs over, so every register pair joined by a path that is still more than 0.135 ns apart then gets a delay cell at the leaf of its early register (the launch register where the capture register is later, the capture register otherwise), provided that every other pair of that leaf's registers stays within 0.135 ns and its launch paths keep 0.85 ns of setup slack. A delay cell lightens the net above its leaf and so hastens the neighbouring leaves, so the pairs are read again after each round, for up to three rounds. The pairs are those of the clock check, the worst setup and the worst hold path of every register endpoint, with the paths from and to memories and clock gates left out for the same reason as above. Hold is repaired after that, on extracted wires in both modes with 0.09 ns in hand, and not before routing, because the placement and global-route estimates read the tree's spread as 0.30 to 0.34 ns where the routed tree has 0.21 ns, and asked for hold buffers that the routed design does not need. The nominal extraction reads some paths into memory data inputs up to 30 ps kinder than sign-off's fast corner, so the endpoints are then read again with sign-off's extraction corners, the nominal capacitance raised by 12% at the slow corner and lowered by 12% at the fast one, and each endpoint under 0.075 ns of hold in either mode gets one buffer or delay cell beside its pin, provided that its setup slack at the slow corner keeps 1.0 ns. The repairs after routing keep data transitions 15% inside the limit, for the capacitance that sign-off adds at the slow corner. That is under 0.85 ns against the 1.0 ns limit through release 1.6, and under 0.76 ns against the 140 MHz grade's 0.89 ns from release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,7 @@ After routing, the tree is balanced once more on extracted wires at the slow cor
    * - ``clk_axi`` against ``clk_core``
      - mean arrivals within 50 ps at the slow corner, by buffers at the ``clk_axi`` root, set on placement estimates and matched again on the routed wires, and held there by the root move
    * - macro clock lead
-     - 0.9 ns at the slow corner where the tree reaches it, judged between 0.35 and 1.05 ns
+     - 0.9 ns at the slow corner where the tree reaches it, judged between 0.35 and 1.05 ns through release 1.6 and between 0.6 and 1.05 ns from release 1.7
    * - slew
      - at most 150 ps at every pin of both trees at the typical corner, reported at the slow and fast corners
    * - nets below a gate
@@ -169,7 +169,7 @@ After routing, the tree is balanced once more on extracted wires at the slow cor
    * - hold buffers
      - at most 1,000
    * - setup
-     - at least 0.80 ns at the slow corner
+     - at least 0.80 ns at the slow corner at 120 MHz, and +0.15 ns at 140 MHz
 
 Power
 -----
@@ -276,7 +276,7 @@ Hold at a gate's enable is eased by the same lead. Removing a hold multiplexer s
 Budgets
 -------
 
-Every port budget counts from the clock's mean arrival at the port registers, where the constraints set the external delays, so the tree's insertion delay is not part of the figures inside the block.
+Every port budget counts from the clock's mean arrival at the port registers, where the constraints set the external delays, so the tree's insertion delay is not part of the figures inside the block. The figures are the 120 MHz grade's, and the section Speed grade of release 1.7 gives the 140 MHz grade's.
 
 .. list-table::
    :header-rows: 1
@@ -653,3 +653,213 @@ The power goal is derived by class from release 1.5's final layout. Memories, fl
      - the specification's locked limits, at least 118.8 Mpixel/s, the shift simulation through all eight chains balanced within one, and the scan capture check with every gate counted
    * - other checks
      - the four-state reset check, the clock-gating check, TopMetal2, the floorplan check and the hand-off views; DRC with the kit's extra rules, LVS, antennas and IR drop; output streams equal to the sky130 reference; coverage and mutants
+
+Speed grade of release 1.7
+--------------------------
+
+Release 1.7 adds a 140 MHz speed grade, signed off on the same layout as the 120 MHz grade, so that a six-ink page streams at 140 Mpixel/s. The 120 MHz grade stays the released part and keeps every target of release 1.6. One layout gives the chip team one GDS, LEF, netlist and SPEF, with constraints and timing views for each grade, and the integration notes say which views belong to which grade. Release 1.6's worst setup path keeps +1.058 ns at the slow corner, so its layout would run ``clk_core`` at about 137 MHz with the full uncertainty and OCV.
+
+The layout keeps release 1.6's outline, pins, memory places and power grid. It is built and repaired with the 140 MHz grade's constraints, and the 120 MHz grade is judged on it with its own. Synthesis keeps the 120 MHz constraints, so while the RTL stays release 1.6's, so does the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 120 MHz grade
+     - 140 MHz grade
+   * - sign-off level and design file
+     - ``halftone_engine``, ``design.json``
+     - ``halftone_engine_140``, ``design_140.json``
+   * - constraints
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``constraints/func_140.sdc``, ``constraints/shift_140.sdc``
+   * - ``clk_core`` in ``func``
+     - 8.333 ns
+     - 7.143 ns
+   * - ``clk_axi`` in ``func``, divided by two from the source of ``clk_core``
+     - 16.666 ns
+     - 14.286 ns
+   * - both clocks in ``shift``
+     - 40 ns
+     - 40 ns
+   * - port budgets
+     - contone 3.3 ns, drop 4.2 ns, AXI4-Lite 7.5 ns, scan 10 ns in ``shift``
+     - the same, in ns
+   * - uncertainty
+     - 250 ps for setup and 50 ps for hold, 100 ps more between the clocks
+     - the same
+   * - OCV
+     - 5% early and late
+     - the same
+
+The neighbours' delays are their own wire and logic and do not shrink with the block's clock, so the port budgets keep their values in ns. At the 140 MHz grade ``clk_axi`` runs at 70 MHz, still divided from the source of ``clk_core`` with its rising edges aligned, so every path between the clocks keeps one core period. The bench takes its clock period from the first clock of the design file, which is why the 140 MHz level has a design file of its own.
+
+Budgets inside the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each figure is the period less the port's budget and the setup uncertainty, which is 0.25 ns within a clock and 0.35 ns between the clocks. A path between the clocks has one core period. The memory read counts the 512x64 macro's clock-to-output of 6.6 ns at the slow corner, 6.93 ns with the 5% late derate, and about 0.3 ns of flip-flop setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Derivation
+     - 120 MHz
+     - 140 MHz
+   * - contone input to its first register
+     - ``clk_core`` period - 3.3 - 0.25
+     - 4.78 ns
+     - 3.59 ns
+   * - last register to the drop output
+     - ``clk_core`` period - 4.2 - 0.25
+     - 3.88 ns
+     - 2.69 ns
+   * - AXI4-Lite input to its first register, and last register to its output
+     - ``clk_axi`` period - 7.5 - 0.25
+     - 8.92 ns
+     - 6.54 ns
+   * - between registers of ``clk_axi``
+     - ``clk_axi`` period - 0.25
+     - 16.42 ns
+     - 14.04 ns
+   * - between ``clk_core`` and ``clk_axi``, either way
+     - ``clk_core`` period - 0.35
+     - 7.98 ns
+     - 6.79 ns
+   * - between registers of ``clk_core``, the lane recurrence among them
+     - ``clk_core`` period - 0.25
+     - 8.08 ns
+     - 6.89 ns
+   * - memory read, from the macro's clock pin to its capture register
+     - ``clk_core`` period - 6.93 - 0.25 - 0.3
+     - +0.85 ns with no clock lead
+     - -0.34 ns with no clock lead
+
+Paths on ``clk_core`` and between the clocks lose the period's 1.19 ns, and paths on ``clk_axi`` alone lose 2.38 ns. Two classes set the grade. Release 1.6's worst setup path takes 7.03 ns of its 8.08 ns (8.333 - 0.25 - 1.058), so at 7.143 ns it would keep -0.13 ns and must gain about 0.28 ns to reach the setup target below. The lane recurrence held the worst paths of the earlier releases and is the first place for that gain. The memory reads no longer fit a cycle without the macros' clock lead, which the next section sets. Clock-gate enables also lose 1.19 ns against the enable budget of the section Power, which leaves 5.84 ns from a ``clk_core`` register and 1.64 ns after the input delay of ``m_axis_tready``, and they lose 2.38 ns where a ``clk_axi`` register launches them.
+
+Memory clock lead
+~~~~~~~~~~~~~~~~~
+
+At 7.143 ns a memory read meets setup only through the lead of the macro's clock pin over its capture registers. Through release 1.6 the lead was set by the macros' input hold. At the 140 MHz grade the read path sets a floor of about 0.6 ns at the slow corner on the routed tree, at every macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the floor
+     - Lead
+   * - the read with its setup, the -0.34 ns of the table above
+     - about 0.35 ns
+   * - the setup target of the 140 MHz grade
+     - 0.15 ns
+   * - wire from the macro's output pins to the capture registers, and the 5% early derate on the capture branch
+     - about 0.1 ns
+   * - floor
+     - about 0.6 ns
+
+The lead takes as much time from the macro's address and write-data paths, which also lose the period's 1.19 ns. On release 1.6's layout at 140 MHz they kept 4.48 to 5.14 ns at leads of 0.49 to 0.83 ns, so the clock check's ceiling of 1.05 ns leaves them over 4 ns, and sign-off judges them. The tree builder aims each macro's lead on the placement estimates so that the floor holds on the routed tree, and the clock check's lead row judges it between 0.6 and 1.05 ns at the slow corner. Input hold at the fast corner gains from the longer lead.
+
+Constraints derived from the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every constraint that follows from the period is derived again for the 140 MHz grade. The ``shift`` constraints carry the functional transition limit as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Rule
+     - 120 MHz
+     - 140 MHz
+   * - data transitions
+     - an eighth of the core period, rounded down
+     - 1.0 ns (1.04 ns)
+     - 0.89 ns (0.893 ns)
+   * - transitions kept by the repairs after routing
+     - 15% inside the limit, for the wire capacitance that sign-off adds at the slow corner
+     - 0.85 ns
+     - 0.76 ns
+   * - maximum delay from ``rst_core_n`` and ``rst_axi_n``
+     - one core period
+     - 8.333 ns
+     - 7.143 ns
+   * - scan ports in ``func``, where they are idle
+     - a quarter of the core period
+     - 2.1 ns
+     - 1.79 ns
+
+Release 1.6's worst data transition, 0.887 ns at the slow corner, lies just inside the 140 MHz limit. The one layout is repaired to 0.76 ns, which serves both grades. The setup aim of the repair at global route, 0.9 ns in release 1.6, was set for a target of 0.80 ns. At the 140 MHz constraints it is 0.3 ns (section Layout at the 140 MHz constraints).
+
+Power goal
+~~~~~~~~~~
+
+Power is judged at both grades on the workload at the typical corner, with the bench run at each grade's period. On one layout the dynamic power scales with the clock, and leakage is 0.03 mW, so the 140 MHz grade draws 8.333 / 7.143 = 1.167 times the power of the 120 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - mW
+   * - goal at 120 MHz, release 1.6's
+     - 66.0
+   * - leakage
+     - 0.03
+   * - goal at 140 MHz, (66.0 - 0.03) x 1.167 + 0.03
+     - 77.0
+   * - release 1.6 at 120 MHz
+     - 65.24
+   * - left at 120 MHz for cells added for speed
+     - 0.76
+
+Every cell added for speed must fit in that headroom at 120 MHz. Where the 140 MHz closure and a 120 MHz goal conflict, the 120 MHz goal stands and the 140 MHz grade's miss is listed as pending with its figure.
+
+Diagnosis and the recurrence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The work starts with a diagnosis of release 1.6's layout timed with the 140 MHz constraints. It gives the failing endpoints by class (the recurrence, memory reads, memory address and write data, each port, paths inside ``clk_axi``, paths between the clocks and clock-gate enables), the cells, wire, transitions and clock skew of each class's worst paths, and each macro's lead with its read and input slack. Its figures are in the run record of release 1.7.
+
+Layout fixes come first on the recurrence: sizing, the placement of the lane's stage C, and slow nets such as a small gate driving a long net. Where they cannot reach the target, the loop's logic is restructured in the RTL with no added latency, and the diagnosis is the written reason. Registers inside a lane may be added or re-encoded (a pass-equality flag formed in stage B, or a one-hot pass index), but no port, register-file field or cycle at a port changes. Such a change breaks the pairing of registers by name, so it is proved equal to release 1.6's RTL by a sequential equivalence that does not pair registers, or with a register map that the proof states, and the proof is seen to fail once. The changed RTL then runs the full testbench, mutants, coverage and the sky130 reference, and it is synthesized with the 120 MHz constraints as before.
+
+Layout at the 140 MHz constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The diagnosis found the recurrence alone failing, on short paths of small cells, so the layout fix is sizing: the flow reads the 140 MHz constraints from the floorplan on, and the setup repair at global route aims at 0.3 ns on its estimate, which release 1.6's routed stages kept within about 0.1 ns. Placement weighs the recurrence at the 140 MHz period too. No RTL change was needed.
+
+The macros' clock branches have repeaters every 400 um, where they had 200 um. From an upper tree net, a branch with a repeater every 200 um cost more than the net's earlier edge gained, and three error lines stayed near 0.5 ns of lead. The aim stays 0.8 ns on the placement estimates, which the routed tree reads 0.03 to 0.07 ns higher. A long branch is mostly wire, whose delay shrinks less from the slow corner to the fast one than the registers' branches, so the lead shrinks more at the fast corner and input hold is tighter there. The endpoints near the hold goal are therefore read with sign-off's own extractor on the routed DEF, with the capacitance scaled by 1.12 and 0.88, before the last hold cells are placed. The layout tool's own extraction, scaled the same way, read lane 0's error-line inputs 30 ps kinder than sign-off.
+
+The routed balance keeps its steps, with three additions. A buffer of the largest size whose loads still see more than 0.165 ns at the slow corner has its loads split in two, each half behind a buffer of its own at its centre, since its net is too long for any size; a trial's ``clk_axi`` tree had one first-level net of 1,650 um at 0.173 ns at the typical corner. A leaf whose early register needs less delay than a delay cell gives takes its buffer one size smaller, timed in place. A late register behind a buffer that is a gate's only load and drives two registers beside it has that buffer taken out; a trial's latest registers (``in_user`` and ``in_last`` of the unpacker) sat 0.160 ns after the core reset synchronizer's last stage, whose recovery paths reach registers across the whole tree, so that no delay at the synchronizer fitted. The setup kept by a delay cell of the balance is 0.3 ns at 140 MHz (0.85 ns at 120 MHz through release 1.6), and a hold cell is placed where the endpoint keeps 0.5 ns of setup at 140 MHz (1.0 ns at 120 MHz), both twice or more the 140 MHz target.
+
+Targets of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs both levels on the same GDS, and each level's record is renewed. The hand-off views gain the 140 MHz grade's SDC and timing views, and the views check holds each grade's views to 2% of that grade's period. The 120 MHz grade keeps every target of release 1.6. The 140 MHz grade's setup target is the record check's tolerance, 2% of 7.143 ns or 0.143 ns, rounded up, so that a rebuild within that tolerance cannot fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 120 MHz grade
+     - 140 MHz grade
+   * - setup at the slow corner
+     - at least +0.80 ns
+     - at least +0.15 ns
+   * - hold at the fast corner in both modes
+     - at least +0.064 ns
+     - at least +0.064 ns
+   * - power on the workload at the typical corner
+     - at most 66.0 mW
+     - at most 77.0 mW
+   * - page rate
+     - at least 118.8 Mpixel/s
+     - at least 138.6 Mpixel/s, with the bench at 7.143 ns
+   * - data transitions
+     - at most 1.0 ns
+     - at most 0.89 ns
+   * - memory clock lead at the slow corner
+     - 0.6 to 1.05 ns at every macro, on the one layout
+     - the same
+   * - clock tree
+     - path skew at most 0.150 ns at the slow corner, nets below a gate at most 200 um, every tree pin at most 150 ps at the typical corner, mean insertion at most 2.01 ns at the slow corner, at most 1,000 hold buffers
+     - the same
+   * - other checks
+     - every other target of release 1.6
+     - every project check at the grade's own constraints

@@ -102,7 +102,7 @@ Release 1.5 keeps release 1.4's function and testbench, and splits the clock gat
    * - clock check
      - every net below each of the 658 gates within 200 um, and every register pair joined by a path within 0.150 ns at the slow corner
 
-The split's proof holds ``scan_en`` at 0, so a copy wired to the wrong test enable would pass it. Only the scan capture check, with ``test_mode`` at 1 and ``scan_en`` at 0, and the shift flush run with the test enables in use, and no run was made with such a fault in place, so this case is open.
+The split's proof holds ``scan_en`` at 0 and leaves ``test_mode`` free. ``make test-enable-case`` gives the unpacker's control copy of its gate (``u_stream_unpacker.g_region[1].u_clock_gate``) ``scan_en`` as its test enable in place of ``test_mode``, on one line of a copy of the RTL and on the cell's SCE pin in a copy of the placed netlist. The proof ends NOT-EQUIVALENT and names that copy first. The scan flush, the 72 captures and the clock-gating check all pass on it, because the scan bench drives both test enables together and the clock-gating bench ties both to 0, so only the proof tells the two signals apart. The same copy with its test enable tied to 0 is caught by the proof and by the flush. A bank gate given ``test_mode`` in place of ``scan_en`` has not been run.
 
 Mutants
 -------
@@ -175,8 +175,8 @@ Own checks
      - ``make scan-shift``
      - a netlist with two scan inputs swapped (``make scan-shift-case``), and copies of the placed netlist with the enable of one bank gate tied high and tied low (``make scan-capture-case``)
    * - clock slew, length of the gated nets, skew, memory lead and fanout, with the gates, buffers and insertion delays of gated and ungated sinks
-     - ``make clock-check``
-     - a tree stripped from one lane, a tightened slew limit, a bank gate that drives its 79 registers straight, a branch buffer placed 400 um away, a leaf net ten times as heavy, a memory branch net 30 times as heavy, and a leaf buffer swapped for a delay cell (``make clock-check-case``)
+     - ``make clock-check`` (both grades)
+     - a tree stripped from the largest copy of lane 0's gate, a tightened slew limit, lane 0's largest configuration gate driving its registers straight, a branch buffer placed 400 um away, a leaf net twenty times as heavy, a memory branch net 30 times as heavy, and a leaf buffer swapped for a delay cell, the last also at the 140 MHz grade (``make clock-check-case``)
    * - clock gate enables against the rules of the plan, and every bank gate open in exactly the cycles in which its bank loads
      - ``make clock-gating``
      - a copy of the unpacker with its gate enable tied to 1 and one with its configuration's bank gate held open (``make clock-gating-case``), and a copy of the register file with the pass-count register's gate held closed (``make clock-gating-case-closed``)
@@ -189,12 +189,15 @@ Own checks
    * - output streams of the two kits' netlists
      - ``make compare-streams``
      - two logs that differ in one beat (``make compare-streams-case``)
-   * - hand-off views against each other, and the Liberty view of each mode and corner against the timer's own paths at the ports
+   * - setup of every clock gate's enable at the slow corner, at each grade's period
+     - ``make enable-budget``
+     - the 140 MHz constraints with ``clk_core`` 3 ns faster (``make enable-budget-case``)
+   * - hand-off views against each other, and the Liberty view of each grade, mode and corner against the timer's own paths at the ports
      - ``make handoff-check``
-     - a renamed LEF pin, a moved GDS label, a setup arc 0.5 ns longer, a ``shift`` clock-to-output arc 50 ps longer, a fast view that carries the slow view's arcs, and a missing view (``make handoff-check-case``)
-   * - hand-off views timed alone against sign-off
+     - a renamed LEF pin, a moved GDS label, a setup arc 0.5 ns longer, a ``shift`` clock-to-output arc 50 ps longer, a fast view that carries the slow view's arcs at both grades, and a missing view (``make handoff-check-case``)
+   * - each grade's hand-off views timed alone against that grade's sign-off
      - ``make handoff-timing``
-     - a setup slack moved by 0.5 ns (``make handoff-timing-case``)
+     - a setup slack moved by 0.5 ns at each grade (``make handoff-timing-case``)
 
 The clock check (``tests/check_clocks.tcl``) runs one session for each mode and corner on a database with a clock tree. It follows each clock from its port through buffers, inverters and clock gates to the register and memory clock pins, and judges the figures below. ``make clock-check`` reads the final layout with the hand-off parasitics of each corner, whose wire capacitance is scaled as sign-off's (1.12 at slow, 0.88 at fast). On another routed database the check extracts the wires itself with the kit's via resistances from the technology LEF, because the flow's database keeps the placement's values, a tenth of the kit's. Slew and path skew are not judged on the placement estimate, which puts the tree's slews far above the limit.
 
@@ -223,7 +226,7 @@ The clock check (``tests/check_clocks.tcl``) runs one session for each mode and 
      - 300 ps
      - every corner
    * - memory clock ahead of the registers on the memory's pins
-     - 0.35 to 1.05 ns
+     - 0.60 to 1.05 ns
      - the slow corner
 
 The length of a net is the half-perimeter of the box round its pins' centres, and the routed length is reported beside it. The limit is the repeater spacing of the memory branches, and it holds from the gate's output net down to the registers. The skew between registers joined by a path is the capture register's clock arrival less the launch register's, over the worst setup path and the worst hold path of every register endpoint. Paths from ports and memories, and paths to ports, memories and gates, are left out. Arrivals are read without on-chip variation. The spread of the arrivals over each clock's registers, memories left out, is reported as well. It is the clock skew of sign-off, and the two agree when the check reads sign-off's parasitics. Every session also reports the worst slew of each kind of pin, the longest gated and ungated nets, the mean, least and greatest insertion delay of the gated and the ungated registers of each clock, and the gate and buffer counts. ``make clock-check`` lists the worst slews at the typical corner beside those at the slow and fast corners.

@@ -60,3 +60,8 @@ trial F: C with tree cells within 800 um; balance on sign-off's extraction witho
 trial H: F with the constant nets repaired for slew at global route (working build),sign-off (slack power clocks electrical goals),sign-off extraction,1.058,0.000,0.071,,0,,,0443bfd,2026-12-27,closure_1_6.rst
 make signoff --record from a clean checkout on 0443bfd,sign-off,sign-off extraction,1.058,0.000,0.071,0,0,2653226,56.9,0443bfd,2026-12-27,release_1_6.rst
 release 1.6: make signoff --release from a fresh clone on a29f32f,sign-off (release bars),sign-off extraction,1.058,0.000,0.071,0,0,2653226,56.9,a29f32f,2026-12-27,release_1_6.rst
+release 1.6's layout timed at 140 MHz (diagnosis before any change),sign-off (slack electrical clocks),sign-off extraction,-0.132,-2.752,0.071,,0,,,dda06aa,2026-12-27,speed_grade_1_7.rst
+trial A (slacks at 140 MHz): stages at the 140 MHz constraints; repair toward 0.3 ns; memory repeaters every 400 um (working build),sign-off (slack electrical clocks power),sign-off extraction,0.333,0.000,0.050,,0,,,774efd3,2026-12-27,speed_grade_1_7.rst
+trial A2 (slacks at 140 MHz): A with the last hold cells on sign-off's extraction (working build),sign-off (slack electrical clocks),sign-off extraction,0.333,0.000,0.080,,0,,,774efd3,2026-12-27,speed_grade_1_7.rst
+trial B (slacks at 140 MHz): release 1.6's placement; tree and routing at 140 MHz; lead aim 0.7 ns (second checkout),sign-off (slack power),sign-off extraction,0.319,0.000,0.078,,0,,,774efd3,2026-12-27,speed_grade_1_7.rst
+trial A6 (slacks at 140 MHz): A2 with the balance's net split; smaller leaf step; a gate's lone buffer above the latest registers taken out (working build),sign-off (slack electrical clocks power bench),sign-off extraction,0.334,0.000,0.080,,0,,,20887c9,2026-12-27,speed_grade_1_7.rst
