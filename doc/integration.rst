@@ -142,12 +142,14 @@ Clocks
      - 40 ns
      - 40 ns
 
-The clock trees inside the block are balanced to each other. The mean insertion delay from the port to the registers in releases 1.6 and 1.5 is given below, from the clock check on each final layout, with release 1.3's, which release 1.4 kept. Release 1.2 had 2.17 ns for both clocks at the slow corner and release 1.1 1.69 and 1.71 ns. The timing views carry these delays, so the chip's tree needs no allowance beyond the views, but a chip tree balanced to an earlier release's figures must be balanced again.
+The clock trees inside the block are balanced to each other. The mean insertion delay from the port to the registers in releases 1.7, 1.6 and 1.5 is given below, from the clock check on each final layout, with release 1.3's, which release 1.4 kept. Release 1.7's trees reach the registers about 0.14 ns later than release 1.6's at the slow corner, the same at both grades. Release 1.2 had 2.17 ns for both clocks at the slow corner and release 1.1 1.69 and 1.71 ns. The timing views carry these delays, so the chip's tree needs no allowance beyond the views, but a chip tree balanced to an earlier release's figures must be balanced again.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
+     - ``clk_core``, release 1.7
+     - ``clk_axi``, release 1.7
      - ``clk_core``, release 1.6
      - ``clk_axi``, release 1.6
      - ``clk_core``, release 1.5
@@ -155,6 +157,8 @@ The clock trees inside the block are balanced to each other. The mean insertion 
      - ``clk_core``, release 1.3 and 1.4
      - ``clk_axi``, release 1.3 and 1.4
    * - slow_1p08V_125C
+     - 1.86 ns
+     - 1.80 ns
      - 1.72 ns
      - 1.69 ns
      - 1.70 ns
@@ -162,6 +166,8 @@ The clock trees inside the block are balanced to each other. The mean insertion 
      - 1.93 ns
      - 1.91 ns
    * - typ_1p20V_25C
+     - 1.18 ns
+     - 1.15 ns
      - 1.12 ns
      - 1.08 ns
      - 1.09 ns
@@ -169,6 +175,8 @@ The clock trees inside the block are balanced to each other. The mean insertion 
      - 1.25 ns
      - 1.21 ns
    * - fast_1p32V_m40C
+     - 0.79 ns
+     - 0.78 ns
      - 0.76 ns
      - 0.74 ns
      - 0.74 ns
@@ -179,7 +187,7 @@ The clock trees inside the block are balanced to each other. The mean insertion 
 Resets
 ------
 
-``rst_core_n`` and ``rst_axi_n`` are active low and asynchronous. Each is synchronized inside the block on assertion and release. Each must be held low for at least 8 ``clk_core`` cycles (66.7 ns) with both clocks running. They can be asserted and released in any order and in any cycle. The interface specification, section Resets, gives what each reset does alone.
+``rst_core_n`` and ``rst_axi_n`` are active low and asynchronous. Each is synchronized inside the block on assertion and release. Each must be held low for at least 8 ``clk_core`` cycles (66.7 ns at 120 MHz, 57.1 ns at 140 MHz) with both clocks running. They can be asserted and released in any order and in any cycle. The interface specification, section Resets, gives what each reset does alone.
 
 Ports
 -----

@@ -231,6 +231,13 @@ Power by class at 120 MHz (``make power-classes``, ``runs/power_classes_1_7.txt`
 
 Each memory at 140 MHz on the final layout (``runs/grade_diagnosis_1_7_140.memories.tsv``): leads 0.681 to 0.928 ns in this reading, read slack +0.339 ns (lane 2's error line) to +1.414 ns (the mask), input slack +4.502 to +4.952 ns. By class, the recurrence now keeps +0.333 ns, the memory reads +0.339 ns, the drop input +0.826 ns, the paths between the clocks +1.027 ns and every other class more (``runs/grade_diagnosis_1_7_140.classes.tsv``).
 
+Open items of release 1.6
+-------------------------
+
+The split's proof holds ``scan_en`` at 0 and leaves ``test_mode`` free. ``make test-enable-case`` gives the unpacker's control copy of its gate (``u_stream_unpacker.g_region[1].u_clock_gate``) ``scan_en`` as its test enable in place of ``test_mode``, on one line of a copy of the RTL and on the cell's SCE pin in a copy of release 1.6's placed netlist. The proof ended NOT-EQUIVALENT with 63 differing points and named that copy first. The scan flush passed on all eight chains, the 72 captures passed and the clock-gating check passed on all 635 gates: the scan bench drives both test enables together and the clock-gating bench ties both to 0, so only the proof tells them apart. The same copy with its test enable tied to 0 was caught by the proof and by the flush (chains 2 and 3 shifted out unknown values) and passed the clock-gating check. A bank gate given ``test_mode`` in place of ``scan_en`` was not run.
+
+``make copy-choice`` rebuilds the per-unit placement from which release 1.6 chose its gate copies, in a tree of its own from the commit that made the choice (3f0601a) with release 1.5's packer and netlist, and fails where its copy tables differ from ``runs/copy_choice_1_6.txt``. It gave the recorded tables (quantizer 21 copies, tracker 7, lane 5), with the registers' spreads within 8.4 um of the record's. On today's RTL, whose output beat has two gates, and with the spare flip-flops tied, the lane's table comes out with four copies, so the choice depends on inputs outside the units.
+
 What failed and what was not checked
 ------------------------------------
 
