@@ -4,7 +4,7 @@ Release notes
 Release 1.7
 -----------
 
-Release 1.7 adds a 140 MHz speed grade on release 1.6's layout, and its figures are in the README.
+Release 1.7 adds a 140 MHz speed grade, ``halftone_engine_140``, signed off on the same layout as the 120 MHz grade, with constraints, a design file and timing views of its own. The RTL and the synthesized netlist are release 1.6's, and the outline, pins, memory places and grid too. The layout is built with the 140 MHz constraints (``doc/plan.rst``, section Speed grade of release 1.7), and its review cases are in ``doc/design_review.rst``, section Speed grade plan of release 1.7. The run record (``runs/speed_grade_1_7.rst``) gives the diagnosis of release 1.6 at 140 MHz, where only the lane recurrence failed, the trial layouts and the figures before and after at both grades, and ``runs/release_1_7.rst`` the record and release runs. Its figures are in the README.
 
 Release 1.6
 -----------
