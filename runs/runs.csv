@@ -66,3 +66,4 @@ trial A2 (slacks at 140 MHz): A with the last hold cells on sign-off's extractio
 trial B (slacks at 140 MHz): release 1.6's placement; tree and routing at 140 MHz; lead aim 0.7 ns (second checkout),sign-off (slack power),sign-off extraction,0.319,0.000,0.078,,0,,,774efd3,2026-12-27,speed_grade_1_7.rst
 trial A6 (slacks at 140 MHz): A2 with the balance's net split; smaller leaf step; a gate's lone buffer above the latest registers taken out (working build),sign-off (slack electrical clocks power bench),sign-off extraction,0.334,0.000,0.080,,0,,,20887c9,2026-12-27,speed_grade_1_7.rst
 make signoff --record from a clean checkout on 20887c9 (slacks at 120 MHz; 140 MHz +0.334),sign-off,sign-off extraction,1.524,0.000,0.080,0,0,2656118,57.1,20887c9,2026-12-27,release_1_7.rst
+trial C: A6's placement with the tree built without regard to the data paths (second checkout; stopped after the balance),clock tree,placement estimate,,,,,,,,542c520,2026-12-27,speed_grade_1_7.rst

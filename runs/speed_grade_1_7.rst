@@ -161,7 +161,7 @@ The layout is built with the 140 MHz grade's constraints from the floorplan on, 
 
 The core reset synchronizer's last stage launches recovery paths to registers across the whole tree, from 0.108 ns earlier to 0.160 ns later than itself in trial A4, so a delay at it could only fit between 0.020 and 0.032 ns. The late end was the two unpacker input-flag registers, behind the input-flags gate, whose output drove one size-4 buffer 0.135 ns long with both registers beside it. The gate drives them itself in the final layout.
 
-The tree builder spends skew on the setup of failing paths, and at 140 MHz the placement estimate failed by 0.198 ns, where it passed at 120 MHz. The tree came out two levels deeper at its shortest path (9 to 11 levels for ``clk_core`` against 7 to 10), 0.14 ns later (mean insertion 1.863 ns against 1.723 ns at sign-off) and 0.72 mW dearer than release 1.6's at 120 MHz. Trial B shows that about 0.44 mW of it comes with the placement at the 140 MHz constraints. The memory branches from the upper tree nets cost another 0.22 mW (25 repeaters, 0.450 mW, against 17 and 0.228 mW).
+The tree came out two levels deeper at its shortest path (9 to 11 levels for ``clk_core`` against 7 to 10), 0.14 ns later (mean insertion 1.863 ns against 1.723 ns at sign-off) and 0.72 mW dearer than release 1.6's at 120 MHz. Trial B, with release 1.6's placement, gave 8 to 11 levels and 0.44 mW less, so most of it comes with the placement at the 140 MHz constraints. The tree builder spends skew on failing paths unless it is bounded, and the placement estimate failed by 0.198 ns at 140 MHz, so a trial built the final placement's tree with the builder told not to look at the data paths: it came out deeper still, 10 to 13 levels and 2.09 to 2.21 ns of latency on the placement estimate against 1.77 to 1.90 ns, and was stopped there. Skew spent on paths is therefore not the cause, and the cause of the deeper tree was not found. The memory branches from the upper tree nets cost another 0.22 mW (25 repeaters, 0.450 mW, against 17 and 0.228 mW).
 
 Before and after
 ----------------
@@ -242,6 +242,6 @@ What failed and what was not checked
 ------------------------------------
 
 - Trial A missed hold at fast by 14 ps, because the layout tool's extraction read the long memory branches kinder than sign-off. Trial A's ``clk_axi`` tree broke the 150 ps pin limit at the typical corner. Trials A3 to A5 left a pair at 0.160 ns. Each is fixed in the final layout.
-- The power margins are thin: 0.12 mW at 120 MHz and 0.15 mW at 140 MHz. No trial bounded the tree builder's skew, which would return part of the tree's 0.72 mW, because that option is particular to this layout tool and was not tried.
+- The power margins are thin: 0.12 mW at 120 MHz and 0.15 mW at 140 MHz. The tree's extra 0.72 mW has no cause found: it follows the placement at the 140 MHz constraints, and building the tree without regard to the data paths made it deeper still.
 - The memory lead is judged at the slow corner only. At the fast corner the long branches lead by less, which the hold repair covers at the memory inputs.
 - No RTL change was needed, so the sequential equivalence of an RTL restructure was not written or run.
