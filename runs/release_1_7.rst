@@ -1,12 +1,12 @@
 Release 1.7
 ===========
 
-Release 1.7 signs off one layout at two speed grades, ``halftone_engine`` at 120 MHz and ``halftone_engine_140`` at 140 MHz. Its figures were recorded by ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 20887c9, which ran both levels side by side and then every project check at each grade, in 88 minutes. The layout it built is the one of the working build judged in the run record Speed grade of release 1.7 (DEF sha256 76b036d3...). The commits after 20887c9 change only documents, ``runs/runs.csv`` and ``runs/signoff.csv``.
+Release 1.7 is commit 966f567. It signs off one layout at two speed grades, ``halftone_engine`` at 120 MHz and ``halftone_engine_140`` at 140 MHz. Its figures were recorded by ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 20887c9, which ran both levels side by side and then every project check at each grade, in 88 minutes, and its release run is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of 966f567 with an empty home folder, in 53 minutes. Both runs built the layout of the working build judged in the run record Speed grade of release 1.7 (DEF sha256 76b036d3...). The commits after 20887c9 change only documents, ``runs/runs.csv`` and ``runs/signoff.csv``.
 
 Sign-off
 --------
 
-The record run ended SIGNOFF PASS on both levels, 29 checks each, the kit's DRC with its extra rules among them (862 rules, no marker), and every project check passed at both grades, so ``make signoff`` exited 0.
+The record run ended SIGNOFF PASS on both levels, 29 checks each, the kit's DRC with its extra rules among them (862 rules, no marker), and every project check passed at both grades, so ``make signoff`` exited 0. The release run, with the release bars, ended SIGNOFF PASS on both levels with 30 checks each, the record check among them, which found every figure of each level within 2% of ``runs/signoff.csv``, and every project check passed again at both grades, so ``make signoff`` exited 0. The release bars leave out the kit's extra DRC rules.
 
 Lines of the record run, 120 MHz level:
 
@@ -37,6 +37,34 @@ Lines of the record run, 140 MHz level:
     PASS  drc          3 of 3 items passed, 4121 s
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS halftone_engine_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Lines of the release run, 120 MHz level:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 1353 s
+    PASS  slack        39 of 39 items passed, 1358 s
+    PASS  power        4 of 4 items passed, 1369 s
+    PASS  drc          3 of 3 items passed, 1399 s
+    PASS  clocks       16 of 16 items passed, 1614 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS halftone_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Lines of the release run, 140 MHz level:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 559 s
+    PASS  slack        39 of 39 items passed, 568 s
+    PASS  clocks       16 of 16 items passed, 1250 s
+    PASS  drc          3 of 3 items passed, 1429 s
+    PASS  power        4 of 4 items passed, 1589 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS halftone_engine_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures of both runs are the same:
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +143,7 @@ The data transition is from ``make worst-slew GRADE=140`` on a sign-off run of t
 Project checks
 --------------
 
-Lines of the record run's project checks, the checks that read constraints once for each grade:
+Lines of the record run's project checks, the checks that read constraints once for each grade; the release run gave the same lines:
 
 ::
 
@@ -136,3 +164,10 @@ Lines of the record run's project checks, the checks that read constraints once 
     Verdict: EQUIVALENT (exit 0)
 
 ``tests/check_kit_cells.sh`` passed. The hand-off views, timed alone, read every slack of each grade's sign-off within 1.4 ps.
+
+CI (``.ci/run``) passed on a fresh clone of b3fdeda with an empty home folder in 14 minutes 45 seconds, with the early check of both levels; the later commits change only documents and run records.
+
+Not run
+-------
+
+No metal fix with a spare flip-flop was tried. A bank gate given the wrong test enable was not run. The chip team has not taken release 1.6's or release 1.7's hand-off views.

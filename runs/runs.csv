@@ -67,3 +67,4 @@ trial B (slacks at 140 MHz): release 1.6's placement; tree and routing at 140 MH
 trial A6 (slacks at 140 MHz): A2 with the balance's net split; smaller leaf step; a gate's lone buffer above the latest registers taken out (working build),sign-off (slack electrical clocks power bench),sign-off extraction,0.334,0.000,0.080,,0,,,20887c9,2026-12-27,speed_grade_1_7.rst
 make signoff --record from a clean checkout on 20887c9 (slacks at 120 MHz; 140 MHz +0.334),sign-off,sign-off extraction,1.524,0.000,0.080,0,0,2656118,57.1,20887c9,2026-12-27,release_1_7.rst
 trial C: A6's placement with the tree built without regard to the data paths (second checkout; stopped after the balance),clock tree,placement estimate,,,,,,,,542c520,2026-12-27,speed_grade_1_7.rst
+release 1.7: make signoff --release from a fresh clone on 966f567 (slacks at 120 MHz; 140 MHz +0.334),sign-off (release bars),sign-off extraction,1.524,0.000,0.080,0,0,2656118,57.1,966f567,2026-12-27,release_1_7.rst
