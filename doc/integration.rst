@@ -245,13 +245,13 @@ The neighbors can plan with these figures, which the interface specification der
    * - first drop beat of each enabled ink, first page after a core reset
      - cycle 63 to 70
    * - page directly after another
-     - starts 18 cycles or more after the previous page's last drop beat, then as on an idle block
+     - starts 18 to 32 cycles after the previous page's last drop beat, then as on an idle block
    * - beats that the block accepts while ``m_axis_tready`` is held low from the start of a page, one ink
      - 62
    * - the same, two to six inks
      - 46
 
-The DMA neighbor must therefore be able to hold a page's input while the head formatter stalls the drop output: after those beats, ``s_axis_tready`` stays low until the drop output moves again. With tile offsets that are multiples of 16, the head formatter sees a page's first drop beats by cycle 70. Other offsets can add a wait in mid-line for a lane's second tile word.
+The DMA neighbor must therefore be able to hold a page's input while the head formatter stalls the drop output: after those beats, ``s_axis_tready`` stays low until the drop output moves again. With tile offsets that are multiples of 16 and lines of 32 pixels or of at least 64, the head formatter sees a page's first drop beats by cycle 70. Other offsets can add a wait in mid-line for a lane's second tile word.
 
 Test
 ----

@@ -192,7 +192,7 @@ A page holds ``HEIGHT`` lines of ``WIDTH`` pixels. It starts with an accepted be
 
 The configuration registers are sampled for a page when its first pixel passes to the lanes. That happens once every lane and the plane packer have delivered the whole previous page and any mask write that the core has taken has landed. Until then the first beat is held and ``s_axis_tready`` stays low. A register write answered before the first beat of a page is accepted applies to that page. A write answered after the page's first pixel passed to the lanes applies to the next page. For a write answered between those two events either outcome is allowed.
 
-A page is active (``STATUS.PAGE_ACTIVE``) from the cycle its first beat is accepted until its last drop code has been accepted on ``m_axis`` and every lane has finished its memory write-back. With every ink disabled, a page ends a few cycles after its last beat is accepted, at the edge that `Status bits`_ gives.
+A page is active (``STATUS.PAGE_ACTIVE``) from the core edge after the one that accepts its first beat until the edge at which it ends (see `Status bits`_).
 
 Drop output
 -----------
@@ -313,7 +313,7 @@ The register file is an AXI4-Lite slave on ``clk_axi`` with a 12-bit byte addres
      - 1
      - RO
      - 
-     - ``CORE_RESET``, 1 while the core is in reset
+     - ``CORE_RESET``, 1 from one core edge after the core reset acts until one core edge after it releases
    * -
      -
      - 2
@@ -367,7 +367,7 @@ The register file is an AXI4-Lite slave on ``clk_axi`` with a 12-bit byte addres
      - 2:0
      - RW
      - 0
-     - first ink of a sweep when the block has fewer than six lanes; with six lanes it reads 0 and writes are ignored
+     - First ink of a sweep when the block has fewer than six lanes. Lane ``j`` processes ink ``(FIRST_INK + j) mod 8``, and a lane on ink 6 or 7 is idle. With six lanes the register reads 0 and writes are ignored.
    * - 0x020
      - ``PAGE_COUNT``
      - 15:0
@@ -404,11 +404,15 @@ The registers keep their values through a core reset and can be read and written
 Status bits
 ~~~~~~~~~~~
 
-``STATUS.PAGE_DONE``, ``STATUS.FRAME_ERR`` and ``PAGE_COUNT`` are core registers. A read of ``STATUS`` or ``PAGE_COUNT`` returns their values just before the ``clk_axi`` edge at which ``s_axi_rvalid`` rises. The core edges below are ``clk_core`` rising edges.
+``PAGE_COUNT`` and the bits of ``STATUS`` are core registers. A read of ``STATUS`` or ``PAGE_COUNT`` returns the value of every bit just before the ``clk_axi`` edge at which ``s_axi_rvalid`` rises. The core edges below are ``clk_core`` rising edges.
 
-A page ends at the core edge at which it has left the block: its last pixel has passed to the lanes, and every lane and the plane packer have then been idle for the settle count of 15 cycles (see `Latency`_). ``PAGE_ACTIVE`` falls at that edge, unless the first beat of the next page has already been accepted, in which case ``PAGE_ACTIVE`` stays 1 and the next page starts at the same edge or, behind a landing mask write, later. With every ink disabled, on a block that is idle and past its first page after a core reset (see `Latency`_), a page of two or more beats ends at the fourth core edge after the edge that accepts its last beat, and a page of one beat at the sixth, since its beat waits two edges for the page to start. At the edge at which a page ends, ``PAGE_DONE`` is set and ``PAGE_COUNT`` rises by one. A page that a core reset cuts short does not end, sets nothing and is not counted.
+A page ends at the core edge at which it has left the block: its last pixel has passed to the lanes, and every lane, with its memory write-backs issued, and the plane packer have then been idle for the settle count of 15 cycles (see `Latency`_). ``PAGE_ACTIVE`` falls at that edge, unless the first beat of the next page has already been accepted, in which case ``PAGE_ACTIVE`` stays 1 and the next page starts at the same edge or, behind a landing mask write, later. A page with inks ends 18 to 32 cycles after its last drop beat is accepted.
 
-A framing fault (see `Page framing`_) sets ``FRAME_ERR`` at the core edge at which the unpacker takes the beat from its input register. For a beat accepted while no page is open and the unpacker holds no beat, that is the first core edge after the edge that accepts it.
+With every ink disabled, a page of one beat ends at the fourth core edge after its start, and a longer page at the fourth core edge after the edge that accepts its last beat or the sixth after its start, whichever is later. The start is the second core edge after the edge that accepts the page's first beat on an idle block past its first page after a core reset, the sixteenth on the first page after a core reset, and for a page whose first beat is accepted while the previous page is active, the edge given above at which that page starts.
+
+At the edge at which a page ends, ``PAGE_DONE`` is set and ``PAGE_COUNT`` rises by one. A page that a core reset cuts short does not end, sets nothing and is not counted.
+
+A framing fault (see `Page framing`_) sets ``FRAME_ERR`` at the core edge at which the unpacker takes the beat from its input register. For a beat accepted while no page is open and the unpacker holds no beat, that is the first core edge after the edge that accepts it. For any other beat the edge lies after the edge that accepts the beat and no later than the edge that accepts the next beat or, for a page's last beat, the edge at which the page ends.
 
 A write of 1 to bit 2 or bit 8 of ``STATUS`` clears that bit at exactly one core edge, the first after the ``clk_axi`` edge at which ``s_axi_bvalid`` rises for the write. That core edge lies in the middle of the next ``clk_axi`` cycle. A set at the same core edge wins, and the bit stays 1. A set at the following core edge, which is the next ``clk_axi`` edge, is kept as well. A write of 0 to either bit changes nothing.
 
@@ -445,7 +449,7 @@ The register file's reset holds both bits at 0 at every core edge after the ``cl
 Write and read channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The write address and write data are accepted independently and held until both are present. The slave then performs the write and gives one response, and it takes no further write until the response has been accepted. A read is accepted and answered the same way, one at a time. When a write's address and data and a read's address have all been accepted and neither has been performed, the write is performed first, so a read of the same address returns the written value. Register accesses complete within four ``clk_axi`` cycles. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high, with the response unchanged, until accepted.
+The write address and write data are accepted independently and held until both are present. The slave then performs the write and gives one response, and it takes no further write until the response has been accepted. A read is accepted and answered the same way, one at a time. When a write's address and data and a read's address have all been accepted and neither has been performed, the write is performed first, so a read of the same address returns the written value. A read accepted before the last handshake of a write may return the value before or after that write. Register accesses complete within four ``clk_axi`` cycles of the cycle in which the access is offered while its channel holds no response. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high, with the response unchanged, until accepted.
 
 Mask window
 ~~~~~~~~~~~
@@ -486,24 +490,24 @@ With the source always valid and the sink always ready, every enabled lane takes
 Latency and buffering
 ---------------------
 
-The figures below hold with the source always valid and, for latency, the sink always ready. Cycles are counted in ``clk_core`` from the rising edge at which the page's first beat is accepted, and the cycle after that edge is cycle 1. They apply to a page whose enabled inks have tile offsets ``OX_i`` that are multiples of 16, with lines of at least 32 pixels for latency and of at least 128 pixels for buffering.
+The figures below hold with the source always valid and, for latency, the sink always ready. Cycles are counted in ``clk_core`` from the rising edge at which the page's first beat is accepted, and the cycle after that edge is cycle 1. They apply to a page whose enabled inks have tile offsets ``OX_i`` that are multiples of 16, with lines of 32 pixels or of at least 64 pixels for latency and of at least 128 pixels for buffering.
 
 Mask slots
 ~~~~~~~~~~
 
-The lanes read the mask tile in a fixed schedule of eight cycles, in which lane ``i`` (ink ``i``) has slot ``i``. The schedule starts with the core reset. Let ``n`` be the number of cycles from the first rising edge of ``clk_core`` at which ``rst_core_n`` is high after a reset to the edge at which the page's first beat is accepted. A release that does not meet the synchronizer's setup time at that edge counts from the next edge. A lane waits ``w`` cycles, 0 to 7, for the slot of its first tile word:
+The lanes read the mask tile in a fixed schedule of eight cycles, in which lane ``j`` has slot ``j`` (with six lanes, lane ``j`` is ink ``j``). The schedule starts with the core reset. Let ``n`` be the number of cycles from the first rising edge of ``clk_core`` at which ``rst_core_n`` is high after a reset to the edge at which the page's first beat is accepted. A release that does not meet the synchronizer's setup time at that edge counts from the next edge. A lane waits ``w`` cycles, 0 to 7, for the slot of its first tile word:
 
 .. list-table::
    :header-rows: 1
 
    * - Page
-     - Wait ``w`` of ink ``i``
-     - First drop beat of ink ``i`` offered in cycle
+     - Wait ``w`` of the ink on lane ``j``
+     - First drop beat of the ink offered in cycle
    * - started on an idle block
-     - ``(i - n - 3) mod 8``
+     - ``(j - n - 3) mod 8``
      - ``49 + w`` (49 to 56)
    * - first page after a core reset
-     - ``(i - n - 1) mod 8``
+     - ``(j - n - 1) mod 8``
      - ``63 + w`` (63 to 70)
 
 ``m_axis_tvalid`` for that beat rises one cycle earlier, at the end of cycle ``48 + w`` or ``62 + w``. The lanes have different slots, so with several inks their first beats are offered in different cycles and none waits for another at the output.
@@ -543,7 +547,7 @@ The beat is offered in cycle ``49 + w``. The first pixel reaches its lane's FIFO
 
 The first page after a core reset starts 14 cycles later. The reset clears the settle count, which must reach 15 before a page starts, and the unpacker's clock is gated while the block is idle, so the count starts only when the first beat is accepted. The page therefore starts at edge 16, and its first beats are offered in cycle ``63 + w``, however long the block was idle before.
 
-A page whose first beat arrives while the previous page is active waits in the unpacker's registers with ``s_axis_tready`` low. It starts once the previous page has left the block: the packer's last beat accepted, every lane idle with its memory writes issued, and then 15 more cycles of the settle count. This is 18 cycles after the previous page's last drop beat is accepted at the earliest. Its first drop beats follow the start by ``47 + w`` cycles, as on an idle block.
+A page whose first beat arrives while the previous page is active waits in the unpacker's registers with ``s_axis_tready`` low. It starts when the previous page ends (see `Status bits`_), and its first drop beats follow the start by ``47 + w`` cycles, as on an idle block.
 
 A tile offset ``OX_i`` that is not a multiple of 16 shortens the first tile segment of the line, and the lane can wait in mid-line for its second tile word, which comes one slot period after the first.
 

@@ -1,7 +1,7 @@
 Units and internal interfaces
 =============================
 
-The block is one flat level, ``halftone_engine``, with the parameter ``LANES`` (4 to 6, set to 6). Lane ``j`` processes ink ``FIRST_INK + j`` when ``LANES`` is below six and ink ``j`` otherwise. All units but the register file run on ``clk_core``. The behaviour at the ports is specified in the interface document, and this one fixes how the units divide the work and what passes between them.
+The block is one flat level, ``halftone_engine``, with the parameter ``LANES`` (4 to 6, set to 6). Lane ``j`` processes ink ``(FIRST_INK + j) mod 8``, and a lane on ink 6 or 7 is idle. With six lanes ``FIRST_INK`` is 0, so lane ``j`` is ink ``j``. All units but the register file run on ``clk_core``. The behaviour at the ports is specified in the interface document, and this one fixes how the units divide the work and what passes between them.
 
 Hierarchy
 ---------
@@ -219,7 +219,7 @@ Two lanes share one coverage store and are served in alternate cycles. Each lane
 Register file
 -------------
 
-The register file is an AXI4-Lite slave on ``clk_axi``. Address, data and read address are each taken into a register when their ready is high, and each ready falls for a cycle after it was high. A write is performed once both halves are present and takes priority over a waiting read. A register access is answered at the first ``clk_axi`` edge after its last handshake. Responses stay valid until accepted, and no further write or read is taken until then. Mask-window accesses use the port above. ``STATUS.PAGE_ACTIVE``, ``STATUS.CORE_RESET`` and ``STATUS.FRAME_ERR`` are read from core registers over the synchronous crossing. The configuration goes to the unpacker and to the lanes, with lane ``j`` given the registers of ink ``FIRST_INK + j``. A ``clk_axi`` reset also clears ``STATUS.FRAME_ERR``, because its reset value is 0. In release 1.4 the register file also reads ``STATUS.PAGE_DONE`` and ``PAGE_COUNT`` from the core beside ``STATUS``, and hands the unpacker its two clears and its reset apart.
+The register file is an AXI4-Lite slave on ``clk_axi``. Address, data and read address are each taken into a register when their ready is high, and each ready falls for a cycle after it was high. A write is performed once both halves are present and takes priority over a waiting read. A register access is answered at the first ``clk_axi`` edge after its last handshake. Responses stay valid until accepted, and no further write or read is taken until then. Mask-window accesses use the port above. ``STATUS.PAGE_ACTIVE``, ``STATUS.CORE_RESET`` and ``STATUS.FRAME_ERR`` are read from core registers over the synchronous crossing. The configuration goes to the unpacker and to the lanes, with lane ``j`` given the registers of its ink. A ``clk_axi`` reset also clears ``STATUS.FRAME_ERR``, because its reset value is 0. In release 1.4 the register file also reads ``STATUS.PAGE_DONE`` and ``PAGE_COUNT`` from the core beside ``STATUS``, and hands the unpacker its two clears and its reset apart.
 
 Routes and sizing
 -----------------
