@@ -379,7 +379,7 @@ signoff: layout handoff signoff/feed.toml
 	wait $$level || status=1; wait $$level_140 || status=1; \
 	tail -40 $(SIGNOFF_OUT).log; tail -40 $(SIGNOFF_OUT_140).log; \
 	tests/check_kit_cells.sh || status=1; \
-	for check in final-check scan-shift clock-check enable-budget topmetal2-check xcheck clock-gating handoff-check handoff-timing; do \
+	for check in final-check scan-shift clock-check enable-budget scan-enable-check topmetal2-check xcheck clock-gating handoff-check handoff-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory compare-streams IHP_NETLIST=$(build)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory split-equivalence || status=1; \
@@ -468,6 +468,33 @@ check-cases: $(build)/3_2_scan_stitch.odb
 	grep -A2 '^FAIL unclocked registers: ' $(cases)/tied_clock_flow.log | grep -q '^  spare_.*/CLK$$'
 	grep -q '^unclocked registers: [1-9][0-9]* spare flip-flops left out' $(cases)/tied_clock_flow.log
 	@echo "every check failed on its bad input"
+
+# scan_en into the test enables of the scan flip-flops and bank gates of both clocks in shift
+# mode, at each grade and corner, on the hand-off netlist and parasitics
+.PHONY: scan-enable-check scan-enable-check-case
+scan_enable = $(checks)/scan_enable
+scan_enable_run = SCAN_ENABLE_SDC=$(1) SCAN_ENABLE_CORNER=$(2) sta -no_splash -exit tests/check_scan_enable.tcl > $(3) 2>&1
+scan-enable-check: $(handoff)/halftone_engine.v $(handoff)/halftone_engine_rc_max.spef
+	rm -rf $(scan_enable) && mkdir -p $(scan_enable)
+	$(foreach grade,$(grades),$(foreach corner,$(clock_corners),$(call scan_enable_run,constraints/shift$(suffix_$(grade)).sdc,$(corner),$(scan_enable)/$(grade).$(corner).log) & )) wait
+	status=0; \
+	for grade in $(grades); do for corner in $(clock_corners); do \
+	  log=$(scan_enable)/$$grade.$$corner.log; echo "$$grade MHz grade, $$corner"; \
+	  grep -E '^(FAIL|scan_en |setup worst|hold worst|scan enable check)' $$log || echo "FAIL no result in $$log"; \
+	  grep -q '^scan enable check passes' $$log || status=1; \
+	done; done; exit $$status
+
+# release 1.7's shift constraints, which held scan_en at 1: no test enable may be timed
+scan-enable-check-case: $(handoff)/halftone_engine.v $(handoff)/halftone_engine_rc_max.spef
+	mkdir -p $(scan_enable)/case
+	sed -e '/^set_case_analysis 1 \[get_ports test_mode\]/a set_case_analysis 1 [get_ports scan_en]' \
+	  -e '/^set_input_delay .*\[get_ports scan_en\]$$/d' constraints/shift.sdc > $(scan_enable)/case/held.sdc
+	test "$$(diff constraints/shift.sdc $(scan_enable)/case/held.sdc | grep -c '^[<>]')" -eq 5
+	$(call scan_enable_run,$(scan_enable)/case/held.sdc,slow_1p08V_125C,$(scan_enable)/case/held.log) || true
+	grep -E '^(FAIL|scan_en tree|scan enable check)' $(scan_enable)/case/held.log
+	grep -q '^scan enable check fails' $(scan_enable)/case/held.log
+	grep -q '^FAIL [1-9][0-9]* setup or hold checks of test enables are not timed from scan_en' $(scan_enable)/case/held.log
+	@echo "the scan enable check failed on constraints that hold scan_en"
 
 # the nearest leaf of each clock with room, and below a gate, for each spare group
 spare-leaves: $(build)/6_final.odb

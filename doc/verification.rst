@@ -192,6 +192,9 @@ Own checks
    * - setup of every clock gate's enable at the slow corner, at each grade's period
      - ``make enable-budget``
      - the 140 MHz constraints with ``clk_core`` 3 ns faster (``make enable-budget-case``)
+   * - ``scan_en`` timed in ``shift`` mode into the test enable of every scan flip-flop and bank gate, in setup and hold, at each grade and corner
+     - ``make scan-enable-check``
+     - release 1.7's ``shift`` constraints, which hold ``scan_en`` at 1 (``make scan-enable-check-case``)
    * - hand-off views against each other, and the Liberty view of each grade, mode and corner against the timer's own paths at the ports
      - ``make handoff-check``
      - a renamed LEF pin, a moved GDS label, a setup arc 0.5 ns longer, a ``shift`` clock-to-output arc 50 ps longer, a fast view that carries the slow view's arcs at both grades, and a missing view (``make handoff-check-case``)
@@ -284,4 +287,6 @@ On the routed netlist of release 1.2 (``build/flow/6_final.v``) the check choose
 
 The views check (``tests/check_views.py``) holds each Liberty view to the timer's own paths on the final layout. For each mode and corner, ``tests/port_paths.tcl`` times ``6_final.odb`` with that corner's SPEF and the mode's hand-off SDC without its driving cells, as the views are written. For every port it gives the worst setup and hold constraint against the clock at the clock port, and the worst late and early clock-to-output delay, each for both edges of the port. The check reads the views' tables at zero input and clock transitions, and at an output at the SDC's 10 fF plus the pin's own capacitance, which a chip's timer adds to the net. The delay arcs carry no derate, so they are scaled by the mode's late or early derate before they are compared. Setup and hold arcs must agree with the timer within 0.1 ps, since the tables hold them to 0.01 ps. Clock-to-output arcs must agree within 5 ps, because they are interpolated linearly in load and their late and early values stand a little apart from the timer's. On the release 1.2 layout every one of the 1,152 arcs of each of the six views agrees, the constraints within 0.01 ps and the delays within 2.1 ps. On the release 1.3 layout one arc fails in the two ``shift`` views at typical and fast: the setup arc of ``s_axi_rready`` falling is 0.36 ps and 0.23 ps from the timer's path. A timer session on the final layout gives the ``sg13g2_nand3b_1`` on that path the 0.071 ns output edge of its ``B`` input, where the path's own input gives 0.055 ns, so the timer's path is a little slower than the arc. The failure is listed in ``signoff/pending``.
 
-Every arc of a view needs a timer path and every timer path an arc. The 22 sampled ports, from each interface and the scan chains, must have both in every mode and corner, and ``scan_en`` and ``test_mode``, which case analysis holds in both modes, must have neither. The resets are bounded by ``set_max_delay`` alone and are not compared. The views of the two modes differ only in their transition ranges and in a setup arc on ``rst_axi_n``, so the check tells them apart by their library names, which must also give the corner's voltage and temperature.
+Every arc of a view needs a timer path and every timer path an arc. The 22 sampled ports, from each interface and the scan chains, must have both in every mode and corner, except ``test_mode`` in both modes and ``scan_en`` in ``func``, which case analysis holds and which must have neither. The resets are bounded by ``set_max_delay`` alone and are not compared. The views of the two modes differ in their transition ranges, in a setup arc on ``rst_axi_n`` and in the arcs of ``scan_en``, which only the ``shift`` views carry, so the check tells them apart by their library names, which must also give the corner's voltage and temperature.
+
+The scan enable check (``tests/check_scan_enable.tcl``) follows ``scan_en`` in the hand-off netlist from its port through the buffers, inverters and delay cells of its tree to the test enables that it reaches, and any other load fails it. Under each grade's ``shift`` constraints, at each corner with that corner's hand-off parasitics, every one of these test enables must be timed from the port in setup and hold, and no slack may be negative. It reports the test enables by kind and clock, with the worst setup and hold slack and their paths. The floorplan check requires the tree to reach the scan flip-flop of every chain and every bank gate.
