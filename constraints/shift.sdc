@@ -17,9 +17,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# shift: every flop takes its scan input, clock gates are open and the
-# synchronized resets are bypassed
-set_case_analysis 1 [get_ports scan_en]
+# test mode opens the lane, unpacker and packer gates and bypasses the
+# synchronized resets; it stays at 1 through a test
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
@@ -44,6 +43,13 @@ set_output_delay {*}$core -min 0.0 $scan_core_out
 set_output_delay {*}$core -max 10.0 $scan_core_out
 set_output_delay {*}$axi -min 0.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$axi -max 10.0 [get_ports {scan_out[7]}]
+
+# scan_en changes between capture and shift, so it is timed into the test
+# enables of the scan flops and bank gates of both clocks
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$core -max 10.0 [get_ports scan_en]
+set_input_delay {*}$axi -min 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$axi -max 10.0 -add_delay [get_ports scan_en]
 
 # functional ports keep their budgets, so that nothing at the edge goes untimed
 set contone_in [get_ports s_axis_* -filter "direction == input"]

@@ -702,3 +702,23 @@ Release 1.7 signs off a 140 MHz grade on the same layout as the 120 MHz grade, w
      - low
      - The diagnosis gives every class's worst slack at 140 MHz. Inside ``clk_axi`` the least is +5.996 ns, at the AXI4-Lite ports +4.936 ns and between the clocks +0.814 ns, and only the recurrence failed.
      - the diagnosis (run)
+
+Scan enable timing of release 1.8
+---------------------------------
+
+Release 1.8 times ``scan_en`` in ``shift`` mode. The case below was found in release 1.7's constraints after its sign-off, and the state is that of the runs named in the run record Scan enable timing of release 1.8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SE-1
+     - Both grades' ``shift`` constraints held ``scan_en`` at 1 by case analysis and gave it no input delay, so no path from the port was timed in any mode, neither into the SCE pins of the 10,214 chained flip-flops nor into the test enables of the 420 bank gates, and the views carried no ``scan_en`` arc. A bank gate whose test enable rises after the first shift edge keeps its bank's clock closed, so that stretch of the chain shifts one bit short, and a flip-flop whose SCE falls late after a shift captures its scan input in place of the function. With the scan budget applied, release 1.7's layout misses hold at two flip-flops on the port's own net by 0.088 ns at the slow corner and 0.087 ns at the fast one, timed against ``clk_axi`` with the 0.15 ns between the clocks.
+     - high
+     - The ``shift`` constraints of both grades time ``scan_en`` with the scan budget, 0 to 10 ns, against both clocks in place of the case analysis, and ``func`` keeps it at 0. The flow's hold repair in ``shift`` mode then puts two delay cells at the port, ahead of the whole tree. The integration notes give the budget.
+     - the scan enable check at both grades and all three corners, with release 1.7's constraints as its failing case, sign-off's slack in ``shift`` mode and the views check (run: hold +0.174 ns at fast, setup +20.849 ns at slow)

@@ -222,7 +222,22 @@ Each budget below is the delay outside the block, measured from the clock edge a
      - ``clk_core``, ``scan_out[7]`` on ``clk_axi``
      - 10 ns of 40 ns in ``shift``
      - 10 ns of 40 ns in ``shift``
-   * - ``clk_core``, ``clk_axi``, ``rst_core_n``, ``rst_axi_n``, ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - south
+     - ``clk_core`` and ``clk_axi``
+     - 10 ns of 40 ns in ``shift``, against each clock; held at 0 in ``func``
+     - 
+   * - ``rst_core_n``, ``rst_axi_n``
+     - south
+     - asynchronous
+     - at most one core period from the port in ``func`` (8.333 ns, or 7.143 ns at 140 MHz) and 20 ns in ``shift``, with no hold check
+     - 
+   * - ``test_mode``
+     - south
+     - 
+     - held at 0 in ``func`` and 1 in ``shift``, steady through a test, not timed
+     - 
+   * - ``clk_core``, ``clk_axi``
      - south
      - 
      - 
@@ -256,7 +271,7 @@ The DMA neighbor must therefore be able to hold a page's input while the head fo
 Test
 ----
 
-Scan is full, in eight chains of muxed-D flip-flops, with only the spare flip-flops left out. ``scan_en`` at 1 shifts ``scan_in[k]`` to ``scan_out[k]`` and opens the 420 register-bank clock gates, and ``test_mode`` at 1 opens the 215 copies of the lane, unpacker and packer gates and takes each reset straight from its port. In capture, with ``scan_en`` at 0, each bank gate follows its functional enable. Both are tied to 0 in functional mode.
+Scan is full, in eight chains of muxed-D flip-flops, with only the spare flip-flops left out. ``scan_en`` at 1 shifts ``scan_in[k]`` to ``scan_out[k]`` and opens the 420 register-bank clock gates, and ``test_mode`` at 1 opens the 215 copies of the lane, unpacker and packer gates and takes each reset straight from its port. In capture, with ``scan_en`` at 0, each bank gate follows its functional enable. Both are tied to 0 in functional mode. The ``shift`` constraints time ``scan_en`` with the scan budget of the port table against both clocks, into the test enable of every scan flip-flop and bank gate, so it may change from 0 to 10 ns after a clock edge, counted as in the port table. ``test_mode`` must be steady before the first shift edge.
 
 .. list-table::
    :header-rows: 1

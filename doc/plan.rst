@@ -126,7 +126,7 @@ A lane's idle flag is a register that is set when the lane has no pixel arriving
 
 Each reset passes through a two-flop synchronizer of its own clock on assertion and on release, so it acts at a clock edge and never cuts a handshake, an SRAM access or a path between the clocks. Its minimum length of eight core cycles covers the synchronizer of the slower clock with a cycle to spare.
 
-Scan is full, in eight chains: seven on ``clk_core`` and one on ``clk_axi``, balanced by length. Flip-flops are swapped for ``sg13g2_sdfrbp_1`` after the floorplan and stitched by location after global placement. Chains 0 to 6 hold 1,274 ``clk_core`` flip-flops each. Chain 7 holds the remaining 723 ``clk_core`` flip-flops, one lockup latch (``sg13g2_dllrq_1``) and then all 552 ``clk_axi`` flip-flops, so it is one flip-flop longer than the others, besides the latch, and changes clock once. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case analysis, ``test_mode`` opens the lane, unpacker and packer gates and hands each synchronized reset to its port, ``scan_en`` opens every bank gate, and no chain ends on a synchronizer's first stage. In capture ``scan_en`` is 0, so each bank gate follows its functional enable and a stuck enable can be observed.
+Scan is full, in eight chains: seven on ``clk_core`` and one on ``clk_axi``, balanced by length. Flip-flops are swapped for ``sg13g2_sdfrbp_1`` after the floorplan and stitched by location after global placement. Chains 0 to 6 hold 1,274 ``clk_core`` flip-flops each. Chain 7 holds the remaining 723 ``clk_core`` flip-flops, one lockup latch (``sg13g2_dllrq_1``) and then all 552 ``clk_axi`` flip-flops, so it is one flip-flop longer than the others, besides the latch, and changes clock once. In ``shift`` mode ``test_mode`` is 1 by case analysis, opens the lane, unpacker and packer gates and hands each synchronized reset to its port. ``scan_en`` opens every bank gate and switches every scan flip-flop to its scan input. It changes between capture and shift, so the ``shift`` constraints time it with the scan budget against both clocks, into the test enable of every scan flip-flop and bank gate. No chain ends on a synchronizer's first stage. In capture ``scan_en`` is 0, so each bank gate follows its functional enable and a stuck enable can be observed.
 
 Clock tree
 ----------
@@ -295,6 +295,8 @@ Every port budget counts from the clock's mean arrival at the port registers, wh
      - 4.2 ns outside, about 3.9 ns inside from the last register
    * - AXI4-Lite
      - 7.5 ns outside of 16.666 ns, about 8.9 ns inside
+   * - scan ports in ``shift``
+     - 10 ns outside of 40 ns on each side, a quarter of the shift period, for ``scan_in``, ``scan_out`` and ``scan_en`` (against both clocks)
    * - starting utilization
      - 56% of the core, cells and macros
    * - static IR drop

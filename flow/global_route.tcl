@@ -34,10 +34,11 @@ repair_design -cap_margin 35 -slew_margin 15
 # way, and the 140 MHz grade holds 0.15 ns at sign-off.
 repair_timing -setup -setup_margin 0.3
 
-# test_mode and scan_en are held by case analysis in both modes, and the repair
-# passes over a constant net: a trial left an inv_1 of the test_mode tree on a
-# 1.2 mm net, at 1.28 ns of slew at the slow corner. Their trees are repaired
-# with the case taken off, as sign-off judges every net's slew.
+# test_mode and scan_en are held by case analysis in func mode, which this
+# stage repairs in, and the repair passes over a constant net: a trial left an
+# inv_1 of the test_mode tree on a 1.2 mm net, at 1.28 ns of slew at the slow
+# corner. Their trees are repaired with the case taken off, as sign-off judges
+# every net's slew.
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -cap_margin 35 -slew_margin 15
 set_case_analysis 0 [get_ports {test_mode scan_en}]

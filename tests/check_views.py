@@ -32,7 +32,7 @@ PORTS = ['s_axis_tdata[0]', 's_axis_tdata[47]', 's_axis_tdata[95]', 's_axis_tval
          's_axi_bvalid', 's_axi_arready', 'scan_in[0]', 'scan_in[7]', 'scan_out[0]', 'scan_out[7]', 'scan_en', 'test_mode']
 # the value at which each mode's case analysis holds a port, so that no path is timed from it
 # and neither the timer nor the view may give it an arc
-UNTIMED = {'func': {'scan_en': '0', 'test_mode': '0'}, 'shift': {'scan_en': '1', 'test_mode': '1'}}
+UNTIMED = {'func': {'scan_en': '0', 'test_mode': '0'}, 'shift': {'test_mode': '1'}}
 # the resets are bounded by set_max_delay alone, which no arc against a clock states
 UNCOMPARED = ['rst_core_n', 'rst_axi_n']
 
