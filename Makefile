@@ -469,6 +469,18 @@ check-cases: $(build)/3_2_scan_stitch.odb
 	grep -q '^unclocked registers: [1-9][0-9]* spare flip-flops left out' $(cases)/tied_clock_flow.log
 	@echo "every check failed on its bad input"
 
+# the final floorplan check on a copy of the final database in which one scan flip-flop's and one
+# bank gate's test enable are cut from the scan_en tree; it must fail on both
+.PHONY: final-check-case
+final-check-case: $(build)/6_final.odb
+	mkdir -p $(cases)
+	$(LAYOUT) tests/cases/cut_scan_enable.tcl > $(cases)/cut_scan_enable.log 2>&1
+	CHECK_DB=$(cases)/cut_scan_enable.odb CHECK_PLACED=1 $(LAYOUT) tests/check_floorplan.tcl > $(cases)/cut_scan_enable_check.log 2>&1 || true
+	grep -E '^FAIL' $(cases)/cut_scan_enable_check.log
+	! grep -q '^floorplan check passes' $(cases)/cut_scan_enable_check.log
+	grep -q '^FAIL scan_en reaches 10213 of 10214 SCE pins and 419 of 420 bank gates' $(cases)/cut_scan_enable_check.log
+	@echo "the final floorplan check failed on a scan flip-flop and a bank gate cut from scan_en"
+
 # scan_en into the test enables of the scan flip-flops and bank gates of both clocks in shift
 # mode, at each grade and corner, on the hand-off netlist and parasitics
 .PHONY: scan-enable-check scan-enable-check-case

@@ -186,6 +186,9 @@ Own checks
    * - floorplan and scan targets
      - ``make floorplan-check``, ``make place-check``
      - a damaged floorplan (``make check-cases``)
+   * - floorplan and scan targets on the final layout, with the ``scan_en`` tree through buffers, inverters and delay cells to every scan flip-flop and bank gate
+     - ``make final-check``
+     - a copy of the final database with one scan flip-flop's and one bank gate's test enable cut from the tree (``make final-check-case``)
    * - output streams of the two kits' netlists
      - ``make compare-streams``
      - two logs that differ in one beat (``make compare-streams-case``)
@@ -289,4 +292,4 @@ The views check (``tests/check_views.py``) holds each Liberty view to the timer'
 
 Every arc of a view needs a timer path and every timer path an arc. The 22 sampled ports, from each interface and the scan chains, must have both in every mode and corner, except ``test_mode`` in both modes and ``scan_en`` in ``func``, which case analysis holds and which must have neither. The resets are bounded by ``set_max_delay`` alone and are not compared. The views of the two modes differ in their transition ranges, in a setup arc on ``rst_axi_n`` and in the arcs of ``scan_en``, which only the ``shift`` views carry, so the check tells them apart by their library names, which must also give the corner's voltage and temperature.
 
-The scan enable check (``tests/check_scan_enable.tcl``) follows ``scan_en`` in the hand-off netlist from its port through the buffers, inverters and delay cells of its tree to the test enables that it reaches, and any other load fails it. Under each grade's ``shift`` constraints, at each corner with that corner's hand-off parasitics, every one of these test enables must be timed from the port in setup and hold, and no slack may be negative. It reports the test enables by kind and clock, with the worst setup and hold slack and their paths. The floorplan check requires the tree to reach the scan flip-flop of every chain and every bank gate.
+The scan enable check (``tests/check_scan_enable.tcl``) follows ``scan_en`` in the hand-off netlist from its port through the buffers, inverters and delay cells of its tree to the test enables that it reaches, and any other load fails it. Under each grade's ``shift`` constraints, at each corner with that corner's hand-off parasitics, every one of these test enables must be timed from the port in setup and hold, and no slack may be negative. It reports the test enables by kind and clock, with the worst setup and hold slack and their paths. The floorplan check requires the tree to reach the scan flip-flop of every chain and every bank gate. The check is static timing only: no simulation changes ``scan_en`` late in its budget, since the scan flush and capture runs change it at a falling edge of the clock without cell delays.

@@ -235,7 +235,7 @@ proc next_in_chain {net port {depth 0}} {
   if {$depth > 12} { return "" }
   foreach iterm [$net getITerms] {
     set cell [[[$iterm getInst] getMaster] getName]
-    if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $cell] || [[$iterm getMTerm] getName] ne "A"} continue
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $cell] || [[$iterm getMTerm] getName] ne "A"} continue
     set output [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]]
     set found [next_in_chain [$output getNet] $port [expr {$depth + 1}]]
     if {$found ne ""} { return $found }
@@ -287,8 +287,9 @@ result [expr {[tcl::mathfunc::max {*}$core_chains] - [tcl::mathfunc::min {*}$cor
   && [lsearch -not -exact [lmap k {0 1 2 3 4 5 6} { set chain_clocks($k) }] clk_core] < 0
   && "clk_axi" in $chain_clocks(7)}] "chains 0 to 6 on clk_core alone, balanced ($core_chains); chain 7 on $chain_clocks(7) ([lindex $lengths 7])"
 
-# after repair, scan_en reaches every SE pin through a buffer tree, and the
-# test enable of every bank gate; the lane, unpacker and packer gates take test_mode
+# after repair, scan_en reaches every SE pin through a tree of buffers, inverters
+# and the hold repair's delay cells, and the test enable of every bank gate; the
+# lane, unpacker and packer gates take test_mode
 if {[info exists ::env(CHECK_PLACED)]} {
   set bank_gates 0
   foreach inst [$block getInsts] {
@@ -308,7 +309,7 @@ if {[info exists ::env(CHECK_PLACED)]} {
       if {[$iterm isOutputSignal]} continue
       incr loads
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend nets [$output getNet] } }
       } elseif {[[$iterm getMTerm] getName] eq "SCE" && [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
         incr gate_sinks
