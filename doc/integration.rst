@@ -3,6 +3,11 @@ Integration notes
 
 The block is delivered as one hard macro, ``halftone_engine``, for IHP SG13G2. It is 2,652.48 by 1,772.82 um, holds ten SRAM macros of the kit and is signed off at 8.333 ns for ``clk_core`` at the slow corner (1.08 V, 125 C). From release 1.7 the same layout is also delivered at a faster speed grade, with ``clk_core`` at 7.143 ns. Signals use Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
 
+Release 1.8
+-----------
+
+Release 1.8 times ``scan_en`` in ``shift`` mode, against both clocks with the scan budget that the section Ports gives, where release 1.7's constraints held it at 1 and its ``shift`` views had no ``scan_en`` arc. Its ``shift`` SDCs and views of both grades carry those paths, and the ``func`` SDCs are unchanged. The layout is rebuilt from the new constraints, and only its hold cells differ from release 1.7's: 722 against 720, with two delay cells on the scan-enable net at its port, and every other cell but the fill and decap cells has release 1.7's name, master and place. The outline, the memory places, the pins, the supply straps, the spare groups and the clock trees are release 1.7's, and the DEF's pin section is identical, so a chip floorplan built for release 1.6 or 1.7 takes it unchanged.
+
 Release 1.7
 -----------
 

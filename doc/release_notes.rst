@@ -1,10 +1,15 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+Release 1.8 times ``scan_en`` in ``shift`` mode. Release 1.7's ``shift`` constraints held it at 1 by case analysis, so no path from the port into the test enables of the scan flip-flops and bank gates was timed, and its views carried no ``scan_en`` arc. The ``shift`` constraints of both grades now give it the scan budget against both clocks, the layout is rebuilt from them, and the flow's hold repair puts two delay cells at the port. The RTL, the synthesized netlist and every cell but the hold, fill and decap cells are release 1.7's. Its review case is in ``doc/design_review.rst``, section Scan enable timing of release 1.8, the diagnosis and the figures before and after in ``runs/scan_enable_1_8.rst``, and the record and release runs in ``runs/release_1_8.rst``. Its figures are in the README.
+
 Release 1.7
 -----------
 
-Release 1.7 adds a 140 MHz speed grade, ``halftone_engine_140``, signed off on the same layout as the 120 MHz grade, with constraints, a design file and timing views of its own. The RTL and the synthesized netlist are release 1.6's, and the outline, pins, memory places and grid too. The layout is built with the 140 MHz constraints (``doc/plan.rst``, section Speed grade of release 1.7), and its review cases are in ``doc/design_review.rst``, section Speed grade plan of release 1.7. The run record (``runs/speed_grade_1_7.rst``) gives the diagnosis of release 1.6 at 140 MHz, where only the lane recurrence failed, the trial layouts and the figures before and after at both grades, and ``runs/release_1_7.rst`` the record and release runs. Its figures are in the README.
+Release 1.7 is commit 966f567. It adds a 140 MHz speed grade, ``halftone_engine_140``, signed off on the same layout as the 120 MHz grade, with constraints, a design file and timing views of its own. The RTL and the synthesized netlist are release 1.6's, and the outline, pins, memory places and grid too. The layout is built with the 140 MHz constraints (``doc/plan.rst``, section Speed grade of release 1.7), and its review cases are in ``doc/design_review.rst``, section Speed grade plan of release 1.7. The run record (``runs/speed_grade_1_7.rst``) gives the diagnosis of release 1.6 at 140 MHz, where only the lane recurrence failed, the trial layouts and the figures before and after at both grades, and ``runs/release_1_7.rst`` the record and release runs. Its release run on a fresh clone ended **SIGNOFF PASS** on both levels with 30 checks each and nothing pending, and every project check passed at both grades: setup +1.524 and +0.334 ns, hold +0.080 ns at fast in both modes, 65.88 and 76.85 mW on the workload. Its ``shift`` constraints held ``scan_en`` at 1, so its views give no ``scan_en`` arc.
 
 Release 1.6
 -----------
