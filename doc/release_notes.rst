@@ -4,7 +4,7 @@ Release notes
 Release 1.8
 -----------
 
-Release 1.8 times ``scan_en`` in ``shift`` mode. Release 1.7's ``shift`` constraints held it at 1 by case analysis, so no path from the port into the test enables of the scan flip-flops and bank gates was timed, and its views carried no ``scan_en`` arc. The ``shift`` constraints of both grades now give it the scan budget against both clocks, the layout is rebuilt from them, and the flow's hold repair puts two delay cells at the port. The RTL, the synthesized netlist and every cell but the hold, fill and decap cells are release 1.7's. Its review case is in ``doc/design_review.rst``, section Scan enable timing of release 1.8, the diagnosis and the figures before and after in ``runs/scan_enable_1_8.rst``, and the record and release runs in ``runs/release_1_8.rst``. Its figures are in the README.
+Release 1.8 is commit 11cfbf0. It times ``scan_en`` in ``shift`` mode. Release 1.7's ``shift`` constraints held it at 1 by case analysis, so no path from the port into the test enables of the scan flip-flops and bank gates was timed, and its views carried no ``scan_en`` arc. The ``shift`` constraints of both grades now give it the scan budget against both clocks, the layout is rebuilt from them, and the flow's hold repair puts two delay cells at the port. The RTL, the synthesized netlist and every cell but the hold, fill and decap cells are release 1.7's. Its review case is in ``doc/design_review.rst``, section Scan enable timing of release 1.8, the diagnosis and the figures before and after in ``runs/scan_enable_1_8.rst``, and the record and release runs in ``runs/release_1_8.rst``. Its figures are in the README.
 
 Release 1.7
 -----------

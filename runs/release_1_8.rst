@@ -1,7 +1,7 @@
 Release 1.8
 ===========
 
-Release 1.8 signs off one layout at two speed grades, ``halftone_engine`` at 120 MHz and ``halftone_engine_140`` at 140 MHz, with ``scan_en`` timed in ``shift`` mode (run record Scan enable timing of release 1.8). Its figures were recorded by ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 583ec39 with an empty home folder, which ran both levels side by side and then every project check at each grade, in 75 minutes. It built the layout of the working build judged in that run record (DEF sha256 710abafd...). The commits after 583ec39 change the final floorplan check, its failing case, documents and run records, and no input of the layout.
+Release 1.8 is commit 11cfbf0. It signs off one layout at two speed grades, ``halftone_engine`` at 120 MHz and ``halftone_engine_140`` at 140 MHz, with ``scan_en`` timed in ``shift`` mode (run record Scan enable timing of release 1.8). Its figures were recorded by ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 583ec39 with an empty home folder, which ran both levels side by side and then every project check at each grade, in 75 minutes, and its release run is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of 11cfbf0 with an empty home folder, in 52 minutes. Both runs built the layout of the working build judged in that run record (DEF sha256 710abafd...). The commits after 583ec39 change the final floorplan check, its failing case, documents and run records, and no input of the layout; the release run's DEF has the same sum.
 
 Sign-off
 --------
@@ -18,6 +18,8 @@ The check now follows delay cells too, as the scan enable check does (cfa7e42). 
 
     PASS scan_en reaches 10214 of 10214 SCE pins and 420 of 420 bank gates, at most 8 loads a net (8)
     FAIL scan_en reaches 10213 of 10214 SCE pins and 419 of 420 bank gates, at most 8 loads a net (8)
+
+The release run, with the release bars, ended SIGNOFF PASS on both levels with 30 checks each, the record check among them, which found every figure of each level within 2% of ``runs/signoff.csv``, and every project check passed at both grades, the final floorplan check included, so ``make signoff`` exited 0. The release bars leave out the kit's extra DRC rules.
 
 Lines of the record run, 120 MHz level:
 
@@ -49,9 +51,35 @@ Lines of the record run, 140 MHz level:
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS halftone_engine_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The record run renewed ``runs/signoff.csv``. Against release 1.7's rows, the timed endpoints rose from 52,616 to 63,250, by the 10,634 test enables that ``scan_en`` now reaches in ``shift`` mode, and the exceptions fell from 12 to 11, the case analysis on ``scan_en`` in ``shift`` mode gone. Cell area and wire length rose by less than 0.01% with the two delay cells.
+Lines of the release run, 120 MHz level:
 
-The figures of the record run:
+::
+
+    PASS  electrical   19 of 19 items passed, 506 s
+    PASS  slack        39 of 39 items passed, 526 s
+    PASS  clocks       16 of 16 items passed, 771 s
+    PASS  power        4 of 4 items passed, 1510 s
+    PASS  drc          3 of 3 items passed, 1698 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS halftone_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Lines of the release run, 140 MHz level:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 1150 s
+    PASS  slack        39 of 39 items passed, 1153 s
+    PASS  drc          3 of 3 items passed, 1190 s
+    PASS  clocks       16 of 16 items passed, 1473 s
+    PASS  power        4 of 4 items passed, 1590 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS halftone_engine_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The whole verdict of the release run is in ``runs/signoff_verdict.txt``. The record run renewed ``runs/signoff.csv``. Against release 1.7's rows, the timed endpoints rose from 52,616 to 63,250, by the 10,634 test enables that ``scan_en`` now reaches in ``shift`` mode, and the exceptions fell from 12 to 11, the case analysis on ``scan_en`` in ``shift`` mode gone. Cell area and wire length rose by less than 0.01% with the two delay cells.
+
+The figures of both runs are the same:
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +162,7 @@ The port-register skew was 0.103 ns in release 1.7. The clock trees are unchange
 Project checks
 --------------
 
-Lines of the record run's project checks, the checks that read constraints once for each grade, with the final floorplan check as rerun on the same build after cfa7e42:
+Lines of the record run's project checks, the checks that read constraints once for each grade, with the final floorplan check as rerun on the same build after cfa7e42; the release run gave the same lines, the final floorplan check's among them:
 
 ::
 
@@ -159,6 +187,8 @@ Lines of the record run's project checks, the checks that read constraints once 
     Verdict: EQUIVALENT (exit 0)
 
 The views check compared 1,152 arcs at each corner in ``func`` mode and 1,160 in ``shift`` mode, ``scan_en``'s setup and hold arcs against both clocks among them; the worst difference was 2.66 ps at the 120 MHz grade and 4.20 ps at the 140 MHz grade, both on a clock-to-output arc of ``scan_out[5]`` at the slow corner.
+
+CI (``.ci/run``) passed 7 of 7 on a fresh clone of 11cfbf0 with no home folder set, in about 15 minutes.
 
 Not run
 -------

@@ -71,3 +71,4 @@ release 1.7: make signoff --release from a fresh clone on 966f567 (slacks at 120
 scan enable check on release 1.7's layout rebuilt from 966f567 with 1.8's shift constraints (slacks of the scan_en paths; hold misses at 4 test enables),scan enable check,hand-off extraction,21.877,,-0.088,,,,,b8b59a7,2026-12-27,scan_enable_1_8.rst
 working build: layout rebuilt from 583ec39's shift constraints (slacks at 120 MHz; 140 MHz +0.334; scan_en setup +20.849 and hold +0.174),sign-off (timing power goals),sign-off extraction,1.524,0.000,0.080,,,,,583ec39,2026-12-27,scan_enable_1_8.rst
 make signoff --record from a clean checkout on 583ec39 (slacks at 120 MHz; 140 MHz +0.334; the final floorplan check failed on its scan_en trace and passed after cfa7e42),sign-off,sign-off extraction,1.524,0.000,0.080,0,0,2664411,57.1,583ec39,2026-12-28,release_1_8.rst
+release 1.8: make signoff --release from a fresh clone on 11cfbf0 (slacks at 120 MHz; 140 MHz +0.334),sign-off (release bars),sign-off extraction,1.524,0.000,0.080,0,0,2664411,57.1,11cfbf0,2026-12-28,release_1_8.rst
